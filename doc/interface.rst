@@ -1,0 +1,242 @@
+Rumilly-PTA interface specification
+===================================
+
+This is what is seen at the ports and registers of ``rumilly_pta``. The function behind them, the
+number formats and the record fields are in the design plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core and lane reset, active low
+   * - ``lclk_xi``, ``lclk_xq``, ``lclk_yi``, ``lclk_yq``
+     - 1
+     - in
+     -
+     - forwarded lane clocks, 1.0625 GHz, DDR
+   * - ``lane_xi_data`` (and xq, yi, yq)
+     - 32
+     - in
+     - own lane clock, both edges
+     - 8 samples an edge
+   * - ``lane_xi_sync`` (and xq, yi, yq)
+     - 1
+     - in
+     - own lane clock, both edges
+     - pilot period strobe, high at both edges of the first lane cycle of a period
+   * - ``axi_clk``
+     - 1
+     - in
+     -
+     - 531.25 MHz, edge-aligned with ``core_clk``
+   * - ``axi_aresetn``
+     - 1
+     - in
+     - async
+     - AXI slave reset, active low
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     -
+     -
+     - ``axi_clk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no PROT
+   * - ``irq``
+     - 1
+     - out
+     - ``axi_clk``
+     - interrupt, active high, a level
+   * - ``est_valid``, ``est_ready``, ``est_data``
+     - 1, 1, 64
+     - out, in, out
+     - ``core_clk``
+     - estimate record to timing recovery
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - test mode: clock muxes select ``core_clk``, reset synchronizers are bypassed
+   * - ``scan_en``
+     - 1
+     - in
+     - ``core_clk``
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - 16, 16
+     - in, out
+     - ``core_clk``
+     - scan chains
+
+Record port
+-----------
+
+``est_valid`` rises in the cycle a record is posted and stays high, with ``est_data`` unchanged, until
+the cycle in which ``est_ready`` is high; the record is taken on that edge and ``est_valid`` falls in
+the next cycle unless another record is posted. A record never replaces one that has not been taken:
+START is refused while a record waits, so the port is always free when an acquisition ends.
+``est_valid`` is low while the core is in reset.
+
+AXI4-Lite
+---------
+
+The slave serves one transfer at a time. A write is accepted when AWVALID and WVALID are both high:
+AWREADY and WREADY are then high together for one cycle, and BVALID follows. A read is accepted with
+ARREADY high for one cycle, and RVALID follows. If a write and a read are both waiting, the write is
+accepted first. Latency is not fixed, because a peak store read waits for the engine's writes, but
+every accepted transfer completes. Responses are OKAY (00) or SLVERR (10); a read with SLVERR returns
+zero data.
+
+WSTRB matters only for the pilot store, where a byte whose strobe is low keeps its old value. Register
+writes act on the whole word, whatever WSTRB says.
+
+No transfer is accepted while either the AXI slave or the core is in reset. A transfer accepted
+before the core enters reset completes with SLVERR.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ID
+     - R
+     - [31:16] 0x5054, [15:8] version 0x01, [7:4] 0, [3:0] ``BUTTERFLIES``
+   * - 0x004
+     - CTRL
+     - W
+     - [0] START, [1] ABORT; reads as 0
+   * - 0x008
+     - STATUS
+     - R
+     - see below
+   * - 0x00C
+     - IRQ_STATUS
+     - R, W1C
+     - [0] an acquisition ended (record posted or error)
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - [0] enables ``irq``
+   * - 0x014
+     - CYCLES
+     - R
+     - [15:0] core cycles of the last completed acquisition from capture done to record posted,
+       saturating at 65,535
+   * - 0x018
+     - RECORD_LO
+     - R
+     - bits [31:0] of the last record posted
+   * - 0x01C
+     - RECORD_HI
+     - R
+     - bits [63:32] of the last record posted
+   * - 0x400 to 0x7FC
+     - PEAK
+     - R
+     - peak store word (address - 0x400) / 8; address bit 2 selects bits [63:32]
+   * - 0x800 to 0xFFC
+     - PILOT
+     - RW when idle
+     - conj(P[k]) for k = (address - 0x800) / 4: real part [15:0], imaginary part [31:16]
+
+Any other address, and a write to a read-only register, completes with SLVERR and changes nothing.
+Bits not listed read as 0.
+
+STATUS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - busy
+     - an acquisition is running, from START accepted to record posted or error
+   * - 1
+     - record_waiting
+     - ``est_valid`` is high and the record has not been taken
+   * - 2
+     - done
+     - the last acquisition posted a record
+   * - 3
+     - timeout
+     - the last acquisition ended because capture was not done in time
+   * - 4
+     - align_error
+     - the last acquisition ended because the lanes started more than W apart
+   * - 5
+     - aborted
+     - the last acquisition was ended by ABORT
+   * - 6
+     - page
+     - the peak store page of the latest started acquisition
+   * - [11:8]
+     - running
+     - lanes counted as running, bit 0 XI to bit 3 YQ
+
+Bits 2 to 5 are cleared when a START is accepted, and by a core reset.
+
+Contention and ordering
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - START while busy or while a record waits
+     - SLVERR, nothing changes
+   * - START and ABORT in one write
+     - ABORT is taken alone: it ends a running acquisition, and while idle the write does nothing
+   * - ABORT while idle
+     - OKAY, nothing changes
+   * - pilot write or read while busy
+     - SLVERR, the store is unchanged and a read returns 0
+   * - pilot write while idle
+     - a read-modify-write of the store word, merged by WSTRB, finished before the next transfer is
+       accepted
+   * - peak store read while the engine writes
+     - the engine's write takes the port first and the read waits; the read returns the word as it
+       stands in the cycle it is served, so reading the page that the running acquisition writes gives
+       old or new entries, word by word
+   * - IRQ_STATUS write-one-to-clear in the cycle an acquisition ends
+     - the bit stays set
+   * - a record posted while the previous one waits
+     - cannot happen, START is refused while a record waits
+   * - transfer during core reset
+     - not accepted; one accepted before the reset completes with SLVERR
+   * - ``axi_aresetn`` during an acquisition
+     - the acquisition continues and posts its record; IRQ_ENABLE and ``irq`` are cleared
+
+Peak store pages
+----------------
+
+Acquisitions use the pages in turn: the first after a core reset writes page 0, the next page 1. A page
+is complete when its acquisition's record is posted, and it is kept until the acquisition after the
+next one starts, so software can read one page while the next acquisition fills the other.
+
+Interrupt
+---------
+
+IRQ_STATUS[0] is set when an acquisition ends with a record or an error (not on ABORT). ``irq`` is
+IRQ_STATUS[0] and IRQ_ENABLE[0], registered on ``axi_clk``.

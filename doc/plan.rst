@@ -1,0 +1,373 @@
+Rumilly-PTA design plan
+=======================
+
+Rumilly-PTA is the pilot timing-acquisition engine of the 100G coherent modem DSP. It captures a burst
+of 2,048 four-bit samples from each of the four converter lanes (XI, XQ, YI, YQ), correlates each lane
+against the known pilot with a 512-point FFT, a multiply by the conjugate pilot spectrum and an
+inverse FFT, keeps the eight strongest correlation peaks of every window, and posts one 64-bit
+estimate record to timing recovery. Software loads the pilot spectrum and reads the peaks over
+AXI4-Lite. The block is built in ASAP7 for 1.0625 GHz at SS 0.63 V 100 C and is signed off as one
+flat level, ``rumilly_pta``.
+
+The ports, registers and the record are specified in the interface specification. This document
+gives the function, the number formats and the physical plan.
+
+Data flow
+---------
+
+An acquisition runs in four steps.
+
+1. Software writes START. Control aligns the four lanes on one sync strobe, then arms them.
+2. Every lane writes 128 words of 16 samples, starting with the word of the strobe after arm, into
+   its own capture buffer, and raises done.
+3. The two polarizations are processed in lockstep. Each of the four windows of a polarization is
+   loaded into a bank, transformed, multiplied by the conjugate pilot spectrum, transformed back, and
+   searched for its eight strongest peaks, which go to the peak store.
+4. The estimator reads the eight windows' lists, builds the record and posts it on the record port.
+
+The units are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - lane capture, x4
+     - ``rumilly_lane_capture``
+     - ``lclk_*``
+     - DDR capture, word assembly, strobe events, start on strobe after arm, 128 writes, done
+   * - acquisition control
+     - ``rumilly_acq_ctrl``
+     - ``core_clk``
+     - start, strobe alignment, arm, capture done, window and pass sequence, abort, timeout, status
+   * - loader, x2
+     - ``rumilly_fft_loader``
+     - ``core_clk``
+     - reads one lane's capture buffer and writes one bank word of 8 points a cycle
+   * - FFT engine, x2
+     - ``rumilly_fft_engine``
+     - ``core_clk``
+     - radix-2, ``BUTTERFLIES`` butterflies, forward DIF, pilot multiply, inverse DIT
+   * - twiddle ROM
+     - ``rumilly_twiddle_rom``
+     - ``core_clk``
+     - one table for both engines, which run in lockstep
+   * - peak search, x2
+     - ``rumilly_peak_search``
+     - ``core_clk``
+     - magnitude of every lag of the last inverse stage, 2 x ``BUTTERFLIES`` eight-entry lists, merge
+   * - estimator
+     - ``rumilly_estimator``
+     - ``core_clk``
+     - lane lags, skews, quality, the record
+   * - record port
+     - ``rumilly_record_port``
+     - ``core_clk``
+     - 64-bit valid/ready output, holds the record until taken
+   * - AXI slave and registers
+     - ``rumilly_axi_regs``
+     - ``axi_clk``, ``core_clk``
+     - AXI4-Lite slave, registers, pilot store access, peak store reads, interrupt
+
+Memories
+--------
+
+Every macro is used through a wrapper (``rumilly_sram_capture``, ``rumilly_sram_bank``,
+``rumilly_sram_pilot``, ``rumilly_sram_peak``). The kit's models of these macros are missing or have
+other ports, so the project keeps its own models in ``macros/``. They read first (a write returns the
+old word) and hold their output when not enabled. The timing views are typical only, so every SRAM
+path figure is an estimate and carries a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+   * - capture buffer, one per lane
+     - fakeregfile_128x64
+     - 4
+     - word n holds lane cycle n after the start strobe, sample j in bits [4j+3:4j]
+   * - FFT banks, two per polarization
+     - fakeram7_64x256
+     - 4
+     - 64 words of 8 points; point p in word p/8, slot p mod 8; slot j holds the real part in bits
+       [32j+15:32j] and the imaginary part in bits [32j+31:32j+16]
+   * - pilot store
+     - fakeram_256x64
+     - 1
+     - word k holds conj(P[k]) in bits [31:0] and conj(P[k+256]) in bits [63:32]; each half is
+       real in the low 16 bits and imaginary in the high 16 bits
+   * - peak store
+     - fakeram7_128x64
+     - 1
+     - two pages of 64 words; word page x 64 + window x 8 + rank
+
+Word k of the pilot store pairs bins k and k+256 because these are the bins at positions 2m and
+2m+1 of the forward transform's bit-reversed output, with k = bitrev8(m). One read a cycle then
+serves both polarizations at two bins a cycle.
+
+Lanes and windows
+-----------------
+
+Each lane carries 16 four-bit two's-complement samples per lane cycle: samples 0 to 7 on the rising
+edge and 8 to 15 on the falling edge, sample k of an edge on data bits [4k+3:4k]. Lane sample
+16n + j is sample j of word n.
+
+Each polarization has four windows of 512 samples. A window holds one lane only, with the other
+component zero, so that every correlation peak belongs to one lane and the I/Q skew has a sign.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window of the polarization
+     - lane
+     - samples
+     - loaded point n
+   * - 0
+     - I
+     - 0 to 511
+     - (s[n] x 2048, 0)
+   * - 1
+     - Q
+     - 512 to 1023
+     - (0, s[512+n] x 2048)
+   * - 2
+     - I
+     - 1024 to 1535
+     - (s[1024+n] x 2048, 0)
+   * - 3
+     - Q
+     - 1536 to 2047
+     - (0, s[1536+n] x 2048)
+
+The peak store numbers the windows 0 to 3 for X and 4 to 7 for Y. Because the pilot repeats every
+512 symbols, the lag of a lane's peak does not depend on which of the four periods it came from.
+
+Number formats and transform
+----------------------------
+
+Points are complex, 16 bits signed for each part. A sample s in -8 to 7 is loaded as s x 2048, so
+every loaded point has a magnitude of at most 16,384.
+
+Twiddles are C[e] = rnd(16384 cos(2 pi e / 512)) and S[e] = rnd(16384 sin(2 pi e / 512)) for e = 0
+to 255, where rnd rounds half away from zero. The forward twiddle is (C[e], -S[e]) and the inverse
+one (C[e], S[e]). Below, ``>>>`` is an arithmetic shift right and sat16 clamps to -32,768 to
+32,767.
+
+Forward transform, decimation in frequency, natural order in and bit-reversed order out. Stage t runs
+from 0 to 8 with span s = 256 >> t. It pairs positions i and i + s for every i with bit s of i clear,
+with k = i mod s and e = k << t.
+
+- a' = (a + b + 1) >>> 1, per part
+- d = a - b, and b' = sat16((d x W + 16384) >>> 15), per part of the complex product
+
+Pilot multiply. Position p holds bin bitrev9(p); it is multiplied by conj(P[bitrev9(p)]) from the
+pilot store: y = sat16((x x conjP + 16384) >>> 15), per part.
+
+Inverse transform, decimation in time, bit-reversed order in and natural order out. Stage t runs from
+0 to 8 with span s = 1 << t, pairs i and i + s for bit s of i clear, k = i mod s and e = k << (8 - t).
+
+- u = b x W, the full complex product
+- a' = sat16((a x 16384 + u + 16384) >>> 15), per part
+- b' = sat16((a x 16384 - u + 16384) >>> 15), per part
+
+The output of stage 8 at position n is the correlation c[n], which is not written back: it goes
+straight to peak search.
+
+Why nothing overflows: each forward stage halves a + b and a rotated a - b, so the largest magnitude
+never grows beyond 16,384 x sqrt(2) plus a rounding step a stage, well inside 16 bits. The multiply
+does not grow the magnitude if software scales the pilot so that re^2 + im^2 of every conj(P[k]) is
+at most 2^30 (magnitude 1.0). The inverse stages again halve. Saturation is kept in the multiplier
+outputs for a pilot scaled outside that rule. With these rules the result is c[n] = (1/512) sum over
+m of x[m + n] conj(p[m]) x 2048 in sample units, where p is the pilot whose scaled spectrum was
+loaded. Because each butterfly's arithmetic is fixed, the result does not depend on the order in
+which the engine runs the butterflies of a stage.
+
+Peak search
+-----------
+
+For each output c[n] the magnitude is m = re^2 + im^2, a 32-bit unsigned number. An entry (m, n, c)
+ranks above another when its m is greater or, at equal m, its lag n is smaller. The window's list is
+the eight highest-ranking of the 512 entries, rank 0 first. The engine keeps 2 x ``BUTTERFLIES``
+insertion lists of eight per polarization, each updated in one core cycle, and merges them into the
+final list while the next window runs. The result is the same for any split of the lags over the
+lists.
+
+A peak store word is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - real part of c[n]
+   * - [31:16]
+     - imaginary part of c[n]
+   * - [40:32]
+     - lag n
+   * - [63:41]
+     - m[31:9]
+
+Estimator
+---------
+
+For each lane the candidates are rank 0 of its two windows. The lane's lag d and magnitude M are those
+of the candidate with the greater m, or of the earlier window at equal m. A lane agrees when both
+candidates have the same lag. The record is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - [8:0]
+     - timing
+     - d(XI): bits [8:4] are the frame position in lane cycles after the start strobe and bits [3:0]
+       the sample phase within the 16-symbol word
+   * - [17:9]
+     - xy_skew
+     - d(YI) - d(XI), modulo 512, as a 9-bit two's-complement number
+   * - [26:18]
+     - iq_skew_x
+     - d(XQ) - d(XI), likewise
+   * - [35:27]
+     - iq_skew_y
+     - d(YQ) - d(YI), likewise
+   * - [39:36]
+     - agree
+     - one bit a lane, bit 0 XI, 1 XQ, 2 YI, 3 YQ
+   * - [47:40]
+     - level
+     - the smallest of the four M[31:24]
+   * - [63:48]
+     - sequence
+     - count of records posted since the core reset, the first record carrying 1, modulo 2^16
+
+A positive skew means that the second-named lane is late. For example, with YQ two symbols after YI,
+iq_skew_y is 2; with YI two symbols after YQ it is 510, which reads as -2.
+
+Acquisition sequence and cycle budget
+-------------------------------------
+
+``BUTTERFLIES`` is the number of radix-2 butterflies per polarization: 2 as built, 1 supported. A
+stage moves 512 points at 2 x ``BUTTERFLIES`` points a cycle. Each single-port bank is only read or
+only written within a stage, so the stages ping-pong between the two banks. L is the turnaround
+between stages, the pipeline drain before the next stage may read; the plan allows at most 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, per window
+     - cycles at 2 butterflies
+   * - load 512 points, one bank word a cycle
+     - 64, hidden behind the previous window's last stage after window 0
+   * - forward transform, 9 stages
+     - 9 x (128 + L)
+   * - pilot multiply, 2 bins a cycle
+     - 256 + L
+   * - inverse transform, 9 stages, the last into peak search
+     - 9 x (128 + L)
+   * - list merge
+     - overlaps the next window
+
+With L = 12, four windows take 4 x (1,260 + 268 + 1,260) + 64 = 11,216 cycles, and the estimator and
+record at most 300 more, against the specification's 13,000 from capture done to record posted. At one
+butterfly the stages take 256 + L and the total is about 21,800 against the scaled bar of 26,000.
+The count runs from the core cycle in which control sees all four done levels to the cycle in which
+``est_valid`` rises, and software reads it in the CYCLES register.
+
+Strobe alignment and start
+--------------------------
+
+The sync strobe marks each pilot period, every 32 lane cycles (P = 30.1 ns). It is high at both edges
+of the lane cycle whose sample 0 is the first symbol of a period, and a lane takes a strobe event
+when both edge samples are high. The four lanes' strobes of one period are assumed within S = 8 ns
+of each other at the pins.
+
+Each lane flips a strobe toggle at every event and a heartbeat toggle every 8 lane cycles. Control
+sees both through ``rumilly_sync``. It counts a lane as running once it has seen two heartbeat
+changes since its own reset, and until then it takes no strobe event from that lane. A lane whose
+clock stopped through a core reset may flip its strobe toggle when the clock returns; that flip
+comes before its second heartbeat change and is not taken as an event.
+
+After START, control keeps one live event per lane. An event stays live for 10 core cycles after the
+cycle in which control sees it (W, 9.4 ns), and a newer event of the same lane replaces it. The set
+is accepted in the first cycle in which all four lanes have a live event. A set of events from two
+different periods is at least P - S - 1 cycle = 21 ns apart and can never be accepted; a rejected
+event simply ages out, so control never repeats a rejected set.
+
+Control raises arm a fixed number of core cycles after it accepts the set, so that arm takes effect
+in every lane D = 12 to 18 ns after the latest strobe at the pins, counting the synchronizers'
+whole latency range. Since S < D < P - S, every lane sees arm after its strobe k and before its
+strobe k + 1, and starts on strobe k + 1. Strobe to first write takes at most 4 lane cycles. Each
+lane returns a start toggle; control ends the acquisition with an alignment error if the four start
+events it sees are more than W apart.
+
+A lane whose clock or strobe is missing leaves capture unfinished. Control ends the acquisition with
+a timeout error, and posts no record, when capture is not done 2,048 core cycles after START.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty, setup / hold
+     - sinks
+   * - ``core_clk``
+     - 941.18 ps
+     - 30 / 8 ps
+     - all core logic, every SRAM port but the capture write ports
+   * - ``axi_clk``
+     - 1,882.35 ps, edge-aligned with ``core_clk``
+     - 56 / 8 ps
+     - AXI slave
+   * - ``lclk_xi``, ``lclk_xq``, ``lclk_yi``, ``lclk_yq``
+     - 941.18 ps, DDR, asynchronous
+     - 30 / 8 ps
+     - own lane capture and capture buffer write port
+
+Mode ``func`` is the main mode. In mode ``shift``, ``core_clk`` runs at 5 ns, ``scan_mode`` and
+``scan_en`` are 1, and a ``rumilly_clock_mux`` at the root of ``axi_clk`` and of each lane clock
+selects ``core_clk``, so every register shifts on ``core_clk``.
+
+The ``axi_clk`` to ``core_clk`` boundary is synchronous and timed. From core to AXI an event is a
+level or a toggle, never a one-cycle pulse. From AXI to core a command is taken once, in the core
+cycle that an ``axi_clk`` phase bit marks; the core derives that bit every cycle from a toggle flop on
+``axi_clk``, so it is right after a reset of either side. Between the lanes and the core only toggles
+and levels cross, each through ``rumilly_sync``, and the capture data crosses through the capture
+buffer, which the core reads only after it has seen done.
+
+Each of the six domains (core, AXI, four lanes) has its own ``rumilly_reset_sync``: asynchronous
+assertion, synchronous release, then two plain flops, so that all registers of a domain see the reset
+change on the same clock edge. Functional registers use synchronous reset. The AXI slave also takes
+the core domain's reset, as a level across the timed boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``core_rst_n``
+     - core domain and the four lane domains: any acquisition, status, interrupt status, the record
+       port and the sequence count. The AXI slave refuses new transfers while the core is in reset,
+       and a transfer already accepted completes with SLVERR.
+     - 16 ``core_clk`` cycles, with every running lane clock running for 8 of its cycles inside the
+       low time. A lane whose clock is stopped resets when its clock returns, and is not counted as
+       running until then.
+   * - ``axi_aresetn``
+     - AXI slave: a pending transfer is dropped, ``irq`` and IRQ_ENABLE are cleared. An acquisition in
+       progress continues and posts its record.
+     - 8 ``axi_clk`` cycles
+
+After ``core_rst_n`` rises, the first transfer is accepted once the core domain has left reset, at
+most 6 ``core_clk`` cycles later; after ``axi_aresetn`` rises, at most 4 ``axi_clk`` cycles later.
