@@ -155,42 +155,48 @@ every loaded point has a magnitude of at most 16,384.
 
 Twiddles are C[e] = rnd(16384 cos(2 pi e / 512)) and S[e] = rnd(16384 sin(2 pi e / 512)) for e = 0
 to 255, where rnd rounds half away from zero. The forward twiddle is (C[e], -S[e]) and the inverse
-one (C[e], S[e]). Below, ``>>>`` is an arithmetic shift right and sat16 clamps to -32,768 to
-32,767.
+one (C[e], S[e]). Below, ``>>>`` is an arithmetic shift right, and every result keeps its low 16
+bits, which the bound at the end of this section shows to be the whole value.
 
 Forward transform, decimation in frequency, natural order in and bit-reversed order out. Stage t runs
 from 0 to 8 with span s = 256 >> t. It pairs positions i and i + s for every i with bit s of i clear,
 with k = i mod s and e = k << t.
 
 - a' = (a + b + 1) >>> 1, per part
-- d = a - b, and b' = sat16((d x W + 16384) >>> 15), per part of the complex product
+- d = a - b, and b' = (d x W + 16384) >>> 15, per part of the complex product
 
 Pilot multiply. Position p holds bin bitrev9(p); it is multiplied by conj(P[bitrev9(p)]) from the
-pilot store: y = sat16((x x conjP + 16384) >>> 15), per part.
+pilot store: y = (x x conjP + 16384) >>> 15, per part.
 
 Inverse transform, decimation in time, bit-reversed order in and natural order out. Stage t runs from
 0 to 8 with span s = 1 << t, pairs i and i + s for bit s of i clear, k = i mod s and e = k << (8 - t).
 
 - u = b x W, the full complex product
-- a' = sat16((a x 16384 + u + 16384) >>> 15), per part
-- b' = sat16((a x 16384 - u + 16384) >>> 15), per part
+- a' = (a x 16384 + u + 16384) >>> 15, per part
+- b' = (a x 16384 - u + 16384) >>> 15, per part
 
 The output of stage 8 at position n is the correlation c[n], which is not written back: it goes
 straight to peak search.
 
-Why nothing overflows: each forward stage halves a + b and a rotated a - b, so the largest magnitude
-never grows beyond 16,384 x sqrt(2) plus a rounding step a stage, well inside 16 bits. The multiply
-does not grow the magnitude if software scales the pilot so that re^2 + im^2 of every conj(P[k]) is
-at most 2^30 (magnitude 1.0). The inverse stages again halve. Saturation is kept in the multiplier
-outputs for a pilot scaled outside that rule. With these rules the result is c[n] = (1/512) sum over
-m of x[m + n] conj(p[m]) x 2048 in sample units, where p is the pilot whose scaled spectrum was
-loaded. Because each butterfly's arithmetic is fixed, the result does not depend on the order in
-which the engine runs the butterflies of a stage.
+Why nothing overflows: a loaded point holds one lane only, so its magnitude is at most 16,384. Each
+forward stage halves a + b and a rotated a - b, so the magnitude never grows beyond 16,384 plus a
+rounding step a stage (16,397). The multiply scales by |conj P| / 32,768, which is at most sqrt(2)
+for any 16-bit pilot word, so a part stays below 23,200. Each inverse stage halves again. No part
+can leave the 16-bit range for any samples and any pilot word, so the datapath has no saturation.
+Software should scale the pilot so that re^2 + im^2 of every conj(P[k]) is at most 2^30 (magnitude
+1.0), which keeps the correlation well resolved. The result is then c[n] = (1/512) sum over m of
+x[m + n] conj(p[m]) x 2048 in sample units, where p is the pilot whose scaled spectrum was loaded.
+Because each butterfly's arithmetic is fixed, the result does not depend on the order in which the
+engine runs the butterflies of a stage.
+
+The correlation itself is far smaller than 16 bits. By Parseval's relation, |c[n]| is at most
+16,384 / sqrt(512) = 724 for a pilot within the rule, and 1,024 for any pilot word, plus a few
+rounding steps. Every magnitude m is therefore below 2^21.
 
 Peak search
 -----------
 
-For each output c[n] the magnitude is m = re^2 + im^2, a 32-bit unsigned number. An entry (m, n, c)
+For each output c[n] the magnitude is m = re^2 + im^2, computed as a 32-bit unsigned number. An entry (m, n, c)
 ranks above another when its m is greater or, at equal m, its lag n is smaller. The window's list is
 the eight highest-ranking of the 512 entries, rank 0 first. The engine keeps 2 x ``BUTTERFLIES``
 insertion lists of eight per polarization, each updated in one core cycle, and merges them into the
@@ -211,7 +217,7 @@ A peak store word is laid out as follows.
    * - [40:32]
      - lag n
    * - [63:41]
-     - m[31:9]
+     - m[22:0]
 
 Estimator
 ---------
@@ -244,7 +250,8 @@ candidates have the same lag. The record is then:
      - one bit a lane, bit 0 XI, 1 XQ, 2 YI, 3 YQ
    * - [47:40]
      - level
-     - the smallest of the four M[31:24]
+     - the smallest of the four M as a logarithm: the position of its leading one in bits [7:3] and
+       the three bits below that one in bits [2:0] (0 when M is 0)
    * - [63:48]
      - sequence
      - count of records posted since the core reset, the first record carrying 1, modulo 2^16

@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before any RTL by readers who had only the requirements and the plan, and were
+asked to break it with worked cases. A second reading of the plan added four cases. Each row gives the
+failing case, its severity, what the design does about it, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Strobes of three lanes at 0 ns and of the fourth at 8 ns, with START at 3 ns: the late lane's
+       event is taken with the others' next one, so one polarization pairs samples a whole pilot
+       period apart and a wrong record is posted with no error.
+     - serious
+     - Events are time-stamped and a set of four is accepted only within W. Arm takes effect 12 to
+       18 ns after the latest strobe, between S and P - S, so all lanes start on the next strobe.
+       Each lane reports its start and control checks that the four starts lie within W.
+     - bench run ``align`` (starts swept over the strobe period, lanes skewed by 0 and 8 ns)
+   * - A lane whose clock stopped through a reset flips its strobe toggle when the clock returns,
+       which control takes for a strobe.
+     - serious
+     - Control takes strobe events only from lanes whose heartbeat it has seen change twice since its
+       own reset.
+     - bench run ``lanes`` (lane clock stopped through a core reset, then an acquisition)
+   * - With no reset synchronizer, ``core_rst_n`` released just before an edge reaches flops across
+       the block on different cycles, and an AXI slave sampling the raw reset can take AW and refuse W.
+     - serious
+     - Each of the six domains has a reset synchronizer, and the AXI slave takes the core's
+       synchronized reset across the timed boundary.
+     - sign-off crossings check, bench run ``resets``
+   * - At the 2:1 boundary a one-core-cycle pulse launched at 941 ps is gone before the next axi_clk
+       edge (irq never rises), and a one-axi-cycle START is seen by two core edges and starts twice.
+       A phase flop reset with the core is wrong half the time after a core reset alone.
+     - serious
+     - Core to AXI events are levels or toggles. AXI to core commands are taken once, in the core
+       cycle marked by a phase bit derived every cycle from an axi_clk toggle flop.
+     - bench run ``axi`` (commands at both phases), bench run ``resets`` (core reset released at each
+       phase)
+   * - Loading pilot bins 0 to 511 in order overwrites half of every pilot word, since a word holds
+       bins k and k + 256 and has no write mask. A read-modify-write during the multiply pass would
+       collide with the engines' reads.
+     - serious
+     - A pilot write is a read-modify-write merged by WSTRB, served only while idle; while busy it
+       completes with SLVERR and leaves the store unchanged.
+     - bench run ``axi`` (load in natural order and read back, partial WSTRB, write during an
+       acquisition)
+   * - Four butterflies shrink the stages to 64 + L but not the pilot multiply, which the shared store
+       limits to two bins a cycle, so four windows take about 6,900 cycles, or 13,800 when scaled to
+       two butterflies, over the 13,000 bar.
+     - serious
+     - Only 1 and 2 butterflies are supported.
+     - workload run figures and the locked throughput goal
+   * - The throughput goal read one run's figure, so a slower acquisition in another run would pass.
+     - minor
+     - The goal reads the slowest acquisition of every run.
+     - locked throughput goal
+   * - axi_clk and core_clk are created on separate ports, so a crossings check would call every path
+       between them unsynchronized.
+     - minor
+     - The two clocks are named as related clocks in the limits.
+     - sign-off crossings check
+   * - One core period (0.94118 ns) as the bound on a crossing exceeds the 0.94 ns limit.
+     - minor
+     - Crossings are bounded by 0.94 ns.
+     - sign-off sdc check
+   * - The planned size of 100,000 cells lets synthesis reach 150,000.
+     - not adopted
+     - The figure is a ceiling, because synthesis settings alone move the count by half. The placed
+       cell count is reported against the 50,000 estimate.
+     - size check, placed cell count in the run table
+   * - A window of XI + jXQ correlated with the complex pilot gives a peak from I at lag d and one from
+       Q at lag 0 with the same values whether I or Q is late, so the I/Q skew can have either sign.
+     - serious
+     - Every window holds one lane, with the other component zero, so every peak belongs to one lane
+       and the skew is the difference of two lane lags. This costs no cycles and no multipliers.
+     - reference model self-test, bench cases ``skew`` and ``iqneg`` (both signs)
+   * - The reset synchronizer's output falls asynchronously and reaches synchronous-reset registers
+       around a clock edge, so some command bits clear and the valid flop does not, and the core acts
+       on a corrupted command.
+     - serious
+     - Two plain flops follow the synchronizer in every domain, so all registers of a domain see the
+       reset change on the same edge.
+     - bench run ``resets`` (each reset in mid-traffic, released in each cycle of a transfer)
+   * - A START between two groups of strobes 6 ns apart collects one group, then the other group of
+       the next period, 24 ns apart, rejects the set and repeats this until the timeout.
+     - serious
+     - An event stays live for W after control sees it, and a set is accepted whenever all four lanes
+       have a live event, so a rejected set ages out.
+     - bench run ``align`` (starts at every phase of the strobe period)
+   * - An acquisition that ends while the previous record waits has no defined outcome: waiting misses
+       the cycle limit, replacing breaks the handshake, dropping loses the record.
+     - serious
+     - START is refused with SLVERR while a record waits, so the record port is free whenever an
+       acquisition ends.
+     - bench run ``axi`` (START with ``est_ready`` held low)
