@@ -191,7 +191,8 @@ engine runs the butterflies of a stage.
 
 The correlation itself is far smaller than 16 bits. By Parseval's relation, |c[n]| is at most
 16,384 / sqrt(512) = 724 for a pilot within the rule, and 1,024 for any pilot word, plus a few
-rounding steps. Every magnitude m is therefore below 2^21.
+rounding steps. Every magnitude m is therefore below 2^21, so the peak lists rank on m[22:0], which
+is m itself.
 
 Peak search
 -----------
@@ -251,7 +252,8 @@ candidates have the same lag. The record is then:
    * - [47:40]
      - level
      - the smallest of the four M as a logarithm: the position of its leading one in bits [7:3] and
-       the three bits below that one in bits [2:0] (0 when M is 0)
+       the three bits below that one in bits [2:0], with zeros below bit 0 (M = 5 gives 0x12, and
+       M = 0 gives 0)
    * - [63:48]
      - sequence
      - count of records posted since the core reset, the first record carrying 1, modulo 2^16
