@@ -6,18 +6,18 @@ module rumilly_peak_list (
     input  logic        clear,
     input  logic        insert,
     input  logic        pop,
-    input  logic [40:0] new_key,
+    input  logic [31:0] new_key,
     input  logic [31:0] new_value,
-    output logic [40:0] head_key,
+    output logic [31:0] head_key,
     output logic [31:0] head_value
 );
 
-    logic [7:0][40:0] key;
+    logic [7:0][31:0] key;
     logic [7:0][31:0] value;
     logic [7:0]       above;
-    logic [7:0][40:0] key_previous;
+    logic [7:0][31:0] key_previous;
     logic [7:0][31:0] value_previous;
-    logic [7:0][40:0] key_next;
+    logic [7:0][31:0] key_next;
     logic [7:0][31:0] value_next;
     logic [7:0]       above_previous;
 

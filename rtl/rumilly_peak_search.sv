@@ -34,15 +34,15 @@ module rumilly_peak_search #(
 
     logic                         key_valid;
     logic                         key_last;
-    logic [LANES-1:0][40:0]       key;
+    logic [LANES-1:0][31:0]       key;
     logic [LANES-1:0][31:0]       key_value;
 
-    logic [LANES-1:0][40:0]       head_key;
+    logic [LANES-1:0][31:0]       head_key;
     logic [LANES-1:0][31:0]       head_value;
     logic [LANES-1:0]             wins;
     logic [LANES-1:0]             best;
     logic [LANES-1:0]             pop;
-    logic [40:0]                  winner_key;
+    logic [31:0]                  winner_key;
     logic [31:0]                  winner_value;
 
     logic                         merge_start;
@@ -51,7 +51,7 @@ module rumilly_peak_search #(
     logic                         merge_load;
     logic [2:0]                   rank;
     logic [1:0]                   window_index;
-    logic [40:0]                  merge_key;
+    logic [31:0]                  merge_key;
     logic [31:0]                  merge_value;
 
     // input registers
@@ -77,8 +77,8 @@ module rumilly_peak_search #(
         key_valid <= input_valid;
         key_last <= input_last;
         for (int i = 0; i < LANES; i++) begin
-            key[i][40:9] <= 32'($signed(input_value[i][15:0]) * $signed(input_value[i][15:0]))
-                          + 32'($signed(input_value[i][31:16]) * $signed(input_value[i][31:16]));
+            key[i][31:9] <= 23'($signed(input_value[i][15:0]) * $signed(input_value[i][15:0])
+                                + $signed(input_value[i][31:16]) * $signed(input_value[i][31:16]));
             key[i][8:0] <= ~input_lag[i];
         end
         key_value <= input_value;
@@ -122,7 +122,7 @@ module rumilly_peak_search #(
         winner_key = '0;
         winner_value = '0;
         for (int i = 0; i < LANES; i++) begin
-            winner_key = winner_key | ({41{best[i]}} & head_key[i]);
+            winner_key = winner_key | ({32{best[i]}} & head_key[i]);
             winner_value = winner_value | ({32{best[i]}} & head_value[i]);
         end
     end
@@ -175,7 +175,7 @@ module rumilly_peak_search #(
     assign store_data = {merge_key[31:9], ~merge_key[8:0], merge_value};
     assign top_window = {POLARIZATION[0], window_index};
     assign top_lag = ~merge_key[8:0];
-    assign top_magnitude = merge_key[40:9];
+    assign top_magnitude = {9'd0, merge_key[31:9]};
 
     assign busy = in_last || input_last || key_last || merge_start || merge_load || store_request;
 

@@ -53,14 +53,19 @@ def model_acquisitions():
 
 # values of one window
 
+# The lists rank on m[22:0], which the plan shows to be m for every output of the transform, so
+# no part here goes beyond 1,448 (m below 2^22).
+LIMIT = 1448
+
+
 def uniform_values(rng):
-    return [rng.getrandbits(32) for _ in range(512)]
+    return [pack(rng.randint(-LIMIT, LIMIT), rng.randint(-LIMIT, LIMIT)) for _ in range(512)]
 
 
 def tied_values(rng):
     # many equal magnitudes: 25 k^2 from (3, 4), (4, 3), (5, 0) and (0, 5) with all signs
     shapes = [(3, 4), (4, 3), (5, 0), (0, 5)]
-    scales = rng.sample([1, 2, 7, 100, 1000, 6553], 3)
+    scales = rng.sample([1, 2, 7, 100, 200, 289], 3)
     values = []
     for _ in range(512):
         real, imag = rng.choice(shapes)
@@ -70,7 +75,7 @@ def tied_values(rng):
 
 
 def flat_values(rng):
-    scale = rng.choice([1, 300, 6553])
+    scale = rng.choice([1, 100, 289])
     values = []
     for _ in range(512):
         real, imag = rng.choice([(3, 4), (4, 3), (5, 0), (0, 5)])
@@ -83,15 +88,15 @@ def zero_values(rng):
 
 
 def extreme_values(rng):
-    parts = [-32768, 32767, -32767, 0, 1, -1]
+    parts = [-LIMIT, LIMIT, 1 - LIMIT, 0, 1, -1]
     return [pack(rng.choice(parts), rng.choice(parts)) for _ in range(512)]
 
 
 def peaky_values(rng):
     values = [pack(rng.randint(-300, 300), rng.randint(-300, 300)) for _ in range(512)]
-    strong = pack(rng.randint(-20000, 20000), rng.randint(-20000, 20000))
+    strong = pack(rng.randint(-LIMIT, LIMIT), rng.randint(-LIMIT, LIMIT))
     for lag in rng.sample(range(512), 12):
-        values[lag] = strong if rng.random() < 0.5 else pack(rng.randint(-20000, 20000), 0)
+        values[lag] = strong if rng.random() < 0.5 else pack(rng.randint(-LIMIT, LIMIT), 0)
     return values
 
 
