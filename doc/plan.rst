@@ -275,7 +275,7 @@ between stages, the pipeline drain before the next stage may read; the plan allo
    * - step, per window
      - cycles at 2 butterflies
    * - load 512 points, one bank word a cycle
-     - 64, hidden behind the previous window's last stage after window 0
+     - 64 + 3
    * - forward transform, 9 stages
      - 9 x (128 + L)
    * - pilot multiply, 2 bins a cycle
@@ -285,9 +285,16 @@ between stages, the pipeline drain before the next stage may read; the plan allo
    * - list merge
      - overlaps the next window
 
-With L = 12, four windows take 4 x (1,260 + 268 + 1,260) + 64 = 11,216 cycles, and the estimator and
-record at most 300 more, against the specification's 13,000 from capture done to record posted. At one
-butterfly the stages take 256 + L and the total is about 21,800 against the scaled bar of 26,000.
+The engine reaches L = 9 (137 cycles a stage, 264 for the pilot multiply), so a window takes 2,801
+cycles with the load and the pass hand-overs, four windows 11,204, and the estimator and record at
+most 300 more: about 11,500 against the specification's 13,000 from capture done to record posted.
+At one butterfly a window takes 5,361 cycles and the total is about 21,750 against the scaled bar of
+26,000.
+
+The next window's load cannot overlap the last inverse stage. The loader writes bank 0, and a window
+makes 18 bank-to-bank passes (9 forward, the multiply and 8 inverse), an even number, so the last
+inverse stage reads bank 0 as well. Loading into the other bank and starting the next forward
+transform there would save about 200 cycles an acquisition, which the budget does not need.
 The count runs from the core cycle in which control sees all four done levels to the cycle in which
 ``est_valid`` rises, and software reads it in the CYCLES register.
 
