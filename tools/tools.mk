@@ -1,0 +1,18 @@
+# Team tools and their options
+
+THREADS := 8
+
+# Versions go into every stage's stamp, so a new tool redoes the stages it runs.
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1) $(shell laypnr -version 2>/dev/null | head -1)
+
+# synthesis: OUTPUT_DIR RTL_FILES..
+SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# the synthesis log's line with cells, area and slack: LOG
+synthesis_summary = grep -h "FLOW-040" $(1)
+
+# a script run to its end on a pinned number of threads
+RUN_LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# one layout stage, flow/STAGE.tcl, under the checks of tools/run_stage.tcl: STAGE RECORD
+run_stage = STAGE=$(1) laypnr --no-guess --run-record $(2) -exit -no_splash -threads $(THREADS) tools/run_stage.tcl
