@@ -1,0 +1,71 @@
+# Rumilly-PTA: synthesis through detailed placement
+
+DESIGN := rumilly_pta
+BUILD ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+include tools/tools.mk
+
+SETTINGS := flow/settings.tcl
+LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD))
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place check-floorplan check-floorplan-bad clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stamp holds the content hash of its stage's inputs and is rewritten only when that changes,
+# so a stage is redone for new content, never for a new date.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(THREADS)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# synthesis
+$(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SETTINGS) constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/logs
+	$(SYNTHESIZE) $(BUILD) $(RTL_FILES) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@$(call synthesis_summary,$(BUILD)/logs/synth.log) || true
+
+synth: $(BUILD)/synth.v
+
+# layout stages, each from the checkpoint before it
+define layout_stage
+$(BUILD)/stamps/$(1): flow/$(1).tcl $(SETTINGS) constraints/func.sdc tools/tools.mk tools/run_stage.tcl $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	@mkdir -p $(BUILD)/logs
+	$$(LAYOUT_ENV) $$(call run_stage,$(1),$(BUILD)/logs/$(1).json) > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pdn.odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
+$(eval $(call layout_stage,place,$(BUILD)/scan_stitch.odb))
+
+# floorplan and scan targets, at the floorplan and on the placed design
+check_def = $(LAYOUT_ENV) CHECK_DEF=$(1) $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(2) 2>&1; status=$$?; \
+    grep -E "^(pass|FAIL|note|check_floorplan)" $(2) || tail -5 $(2); exit $$status
+
+check-floorplan: $(BUILD)/place.odb
+	@$(call check_def,$(BUILD)/floorplan.def,$(BUILD)/logs/check_floorplan.log)
+	@$(call check_def,$(BUILD)/place.def,$(BUILD)/logs/check_place.log)
+
+# The same check must reject a layout whose macros, pins and M7 metal break the plan.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/logs
+	@if ($(call check_def,tests/cases/check_floorplan/bad_floorplan.def,$(BUILD)/logs/check_bad.log)); then \
+	    echo "check_floorplan passed a bad layout"; exit 1; \
+	else echo "check_floorplan rejected the bad layout, as it should"; fi
+
+clean:
+	rm -rf $(BUILD)
