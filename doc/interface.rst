@@ -103,8 +103,9 @@ zero data.
 WSTRB matters only for the pilot store, where a byte whose strobe is low keeps its old value. Register
 writes act on the whole word, whatever WSTRB says.
 
-No transfer is accepted while either the AXI slave or the core is in reset. A transfer accepted
-before the core enters reset completes with SLVERR.
+No transfer is accepted while either the AXI slave or the core is in reset, in the sense of the
+synchronized reset that the design plan describes. A transfer accepted before the core enters reset
+completes with SLVERR. BRESP[0] and RRESP[0] are always 0.
 
 Register map
 ------------
@@ -139,8 +140,8 @@ Register map
    * - 0x014
      - CYCLES
      - R
-     - [15:0] core cycles of the last completed acquisition from capture done to record posted,
-       saturating at 65,535
+     - [15:0] core cycles of the last completed acquisition, from the cycle in which control sees
+       capture done to the cycle in which ``est_valid`` rises, saturating at 65,535
    * - 0x018
      - RECORD_LO
      - R
@@ -219,14 +220,18 @@ Contention and ordering
      - the engine's write takes the port first and the read waits; the read returns the word as it
        stands in the cycle it is served, so reading the page that the running acquisition writes gives
        old or new entries, word by word
-   * - IRQ_STATUS write-one-to-clear in the cycle an acquisition ends
-     - the bit stays set
+   * - IRQ_STATUS write-one-to-clear while an acquisition ends
+     - a write clears the bit only if it was already set when the write was accepted, so an end that
+       comes during the transfer always leaves the bit set
    * - a record posted while the previous one waits
      - cannot happen, START is refused while a record waits
    * - transfer during core reset
      - not accepted; one accepted before the reset completes with SLVERR
    * - ``axi_aresetn`` during an acquisition
      - the acquisition continues and posts its record; IRQ_ENABLE and ``irq`` are cleared
+   * - ``axi_aresetn`` during a transfer
+     - the response is dropped; a write that the core has already taken (a register or a pilot
+       read-modify-write) completes in the core
 
 Peak store pages
 ----------------

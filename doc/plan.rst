@@ -307,10 +307,12 @@ when both edge samples are high. The four lanes' strobes of one period are assum
 of each other at the pins.
 
 Each lane flips a strobe toggle at every event and a heartbeat toggle every 8 lane cycles. Control
-sees both through ``rumilly_sync``. It counts a lane as running once it has seen two heartbeat
-changes since its own reset, and until then it takes no strobe event from that lane. A lane whose
-clock stopped through a core reset may flip its strobe toggle when the clock returns; that flip
-comes before its second heartbeat change and is not taken as an event.
+sees both through ``rumilly_sync``. It counts a lane as running 7 core cycles after it has seen the
+second heartbeat change since its own reset, and until then it takes no strobe event from that lane.
+A lane whose clock stopped through a core reset can show two false heartbeat changes and a flip of
+its strobe toggle when the clock returns: its old toggle value appears once the core leaves reset,
+and the lane's own reset clears it again a few lane cycles later. The 7 cycles cover that lane
+reset, so neither flip is taken as a strobe.
 
 After START, control keeps one live event per lane. An event stays live for 10 core cycles after the
 cycle in which control sees it (W, 9.4 ns), and a newer event of the same lane replaces it. The set
@@ -326,7 +328,14 @@ lane returns a start toggle; control ends the acquisition with an alignment erro
 events it sees are more than W apart.
 
 A lane whose clock or strobe is missing leaves capture unfinished. Control ends the acquisition with
-a timeout error, and posts no record, when capture is not done 2,048 core cycles after START.
+a timeout error, and posts no record, when capture is not done 2,048 core cycles after START. Control
+checks the alignment of the starts only once all four have been seen, so a lane that never starts
+also ends in a timeout.
+
+ABORT ends an acquisition in any state before the estimator has been told to compute. The loaders,
+engines and peak searches are cleared for one cycle, so the aborted page can be partly written. An
+ABORT that arrives after that point is ignored and the record is posted, because the record already
+holds its sequence number.
 
 Clocks, modes and resets
 ------------------------
@@ -385,5 +394,8 @@ the core domain's reset, as a level across the timed boundary.
        progress continues and posts its record.
      - 8 ``axi_clk`` cycles
 
-After ``core_rst_n`` rises, the first transfer is accepted once the core domain has left reset, at
-most 6 ``core_clk`` cycles later; after ``axi_aresetn`` rises, at most 4 ``axi_clk`` cycles later.
+A domain is in reset while its synchronized reset is asserted, which begins two to three of its
+clock edges after the reset pin falls and ends four to five edges after it rises. A transfer can
+therefore still be accepted, and complete, in the first edges after a reset pin falls. After
+``core_rst_n`` rises, the first transfer is accepted at most 8 ``core_clk`` cycles later, and after
+``axi_aresetn`` rises at most 6 ``axi_clk`` cycles later.
