@@ -69,3 +69,35 @@ check-floorplan-bad:
 
 clean:
 	rm -rf $(BUILD)
+
+# reference model, unit benches and the top-level bench
+.PHONY: model-test unit bench bench-simulator equivalence early function ci
+
+model-test:
+	python3 model/test_model.py
+
+unit:
+	SIMULATOR='$(SIMULATOR_RUN)' tests/unit/peak/run.sh build/unit/peak
+	SIMULATOR='$(SIMULATOR_RUN)' tests/unit/ctrl/run.sh build/unit/ctrl
+	$(MAKE) -C tests/unit/fft all simulator BUILD=$(abspath build/unit/fft) SIMULATE_TB='$(SIMULATE_TB)'
+
+bench:
+	tests/run_bench.sh
+
+bench-simulator: bench
+	tools/run_bench_simulator.sh
+
+# the placed netlist against the RTL
+equivalence: $(BUILD)/place.odb
+	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place.v $(BUILD)/synth_stages $(RTL_FILES) \
+	    > $(BUILD)/logs/equivalence.log 2>&1; status=$$?; grep -E "Verdict" $(BUILD)/logs/equivalence.log; test $$status = 0
+
+# sign-off's constraint and tap checks on the placed design, and its function checks
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/signoff/$(DESIGN).early
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).function
+
+# what every landing must pass
+ci: model-test function place check-floorplan check-floorplan-bad equivalence early

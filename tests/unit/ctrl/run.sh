@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit runs of lane capture, acquisition control and the AXI registers, in Verilator and in the
-# four-state simulator whose command SIMULATE gives (it takes -f FILES --top TOP +PLUSARGS)
+# four-state simulator whose command SIMULATOR gives (it takes -f FILES --top TOP +PLUSARGS)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -34,13 +34,13 @@ for test in "${tests[@]}"; do
     fi
 done
 
-if [ -z "${SIMULATE:-}" ]; then
-    echo "four-state runs: FAIL, SIMULATE is not set"
+if [ -z "${SIMULATOR:-}" ]; then
+    echo "four-state runs: FAIL, SIMULATOR is not set"
     failed=1
 else
     for test in "${tests[@]}"; do
         log="$work/four_state_$test.log"
-        $SIMULATE -f "$files" --top ctrl_tb "+test=$test" > "$log" 2>&1 || true
+        $SIMULATOR -f "$files" --top ctrl_tb "+test=$test" > "$log" 2>&1 || true
         if grep -q "^UNIT PASS $test" "$log"; then
             echo "four-state $test: pass"
         else
