@@ -89,7 +89,7 @@
       "+test=errors +seed=7",
       "+test=core_reset +seed=8",
       "+test=axi_reset +seed=9",
-      "+test=random_reset +seed=10"
+      "+test=random_reset +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/plan.rst",
