@@ -2,6 +2,7 @@
 """Write the testbench's acquisition cases into tests/cases/<case>/."""
 
 import argparse
+import random
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -29,6 +30,33 @@ class Case:
     frequency: float = 0.0
     noise_seed: int = 0
     constant: dict = field(default_factory=dict)
+    noise_only: dict = field(default_factory=dict)
+    echoes: dict = field(default_factory=dict)
+    rotated_from: str = ""
+    rotation: int = 0
+
+
+# Multipath: each window holds eight echoes of equal amplitude. All eight of a window share their
+# parity and their half of the lag range, so they go to one of the engine's insertion lists and
+# that list alone supplies the whole top eight. Each lane's two windows get a list and a first lag.
+ECHO_OFFSETS = (0, 2, 34, 66, 98, 130, 162, 194)
+ECHO_WINDOWS = {
+    "xi": ((0, 12), (2, 6)),
+    "xq": ((1, 40), (3, 58)),
+    "yi": ((3, 20), (1, 0)),
+    "yq": ((2, 30), (0, 50)),
+}
+
+
+def echo_lags(insertion_list, base):
+    first = 256 * (insertion_list // 2) + insertion_list % 2 + base
+    return tuple(first + offset for offset in ECHO_OFFSETS)
+
+
+def echo_periods(lane):
+    """The echo lags of each of the lane's four periods; a period that feeds no window repeats the one before."""
+    first, second = (echo_lags(*window) for window in ECHO_WINDOWS[lane])
+    return (first, first, second, second) if lane.endswith("i") else (first, first, first, second)
 
 
 CASES = [
@@ -52,16 +80,59 @@ CASES = [
     Case("disagree", "XQ and YI change delay and amplitude after two periods",
          {"xi": 60, "xq": (62, 62, 69, 69), "yi": (80, 80, 85, 85), "yq": 81}, pilot_seed=8,
          amplitude={"xi": 5.0, "xq": (3.0, 3.0, 6.0, 6.0), "yi": (6.0, 6.0, 3.0, 3.0), "yq": 5.0}),
+    Case("noise_rot1", "noise with lane word n taken from word (n + 32) mod 128, as captured from one period later",
+         {}, pilot_seed=4, rotated_from="noise", rotation=1),
+    Case("disagree_rot1", "disagree with lane word n taken from word (n + 32) mod 128, as captured from one period later",
+         {}, pilot_seed=8, rotated_from="disagree", rotation=1),
+    Case("echoes", "eight equal echoes in every window, all in one insertion list, which changes with the window",
+         {}, pilot_seed=9, amplitude=1.0, echoes={lane: echo_periods(lane) for lane in model.LANES}),
+    Case("faint", "XQ carries converter noise only, so its strongest lag is a few units of m",
+         {"xi": 71, "xq": None, "yi": 404, "yq": 402}, pilot_seed=12, noise_seed=12,
+         noise_only={"xq": 0.3}),
+    Case("dead", "YI stuck at zero, so all its lags tie at m = 0 and the level is 0",
+         {"xi": 33, "xq": 35, "yi": None, "yq": 301}, pilot_seed=13, constant={"yi": 0}),
+    Case("loud", "every lane at full scale and the pilot spectrum at 4 times the power rule",
+         {"xi": 450, "xq": 452, "yi": 129, "yq": 126}, pilot_seed=14, pilot_over_scale=4.0,
+         amplitude=7.0),
 ]
+
+CASES_BY_NAME = {case.name: case for case in CASES}
+
+
+def echo_samples(pilot, periods, amplitude, component):
+    samples = []
+    for i in range(model.SAMPLES_PER_LANE):
+        lags = periods[i // model.POINTS]
+        value = amplitude * sum(pilot[(i - lag) % model.POINTS] for lag in lags)
+        level = value.real if component == "i" else value.imag
+        samples.append(min(max(model.round_half_away(level), model.SAMPLE_MIN), model.SAMPLE_MAX))
+    return samples
+
+
+def noise_samples(sigma, seed):
+    generator = random.Random(seed)
+    return [min(max(model.round_half_away(generator.gauss(0.0, sigma)), model.SAMPLE_MIN), model.SAMPLE_MAX)
+            for _ in range(model.SAMPLES_PER_LANE)]
 
 
 def case_inputs(case):
+    if case.rotated_from:
+        lanes, pilot_words = case_inputs(CASES_BY_NAME[case.rotated_from])
+        shift = case.rotation * model.POINTS
+        return {lane: samples[shift:] + samples[:shift] for lane, samples in lanes.items()}, pilot_words
+
     pilot = model.make_pilot(case.pilot_seed, case.pilot_repeat)
     pilot_words = model.pilot_axi_words(pilot, case.pilot_over_scale)
-    lanes = model.make_lane_samples(pilot, case.delays, case.amplitude, case.noise,
-                                    case.phase, case.frequency, case.noise_seed)
+    if case.echoes:
+        lanes = {lane: echo_samples(pilot, case.echoes[lane], case.amplitude, lane[-1]) for lane in model.LANES}
+    else:
+        delays = {lane: delay if delay is not None else 0 for lane, delay in case.delays.items()}
+        lanes = model.make_lane_samples(pilot, delays, case.amplitude, case.noise,
+                                        case.phase, case.frequency, case.noise_seed)
     for lane, value in case.constant.items():
         lanes[lane] = [value] * model.SAMPLES_PER_LANE
+    for lane, sigma in case.noise_only.items():
+        lanes[lane] = noise_samples(sigma, case.noise_seed)
     return lanes, pilot_words
 
 
@@ -84,11 +155,12 @@ def format_value(value):
     return f"{value:g}" if isinstance(value, float) else str(value)
 
 
-def meta_text(case, acquisition):
-    record = acquisition.record
+def input_lines(case):
+    """How the lanes and the pilot were made."""
+    if case.rotated_from:
+        return [f"rotation of {case.rotated_from} by {case.rotation} pilot period(s)"]
+
     lines = [
-        f"case {case.name}",
-        f"description {case.description}",
         f"pilot_seed {case.pilot_seed}",
         f"pilot_repeat {case.pilot_repeat}",
         f"pilot_over_scale {format_value(case.pilot_over_scale)}",
@@ -96,6 +168,12 @@ def meta_text(case, acquisition):
     for lane in model.LANES:
         if lane in case.constant:
             lines.append(f"delay {lane} none, constant sample {case.constant[lane]}")
+        elif lane in case.noise_only:
+            lines.append(f"delay {lane} none, noise only, sigma {format_value(case.noise_only[lane])}"
+                         f" seed {case.noise_seed}")
+        elif case.echoes:
+            for period, lags in enumerate(case.echoes[lane]):
+                lines.append(f"echoes {lane} period {period} {format_value(lags)}")
         else:
             lines.append(f"delay {lane} {format_value(case.delays[lane])}")
     amplitude = case.amplitude
@@ -103,10 +181,22 @@ def meta_text(case, acquisition):
         for lane in model.LANES:
             lines.append(f"amplitude {lane} {format_value(amplitude[lane])}")
     else:
-        lines.append(f"amplitude {format_value(amplitude)}")
+        lines.append(f"amplitude {format_value(amplitude)}{' each echo' if case.echoes else ''}")
     lines += [
         f"noise {format_value(case.noise)} seed {case.noise_seed}",
         f"carrier phase {format_value(case.phase)} rad, frequency {format_value(case.frequency)} cycles a symbol",
+    ]
+    return lines
+
+
+def meta_text(case, acquisition):
+    record = acquisition.record
+    lines = [
+        f"case {case.name}",
+        f"description {case.description}",
+    ]
+    lines += input_lines(case)
+    lines += [
         "lags " + " ".join(f"{lane} {record.lags[lane]}" for lane in model.LANES),
         f"record {record.word():016x}",
         f"timing {record.timing} xy_skew {record.xy_skew} iq_skew_x {record.iq_skew_x}"

@@ -241,6 +241,50 @@ class Estimator(ExpectationMixin, unittest.TestCase):
             self.expect_rank_zero_lags(acquisition, {0: 0, 1: 3})
 
 
+class BenchCases(unittest.TestCase):
+
+    def test_echoes_fill_one_list_per_window(self):
+        acquisition, _, _ = run_case("echoes")
+        lane_periods = CASES["echoes"].echoes
+        for window, (lane, first) in enumerate(model.WINDOW_SOURCES):
+            with self.subTest(window=window):
+                echoes = lane_periods[lane][first // model.POINTS]
+                lags = [peak.lag for peak in acquisition.peak_lists[window]]
+                self.assertEqual(sorted(lags), sorted(echoes))
+                self.assertEqual(len({(lag % 2, lag // 256) for lag in lags}), 1)
+
+    def test_echoes_have_near_ties(self):
+        acquisition, _, _ = run_case("echoes")
+        self.assertGreater(gen_vectors.tied_entries(acquisition), 0)
+
+    def test_rotated_cases(self):
+        for name in ("noise_rot1", "disagree_rot1"):
+            with self.subTest(case=name):
+                _, lanes, pilot_words = run_case(name)
+                _, base_lanes, base_pilot = run_case(CASES[name].rotated_from)
+                self.assertEqual(pilot_words, base_pilot)
+                for lane in model.LANES:
+                    words = model.words_from_samples(lanes[lane])
+                    base_words = model.words_from_samples(base_lanes[lane])
+                    self.assertEqual(words, [base_words[(n + 32) % 128] for n in range(128)])
+
+    def test_level_extremes(self):
+        dead, _, _ = run_case("dead")
+        self.assertEqual(dead.record.levels["yi"], 0)
+        self.assertEqual(dead.record.level, 0)
+        faint, _, _ = run_case("faint")
+        self.assertLess(faint.record.levels["xq"], 32)
+        self.assertEqual(faint.record.level, model.level_code(faint.record.levels["xq"]))
+        loud, _, _ = run_case("loud")
+        self.assertGreaterEqual(loud.record.level >> 3, 16)
+
+    def test_level_mantissa_bits_take_both_values(self):
+        levels = [run_case(case.name)[0].record.level for case in gen_vectors.CASES]
+        for bit in range(3):
+            with self.subTest(bit=bit):
+                self.assertEqual({level >> bit & 1 for level in levels}, {0, 1})
+
+
 class CommittedCases(unittest.TestCase):
 
     def test_cases_match_model(self):

@@ -11,6 +11,7 @@ module rumilly_pta_tb;
     localparam int  CORE_RELEASE_CYCLES = 8;
     localparam int  AXI_RELEASE_CYCLES = 6;
     localparam int  CAPTURE_TIMEOUT_CYCLES = 2048;
+    localparam int  WINDOW_CYCLES = 2801;
 
     // Register map
     localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -45,7 +46,7 @@ module rumilly_pta_tb;
 
     // Cases written by the model
     localparam int CASE_SLOTS = 20;
-    localparam int BASE_CASES = 8;
+    localparam int BASE_CASES = 12;
 
     // DUT ports
     logic        core_clk = 1'b0;
@@ -722,6 +723,10 @@ module rumilly_pta_tb;
         names[5] = "ties";
         names[6] = "saturate";
         names[7] = "disagree";
+        names[8] = "echoes";
+        names[9] = "faint";
+        names[10] = "dead";
+        names[11] = "loud";
         for (int index = 0; index < BASE_CASES; index++) begin
             load_case(names[index], -1, 0, slot);
             if (slot < 0)
@@ -1027,13 +1032,18 @@ module rumilly_pta_tb;
     endfunction
 
     // Compares the taken record with each legal start strobe and returns the matching rotation.
-    task automatic check_record(input logic [63:0] record, input string what, output int rotation);
+    // Rotated cases can share their record, so a start that the capture timing names is the only
+    // one compared.
+    task automatic check_record(input logic [63:0] record, input string what, input int timed,
+                                output int rotation);
         int slot;
         bit missing;
         logic [63:0] expected;
         rotation = -1;
         missing = 1'b0;
         for (int period = acquisition_first; period <= acquisition_last; period++) begin
+            if (timed >= 0 && period - acquisition_first != timed)
+                continue;
             slot = expected_slot(acquisition_case, period - acquisition_first);
             if (slot < 0) begin
                 missing = 1'b1;
@@ -1056,13 +1066,17 @@ module rumilly_pta_tb;
 
     // Capture of a start on the given period ends 128 lane cycles after its latest strobe. Control
     // sees the four done levels a few cycles later, and CYCLES counts from there to est_valid.
-    function automatic real capture_margin(input int period, input int cycles);
+    function automatic real capture_end(input int period);
         real predicted;
         predicted = 0.0;
         for (int lane = 0; lane < 4; lane++)
             if (lane_strobe_at(lane, period) + 128.0 * lane_period_ns[lane] > predicted)
                 predicted = lane_strobe_at(lane, period) + 128.0 * lane_period_ns[lane];
-        return valid_rise_ns - real'(cycles) * core_period_ns - predicted;
+        return predicted;
+    endfunction
+
+    function automatic real capture_margin(input int period, input int cycles);
+        return valid_rise_ns - real'(cycles) * core_period_ns - capture_end(period);
     endfunction
 
     // The strobe on which the capture started, estimated from the time the record was posted.
@@ -1071,10 +1085,7 @@ module rumilly_pta_tb;
         real predicted;
         done_ns = valid_rise_ns - real'(cycles) * core_period_ns;
         for (int period = acquisition_first - 2; period <= acquisition_last + 2; period++) begin
-            predicted = 0.0;
-            for (int lane = 0; lane < 4; lane++)
-                if (lane_strobe_at(lane, period) + 128.0 * lane_period_ns[lane] > predicted)
-                    predicted = lane_strobe_at(lane, period) + 128.0 * lane_period_ns[lane];
+            predicted = capture_end(period);
             $display("  start on period %0d (expected %0d to %0d) would end capture %0.1f ns before control saw it",
                      period, acquisition_first, acquisition_last, done_ns - predicted);
         end
@@ -1113,6 +1124,7 @@ module rumilly_pta_tb;
         logic [31:0] low;
         logic [31:0] high;
         int rotation;
+        int timed;
         int cycles;
         bit margin_seen;
         peak_slot = -1;
@@ -1130,7 +1142,12 @@ module rumilly_pta_tb;
             fail($sformatf("%s: CYCLES 0x%08h has bits above 15", what, value));
         read_register(RECORD_LO_ADDRESS, low, what);
         read_register(RECORD_HI_ADDRESS, high, what);
-        check_record({high, low}, {what, ": RECORD_LO and RECORD_HI"}, rotation);
+        timed = -1;
+        if (acquisition_first >= 0)
+            for (int period = acquisition_first; period <= acquisition_last; period++)
+                if (capture_margin(period, cycles) > 0.0 && capture_margin(period, cycles) < 12.0)
+                    timed = period - acquisition_first;
+        check_record({high, low}, {what, ": RECORD_LO and RECORD_HI"}, timed, rotation);
         if (!irq_already_cleared) begin
             write_expect(IRQ_STATUS_ADDRESS, 32'h0, 4'hf, OKAY, {what, ": IRQ_STATUS write of 0"});
             read_expect(IRQ_STATUS_ADDRESS, 32'h1, 32'hffff_ffff, OKAY, {what, ": IRQ_STATUS after a write of 0"});
@@ -1254,7 +1271,7 @@ module rumilly_pta_tb;
     // Sustained workload: every case back to back, each page read while the next acquisition
     // fills the other one, est_ready sometimes held back.
     task automatic test_workload();
-        string order [10];
+        string order [14];
         int slot;
         int previous_slot;
         int previous_page;
@@ -1266,16 +1283,20 @@ module rumilly_pta_tb;
         order[4] = "noise";
         order[5] = "wrap";
         order[6] = "ties";
-        order[7] = "saturate";
-        order[8] = "disagree";
-        order[9] = "disagree";
+        order[7] = "echoes";
+        order[8] = "saturate";
+        order[9] = "faint";
+        order[10] = "disagree";
+        order[11] = "disagree";
+        order[12] = "dead";
+        order[13] = "loud";
         power_on();
         enable_irq();
         ready_mode = 1;
         ready_delay_max = 30;
         previous_slot = -1;
         previous_page = 0;
-        for (int index = 0; index < 10; index++) begin
+        for (int index = 0; index < 14; index++) begin
             slot = find_case(order[index]);
             if (slot < 0)
                 continue;
@@ -1312,6 +1333,49 @@ module rumilly_pta_tb;
             lane_skew_ns[lane] = late[lane] ? spread_ns - core_period_ns * 1.01 : 0.0;
     endtask
 
+    // Peak reads of a complete page, at random gaps, around the list merge that ends each window,
+    // where the engine writes the peak store. The merges are placed from the capture end and the
+    // cycles a window takes. A read that meets the writes waits and must still return its word.
+    int peak_reads_waited = 0;
+
+    task automatic read_through_merges(input int page, input int slot, input string what);
+        real from_ns;
+        real to_ns;
+        real latency [$];
+        real quickest;
+        logic [31:0] value;
+        logic [63:0] expected;
+        int outcome;
+        int word;
+        int half;
+        for (int window = 0; window < 4; window++) begin
+            from_ns = capture_end(acquisition_first) + real'((window + 1) * WINDOW_CYCLES - 100) * core_period_ns;
+            to_ns = capture_end(acquisition_last) + real'((window + 1) * WINDOW_CYCLES + 150) * core_period_ns;
+            wait_until(from_ns);
+            while (now_ns() < to_ns) begin
+                word = random_below(64);
+                half = random_below(2);
+                axi_read(PEAK_ADDRESS + 12'((page * 64 + word) * 8 + half * 4), value, outcome);
+                latency.push_back(now_ns() - last_accept_ns);
+                expected = case_peaks[slot][word];
+                if (outcome != OKAY || value !== expected[32 * half +: 32])
+                    fail($sformatf("%s: page %0d word %0d %s half read near window %0d's merge gave 0x%08h (%s), expected 0x%08h",
+                                   what, page, word, half ? "high" : "low", window, value, outcome_name(outcome),
+                                   expected[32 * half +: 32]));
+                axi_cycles(random_below(4));
+            end
+        end
+
+        // a read that waited takes at least one axi_clk cycle longer than the quickest
+        quickest = 1.0e9;
+        foreach (latency[n])
+            if (latency[n] < quickest)
+                quickest = latency[n];
+        foreach (latency[n])
+            if (latency[n] > quickest + 1.5 * core_period_ns)
+                peak_reads_waited++;
+    endtask
+
     // Start swept across the strobe period, lanes skewed by 0 and by S. With a case whose periods
     // differ, the racing strobes are skipped so that the start strobe is known; with a case that
     // repeats every period, the strobes race the command and either start must give its record.
@@ -1319,6 +1383,8 @@ module rumilly_pta_tb;
         int points;
         int slot;
         int peak_slot;
+        int previous_slot;
+        int previous_page;
         bit [3:0] late;
         real offset;
         string what;
@@ -1328,6 +1394,8 @@ module rumilly_pta_tb;
         enable_irq();
         ready_mode = 1;
         ready_delay_max = 4;
+        previous_slot = -1;
+        previous_page = 0;
         for (int part = 0; part < 2; part++) begin
             slot = find_case(part == 0 ? "noise" : "skew");
             if (part == 1 && expected_slot(find_case("noise"), 1) >= 0)
@@ -1351,13 +1419,20 @@ module rumilly_pta_tb;
                     what = $sformatf("%s, START %0.2f ns after the first strobe, spread %0.2f ns, %s", case_name[slot],
                                      acquisition_phase_ns, largest_skew(lane_strobe_period[0]),
                                      suppress_near ? "racing strobes skipped" : "strobes racing");
+                    if (previous_slot >= 0)
+                        read_through_merges(previous_page, previous_slot, what);
                     finish_acquisition(1'b1, what, peak_slot);
                     if (peak_slot >= 0)
                         check_peak_page(acquisition_page, peak_slot, what);
+                    previous_slot = peak_slot;
+                    previous_page = acquisition_page;
                 end
             end
         end
         suppress_near = 1'b0;
+        $display("peak reads that waited for the engine: %0d", peak_reads_waited);
+        if (peak_reads_waited == 0)
+            fail("no peak read met the engine's writes to the peak store");
     endtask
 
     task automatic expect_running(input logic [3:0] running, input int limit_cycles, input string what);
@@ -1599,7 +1674,102 @@ module rumilly_pta_tb;
         if (after[7:0] != earlier[7:0])
             fail($sformatf("ABORT while idle changed STATUS from 0x%08h to 0x%08h", earlier, after));
 
-        acquire(slot, -1.0, "after the aborts");
+        // capture ending on the timeout
+        lanes_at_core_rate();
+        timeout_boundary();
+        acquire(slot, -1.0, "after the capture timeout boundary");
+    endtask
+
+    // The lanes stop and start again at exactly the core_clk rate, each at its own fixed phase to
+    // the core_clk edges, so that every START meets the same lane timing.
+    task automatic lanes_at_core_rate();
+        for (int lane = 0; lane < 4; lane++)
+            lane_running[lane] = 1'b0;
+        core_cycles(4);
+        @(posedge core_clk);
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_period_ns[lane] = core_period_ns;
+            lane_phase_ns[lane] = (0.15 + 0.2 * real'(lane)) * core_period_ns;
+            lane_running[lane] = 1'b1;
+        end
+        core_cycles(20);
+    endtask
+
+    // One START with the strobes held back until a single aligned strobe offset_cycles after the
+    // command. Returns 1 when the acquisition ended in a timeout and 0 when it was still running,
+    // which ABORT then ends. Both are legal near the timeout, but each must be consistent: a
+    // timeout sets IRQ_STATUS and posts no record, and a running acquisition keeps IRQ_STATUS clear.
+    task automatic capture_near_timeout(input int offset_cycles, output bit timed_out);
+        real aligned;
+        int rises;
+        int outcome;
+        logic [31:0] status;
+        logic [31:0] value;
+        string what;
+        what = $sformatf("strobe %0d core_clk cycles after START", offset_cycles);
+        rises = valid_rises;
+        for (int lane = 0; lane < 4; lane++)
+            lane_strobe_enable[lane] = 1'b0;
+        axi_write(CTRL_ADDRESS, START, 4'hf, outcome);
+        if (outcome != OKAY)
+            fail($sformatf("%s: START gave %s", what, outcome_name(outcome)));
+        acquisition_start_ns = last_accept_ns;
+        starts_since_reset++;
+
+        // The strobe decision is made a quarter lane cycle ahead of its edge, and no lane edge
+        // lies within a quarter cycle before the aligned time, so only the aligned strobe is seen.
+        aligned = acquisition_start_ns + real'(offset_cycles) * core_period_ns;
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_align_ns[lane] = aligned;
+            lane_align_period[lane] = next_align_period;
+            lane_align_request[lane]++;
+        end
+        next_align_period += 1000;
+        wait_until(aligned - 0.3 * core_period_ns);
+        for (int lane = 0; lane < 4; lane++)
+            lane_strobe_enable[lane] = 1'b1;
+
+        wait_until(acquisition_start_ns + real'(CAPTURE_TIMEOUT_CYCLES + 80) * core_period_ns);
+        read_register(STATUS_ADDRESS, status, what);
+        read_register(IRQ_STATUS_ADDRESS, value, what);
+        timed_out = !status[BUSY];
+        if (timed_out) begin
+            if (status[DONE] || !status[TIMEOUT] || status[ALIGN_ERROR] || status[ABORTED])
+                fail($sformatf("%s: STATUS 0x%08h, expected timeout alone", what, status));
+            if (value != 1)
+                fail($sformatf("%s: IRQ_STATUS 0x%08h after the timeout", what, value));
+            write_expect(IRQ_STATUS_ADDRESS, 32'h1, 4'hf, OKAY, {what, ": IRQ_STATUS clear"});
+        end else begin
+            if (value != 0 || irq !== 1'b0)
+                fail($sformatf("%s: IRQ_STATUS 0x%08h and irq %b while the acquisition runs on", what, value, irq));
+            write_expect(CTRL_ADDRESS, ABORT, 4'hf, OKAY, {what, ": ABORT"});
+            expect_abort(what, rises);
+        end
+        if (valid_rises != rises)
+            fail($sformatf("%s: a record was posted", what));
+    endtask
+
+    // Capture done in the very cycle in which the timeout falls due. One lane cycle more or less
+    // between START and the strobe moves the capture end by exactly one core cycle, so the search
+    // steps the strobe until one step ends in time and the next times out.
+    task automatic timeout_boundary();
+        int offset;
+        bit timed_out;
+        bit outcomes [int];
+        bit met;
+        offset = CAPTURE_TIMEOUT_CYCLES - 164;
+        met = 1'b0;
+        for (int probe = 0; probe < 12 && !met; probe++) begin
+            capture_near_timeout(offset, timed_out);
+            outcomes[offset] = timed_out;
+            if (verbose)
+                $display("strobe %0d core_clk cycles after START: %s", offset, timed_out ? "timeout" : "in time");
+            met = timed_out ? (outcomes.exists(offset - 1) && !outcomes[offset - 1])
+                            : (outcomes.exists(offset + 1) && outcomes[offset + 1]);
+            offset += timed_out ? -1 : 1;
+        end
+        if (!met)
+            fail("no strobe placed the capture end on the timeout");
     endtask
 
     // A write and a read presented in the same cycle: the write goes first, so the read returns
