@@ -159,7 +159,8 @@ Register map
      - RW when idle
      - conj(P[k]) for k = (address - 0x800) / 4: real part [15:0], imaginary part [31:16]
 
-Any other address, and a write to a read-only register, completes with SLVERR and changes nothing.
+Any other address, an address whose bits [1:0] are not zero, and a write to a read-only register
+complete with SLVERR and change nothing.
 Bits not listed read as 0.
 
 STATUS:

@@ -89,6 +89,12 @@ module rumilly_axi_slave #(
             to_core = pilot_space || peak_space;
             local_error = !register_space;
         end
+
+        // an address off the word grid goes no further
+        if (request_address[1:0] != 2'b00) begin
+            to_core = 1'b0;
+            local_error = 1'b1;
+        end
     end
 
     // register reads
