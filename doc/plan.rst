@@ -399,3 +399,104 @@ clock edges after the reset pin falls and ends four to five edges after it rises
 therefore still be accepted, and complete, in the first edges after a reset pin falls. After
 ``core_rst_n`` rises, the first transfer is accepted at most 8 ``core_clk`` cycles later, and after
 ``axi_aresetn`` rises at most 6 ``axi_clk`` cycles later.
+
+Floorplan
+---------
+
+The outline follows from the synthesis of the full design (run 4 of the run table): 8,506 um2 of
+standard cells and 8,411 um2 of macros (four capture buffers of 281 um2, four banks of 1,556
+um2, the pilot store of 702 um2 and the peak store of 361 um2). At the specification's 54% starting
+utilization the core needs (8,506 + 8,411) / 0.54 = 31,328 um2, and twice as tall as wide that is
+125.2 x 250.3 um on the site and row grid. The die adds a margin of 1.08 um on every side, so it is
+127.3 x 252.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - west edge, four bands of 62.6 um
+     - one lane each, XI to YQ from south to north: its 34 pins with the clock in the middle of the
+       group, a strip of 4.3 x 21.6 um next to the pins that holds the 66 capture flops, and the
+       capture buffer 10.8 um east of the pins with its pin face toward the strip
+   * - east edge
+     - the four FFT banks in one column, X in the south half and Y in the north half, pins facing
+       west toward the engines
+   * - middle
+     - the pilot store and, back to back with it, the peak store, whose pins face east toward the
+       peak search and the record port
+   * - east edge, middle
+     - ``est_*``, ``core_clk`` and ``core_rst_n``, between the two bank halves
+   * - north and south edges
+     - AXI4-Lite and ``irq``; scan ports
+
+Every macro has a halo of 2.16 um. Signals route on M2 to M7. On M7 every third track, counted from
+the block's first M7 track, carries a full-height obstruction, since the chip runs its
+equalizer-to-FEC buses there. The 256-bit bank buses cross the macros on M5 and M6.
+
+Power grid
+----------
+
+VDD and VSS run as followpins on M1 and M2, as M5 straps of 0.12 um every 5.4 um over rows and
+macros (the macros' own rails are on M4, and the M5 straps take them down), and as M6 straps of
+0.288 um every 5.4 um. The M6 straps run out to the east and west edges, where they are the block's
+supply pins and its feed points, so no current has to travel more than half the width (63 um) on
+M6. M7 carries no supply, which keeps the chip's reserved tracks clear. The static drop is held to
+3% per rail at the power of the workload run with the specification's macro powers (1.5 mW per
+64x256 and 256x64 macro, 1.0 mW per 128x64 macro); the figure is the sign-off run's, in the run
+table.
+
+Clock trees
+-----------
+
+``core_clk`` has one tree for every core register and SRAM clock pin, built from a root near the
+core's centre with LVT buffers, its wires estimated on M5 and routed on M4 to M7. The SRAM clock pins
+are taken off the tree builder's macro tree and hung on the register tree, so that they arrive with
+the flops. ``axi_clk`` has its own small tree in the north, matched to ``core_clk`` at the boundary
+registers. Each lane clock runs from its pin through the root mux to one or two buffer levels, all
+inside the lane's band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target at SS
+     - limit
+     - plan
+     - run 4
+   * - ``core_clk`` skew
+     - 80 ps
+     - 60 ps
+     - 55.0 ps
+   * - ``core_clk`` insertion
+     - 350 ps
+     - 300 ps
+     - 252.2 ps
+   * - lane clock insertion
+     - 350 ps
+     - 100 ps
+     - 155 ps at most
+   * - lane data-against-clock spread
+     - 40 ps
+     - well inside
+     - 21.2 ps at most
+
+Lane timing budget
+------------------
+
+A lane's unit interval is 470.6 ps and its data and strobe are valid 150 ps either side of each
+clock edge at the pins. A capture flop therefore sees the data change 150 ps before and 150 ps
+after its own edge, and both sides of the window are what setup and hold may spend. With the clock
+and data paths matched, setup keeps 150 - 30 (uncertainty) - t_su - OCV, and hold keeps 150 - 8 -
+t_h - OCV. With paths near 100 ps, 5% OCV on each is about 10 ps, so both keep close to 100 ps. The
+spread of data against clock within a lane must stay within 40 ps so that no flop of the lane eats
+the whole window. The per-lane margin table at SS and FF is a hand-off view.
+
+Scan
+----
+
+Sixteen chains, each within one clock domain, are stitched by placement after a first global
+placement. Eight take the core flops (about 1,500 each), one the AXI flops, four the rising-edge
+lane flops and four the falling-edge lane capture flops, which stay apart from the rising-edge ones.
+ASAP7's scan flops have only an inverted output, so the chains invert. No chain ends on a
+synchronizer's first stage. The reset synchronizers' asynchronous stages stay outside the chains,
+and in ``scan_mode`` the raw reset bypasses them. Clock gates take ``scan_en`` on their test input.

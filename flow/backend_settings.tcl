@@ -1,22 +1,34 @@
 # Rumilly-PTA back-end settings, from the clock tree to the hand-off views
 
 # clock tree
-# LVT buffers only; the root takes the largest, so the long way in from the east edge stays sharp.
+# LVT buffers only; the root takes the largest, so that the way in from the east edge stays sharp.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set core_skew_target 60
-set core_insertion_target 300
-set lane_insertion_target 100
-set lane_spread_limit 40
 set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 40
 set clock_trunk_layers M5-M6
 set clock_trunk_rule clock_trunk
-set lane_input_buffer BUFx4_ASAP7_75t_L
 
-# timing repair
+# axi_clk matched to core_clk
+set axi_delay_cell BUFx2_ASAP7_75t_L
+set axi_delay_cells_max 16
+set axi_match_tolerance 10
+
+# SRAM clock pins and the muxes' test inputs on the core_clk tree, and what a micron of wire costs
+# in picking a net for a test input
+set macro_leaf_buffer BUFx8_ASAP7_75t_L
+set tap_buffer BUFx4_ASAP7_75t_L
+set tap_ps_per_um 0.25
+
+# lane registers kept this far inside their band, and lane data matched to the lane clocks
+set lane_band_margin 2.0
+set lane_delay_cell BUFx2_ASAP7_75t_L
+set lane_delay_stages_max 10
+
+# timing repair before routing
 set setup_margin 10
-set hold_margin 15
+set hold_margin 5
 
 # global route
 # M2 and M3 lose most to cell pins and the rails' vias; M5 and M6 carry the bank buses and the
@@ -26,10 +38,17 @@ set congestion_iterations 100
 
 # detailed route
 set route_iterations 64
+set reroute_rounds 3
+
+# ECO round on extracted wires
+# Sign-off times one corner a session, where fast-corner hold reads about 4 ps worse than here.
+set eco_setup_margin 5
+set eco_hold_margin 8
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # finish
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set extraction_rules $platform_dir/rcx_patterns.rules
+# one set of fillers for each flavor, since a gap takes the implant of the cells beside it
+set filler_cells [concat {*}[lmap flavor $flavors { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
 
 # views
 set views_dir $build_dir/views
@@ -44,7 +63,7 @@ proc pin_arrivals {pin scene} {
     foreach {- clock mark rise_early rise_late fall_early fall_late} \
         [regexp -all -inline {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
         set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-        set origin [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$edge eq "rise" ? 0 : 1}]]
+        set origin [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
         foreach transition {rise fall} early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
             if {$early eq "---" || $late eq "---"} continue
             dict set found [list $clock $edge $transition] [list [expr {$early - $origin}] [expr {$late - $origin}]]
@@ -63,27 +82,31 @@ proc clock_sinks {clock} {
     return $sinks
 }
 
-# Latest arrival of the active clock edge at every sink of a clock at one corner: least, mean,
-# greatest and their spread.
+# Arrival of the active clock edge at every sink of a clock at one corner, derates included: the
+# earliest early one, the mean and the latest late one, whose difference is the skew that the
+# target bounds. Returns the three.
 proc report_clock_sinks {clock scene} {
-    set times {}
+    set early {}
+    set late {}
     foreach sink [clock_sinks $clock] {
         lassign $sink pin edge
         dict for {key value} [pin_arrivals $pin $scene] {
             lassign $key source source_edge transition
-            if {$source eq $clock && $transition eq $edge} { lappend times [lindex $value 1] }
+            if {$source ne $clock || $transition ne $edge} continue
+            lappend early [lindex $value 0]
+            lappend late [lindex $value 1]
         }
     }
-    if {![llength $times]} {
+    if {![llength $late]} {
         puts "clock $clock at $scene: no sink has a propagated arrival"
         return
     }
-    set least [tcl::mathfunc::min {*}$times]
-    set greatest [tcl::mathfunc::max {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest [tcl::mathfunc::min {*}$early]
+    set latest [tcl::mathfunc::max {*}$late]
+    set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
     puts [format "clock %-8s at %-4s: %5d sinks, insertion %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" \
-        $clock $scene [llength $times] $least $greatest $mean [expr {$greatest - $least}]]
-    list $least $mean $greatest
+        $clock $scene [llength $late] $earliest $latest $mean [expr {$latest - $earliest}]]
+    list $earliest $mean $latest
 }
 
 # Data arrival minus clock arrival at every capture flop of a lane, early and late, at one
@@ -118,10 +141,78 @@ proc report_lane_capture {lane scene} {
     tcl::mathfunc::max {*}$spreads
 }
 
-# Setup and hold at both corners, as each stage ends.
-proc report_corners {} {
-    foreach scene {slow fast} {
+# The shift mode beside the functional one, at both corners, so that repairs see the scan paths
+# and the crossings that only shift times. The functional mode must have been named func first.
+proc read_shift_mode {} {
+    global shift_sdc slow_libs fast_libs
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty $slow_libs
+    define_scene shift_fast -mode shift -liberty $fast_libs
+    read_sdc -mode shift $shift_sdc
+    set_mode func
+}
+
+# Setup and hold at each corner and mode, as each stage ends.
+proc report_corners {{scenes {slow fast shift_slow shift_fast}}} {
+    foreach scene $scenes {
         puts [format "timing at %-4s: setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps" $scene \
             [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+}
+
+# Nets named in the router's report of what it could not clear, and the nets of every pin of a
+# named instance that lies within a micron of the marker: at a macro's edge the way in of one pin
+# is often blocked by its neighbours' wires, so those give way too.
+proc nets_with_markers {report} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set names {}
+    set instances {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS}} { lappend names $name }
+        }
+        set instances [concat $instances [lmap {- name} [regexp -all -inline {inst:(\S+)} $line] { set name }]]
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line - x0 y0 x1 y1]} {
+            foreach name [lsort -unique $instances] {
+                set instance [$block findInst $name]
+                if {$instance eq "NULL"} { set instance [$block findInst [string map {\\ {}} $name]] }
+                if {$instance eq "NULL"} continue
+                foreach iterm [$instance getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+                    set box [$iterm getBBox]
+                    if {[$box xMin] / double($units) > $x1 + 1.0 || [$box xMax] / double($units) < $x0 - 1.0} continue
+                    if {[$box yMin] / double($units) > $y1 + 1.0 || [$box yMax] / double($units) < $y0 - 1.0} continue
+                    lappend names [$net getName]
+                }
+            }
+            set instances {}
+        }
+    }
+    close $file
+    lsort -unique $names
+}
+
+# Detailed route with the guides in place, then a few rounds in which the nets at each marker
+# lose their wires and are routed again: markers at a macro's pins can stay where the router kept
+# its first way in.
+proc route_and_repair {report} {
+    global route_iterations reroute_rounds signal_layers top_routing_layer
+    set bottom [lindex [split $signal_layers -] 0]
+    detailed_route -output_drc $report -droute_end_iter $route_iterations \
+        -bottom_routing_layer $bottom -top_routing_layer $top_routing_layer -verbose 1
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $reroute_rounds} {incr round} {
+        set nets [nets_with_markers $report]
+        if {![llength $nets]} break
+        puts "route: round $round routes [llength $nets] nets again: [lrange $nets 0 9]"
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_route -output_drc $report -droute_end_iter $route_iterations \
+            -bottom_routing_layer $bottom -top_routing_layer $top_routing_layer -verbose 1
     }
 }

@@ -3,10 +3,14 @@ include = "signoff/rumilly_pta.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout under judgement; -D layout=... names an earlier checkpoint while working
+[vars]
+layout = "build/rumilly_pta/final"
+
 [files]
 synth = "build/rumilly_pta/synth.v"
-def = "build/rumilly_pta/final.def"
-gds = "build/rumilly_pta/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -33,6 +37,20 @@ model = ["macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# Scan data ports are idle in the functional mode; they take the record port's budget on core_clk.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+# In shift mode every data port is timed on core_clk at 5 ns with a fifth of the period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # every port is driven by a mid-size LVT buffer and loads a few fF
 [[timing.port]]
 name = "*"
@@ -44,3 +62,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Lane events leave as toggles and the done flag as a level, and arm returns as a level, each
+# through a two-flop synchronizer of the receiving domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_capture.heartbeat_toggle", "g_lane[*].u_capture.start_toggle", "g_lane[*].u_capture.strobe_toggle", "g_lane[*].u_capture.done", "u_control.arm"]
+to = ["u_control.g_lane[*].u_*_sync.first_stage", "g_lane[*].u_capture.u_arm_sync.first_stage"]
+reason = "toggles and levels held for many cycles of the receiving clock, through rumilly_sync"
+
+# Each domain's synchronizer asserts at once and releases on its own clock; the functional mode
+# holds the scan bypass of the asynchronous stages off.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_aresetn"]
+to = ["u_core_reset_sync.*", "u_axi_reset_sync.*", "g_lane[*].u_reset_sync.*"]
+modes = ["func"]
+reason = "asynchronous assertion and synchronous release in rumilly_reset_sync, one for each domain"
+
+# The lane chains end on scan outputs that the chip reads only in shift mode, where every register
+# runs on core_clk.
+[[crossing]]
+scheme = "static"
+from = ["g_lane[*].u_capture.*", "g_lane[*].u_reset_sync.*"]
+to = ["scan_out"]
+reason = "scan chain ends, unread in the functional mode"
