@@ -10,8 +10,17 @@ set stage_checks {
     finish       {placement routed route_violations power_grid clocked timed}
     views        {}
 }
-# The SRAMs' typical views are read once for each corner, which the tool reports as a library read again.
-check_run -allow STA-1140 [dict get $stage_checks $::env(STAGE)]
+
+# Messages that do not stop a stage. The SRAMs' typical views are read once for each corner, which
+# the tool reports as a library read again, and commands without a corner take the first, the slow
+# one, as meant. The router holds no density rule; fill and the DRC deck judge density.
+set allowed {STA-1140 STA-1556 DRT-9890}
+
+# The Liberty model leaves out the crossings' set_max_delay and the hold false paths, which makes
+# it tighter than the block, never looser.
+if {$::env(STAGE) eq "views"} { lappend allowed LPN-0006 }
+
+check_run -allow $allowed [dict get $stage_checks $::env(STAGE)]
 
 # The tree builder spends skew on slack unless a bound is given.
 proc clock_tree_bound {skew} {
