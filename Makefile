@@ -5,6 +5,7 @@ BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
+include backend.mk
 
 SETTINGS := flow/settings.tcl
 LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD))

@@ -1,4 +1,4 @@
-# Clock trees: core_clk from a root at the core's center, axi_clk in the north, lane trees in their bands
+# Clock trees: core_clk from a root at the core's center, axi_clk matched to it, lane trees in their bands
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend_settings.tcl]
@@ -20,6 +20,7 @@ foreach lib $macro_libs {
     read_liberty -corner fast $lib
 }
 read_db $build_dir/place.odb
+set_mode func
 read_sdc $func_sdc
 
 source $platform_dir/setRC.tcl
@@ -47,41 +48,92 @@ proc is_buffer {inst} {
     regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
+proc pin_of {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # SRAM clock pins leave their nets while the trees are built. The builder would otherwise give the
-# macros a tree of their own and clock them far from their registers.
+# macros a tree of their own and clock them apart from their registers.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-        if {![sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} continue
+        if {$net eq "NULL" || ![$iterm isInputSignal] || ![sta::is_clock [pin_of $iterm]]} continue
         lappend macro_clock_pins [list $iterm [$net getName]]
         $iterm disconnect
     }
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins wait for the register trees"
 
+# The root muxes of axi_clk and the lane clocks pass core_clk only in test. Their core_clk inputs
+# leave the net too, or the builder hangs those trees under core_clk's and gives them its insertion.
+# The muxes keep their cells: the builder would copy them and move them to SLVT.
+set port_net [[$block findBTerm core_clk] getNet]
+set muxes {}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_register $inst] || ![$iterm isInputSignal]} continue
+    set other ""
+    foreach input [$inst getITerms] {
+        if {$input ne $iterm && [$input isInputSignal] && [sta::is_clock [pin_of $input]]} { set other $input }
+    }
+    if {$other eq ""} continue
+    lappend muxes [list $iterm $other]
+}
+foreach mux $muxes {
+    lassign $mux test_input functional_input
+    $test_input disconnect
+    [$test_input getInst] setDoNotTouch 1
+}
+puts "cts: [llength $muxes] clock muxes wait with their core_clk input open"
+
+# A lane tree must stay in its lane's band of the west edge, so the lane's registers that global
+# placement drew toward the core logic come back inside the band, at the same x. They hold the
+# lane's control and its crossings, which are bounded by set_max_delay and have room for it.
+set core [$block getCoreArea]
+set band_height [expr {double([$core dy]) / [llength $lanes]}]
+set margin [expr {round($lane_band_margin * $dbu)}]
+foreach mux $muxes {
+    set lane [lane_of_clock_pin [lindex $mux 1]]
+    if {$lane eq ""} continue
+    set low [expr {round([$core yMin] + [lsearch $lanes $lane] * $band_height) + $margin}]
+    set high [expr {round([$core yMin] + ([lsearch $lanes $lane] + 1) * $band_height) - $margin}]
+    set moved 0
+    foreach iterm [[[[[lindex $mux 0] getInst] findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_register $inst] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] >= $low && [$box yMax] <= $high} continue
+        $inst setLocation [$box xMin] [expr {min(max([$box yMin], $low), $high - [$box dy])}]
+        incr moved
+    }
+    puts "cts: lane $lane brings $moved registers back into its band"
+}
+
 # core_clk root: the largest clock buffer at the core's center, or east of the macro island
 # there, driving everything that the port drove.
-set core [$block getCoreArea]
-set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set keep_out [expr {round(($macro_halo + $pin_room) * $dbu)}]
 set clear 0
 while {!$clear} {
     set clear 1
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set halo [expr {round(($macro_halo + $pin_room) * $dbu)}]
-        if {$root_x >= [$box xMin] - $halo && $root_x <= [$box xMax] + $halo &&
-            $root_y >= [$box yMin] - $halo && $root_y <= [$box yMax] + $halo} {
-            set root_x [expr {[$box xMax] + $halo + 1}]
+        if {$root_x >= [$box xMin] - $keep_out && $root_x <= [$box xMax] + $keep_out &&
+            $root_y >= [$box yMin] - $keep_out && $root_y <= [$box yMax] + $keep_out} {
+            set root_x [expr {[$box xMax] + $keep_out + 1}]
             set clear 0
         }
     }
 }
-set port_net [[$block findBTerm core_clk] getNet]
 set root_net [odb::dbNet_create $block core_clk_root]
 $root_net setSigType CLOCK
 foreach iterm [$port_net getITerms] {
@@ -102,73 +154,330 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
     -apply_ndr none {*}[clock_tree_bound $core_skew_target]
 
-# Nets of the tree below a net, through buffers but not through gates or muxes, that drive registers.
-proc register_leaves {net} {
-    set leaves {}
+# Nets of the tree from a net down, through buffers but not through gates or muxes.
+proc tree_nets {net} {
+    set found {}
     set frontier [list $net]
     while {[llength $frontier]} {
         set frontier [lassign $frontier net]
-        set leaf 0
+        lappend found $net
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_register $inst]} {
-                set leaf 1
-            } elseif {[is_buffer $inst]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
-                }
+            if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend frontier [$output getNet] }
             }
         }
-        if {$leaf} { lappend leaves $net }
+    }
+    return $found
+}
+
+# Nets of the tree that drive registers and nothing else.
+proc register_leaves {net} {
+    set leaves {}
+    foreach tree_net [tree_nets $net] {
+        set registers 0
+        set others 0
+        foreach iterm [$tree_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_register [$iterm getInst]]} { incr registers } else { incr others }
+        }
+        if {$registers && !$others} { lappend leaves $tree_net }
     }
     return $leaves
 }
 
-proc driver_center {net} {
-    set box [[[$net getFirstOutput] getInst] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# SRAM clock pins join the leaf of their own register tree whose driver stands nearest.
-foreach entry $macro_clock_pins {
-    lassign $entry iterm net_name
-    set leaves [register_leaves [$block findNet $net_name]]
-    if {![llength $leaves]} { error "no register leaf below $net_name for [[$iterm getInst] getName]" }
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set best ""
-    foreach leaf $leaves {
-        lassign [driver_center $leaf] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+# Nets of the tree that drive buffers of register leaves: a buffer hung on one of them stands
+# where a leaf buffer of the tree would.
+proc leaf_parents {net} {
+    set leaves [lmap leaf [register_leaves $net] { $leaf getName }]
+    set parents {}
+    foreach tree_net [tree_nets $net] {
+        foreach iterm [$tree_net getITerms] {
+            if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL" && [[$output getNet] getName] in $leaves} {
+                lappend parents $tree_net
+                break
+            }
         }
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {double($best_distance) / $dbu}]]
+    return $parents
 }
 
-# trunk: every clock net that drives no register, double width and spacing on M5 and M6
-create_ndr -name $clock_trunk_rule -width [list M5:M6 *2] -spacing [list M5:M6 *2]
+proc distance {iterm inst} {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    lassign [center $inst] x y
+    expr {abs($x - $pin_x) + abs($y - $pin_y)}
+}
+
+# Arrival of core_clk's rising edge at a pin, midway between early and late, as the means are.
+proc core_arrival {iterm} {
+    set arrival ""
+    dict for {key value} [pin_arrivals [pin_of $iterm] slow] {
+        if {$key eq {core_clk rise rise}} { set arrival [expr {([lindex $value 0] + [lindex $value 1]) / 2}] }
+    }
+    return $arrival
+}
+
+# A mux's test input joins the core_clk tree through a buffer of its own, fed from the tree net
+# whose arrival brings the pin nearest the wanted time; a net costs its error in time plus a little
+# for each micron between its driver and the pin. The buffer stands at that driver, so that the
+# tree carries no long branch, and a second pick corrects the first by the buffer's and the wire's
+# delay.
+proc hang_on_tree {iterm name target} {
+    global block core_nets tap_buffer tap_ps_per_um dbu
+    set buffer [odb::dbInst_create $block [find_master $tap_buffer] $name]
+    set buffer_net [odb::dbNet_create $block $name]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    set aim $target
+    foreach pass {1 2} {
+        set best ""
+        foreach candidate $core_nets {
+            lassign $candidate net arrival
+            set cost [expr {abs($arrival - $aim) + $tap_ps_per_um * [distance $iterm [[$net getFirstOutput] getInst]] / $dbu}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
+        }
+        set net [lindex $best 1]
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+        lassign [center [[$net getFirstOutput] getInst]] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set reached [core_arrival $iterm]
+        set aim [expr {$aim - ($reached - $target)}]
+    }
+    puts [format "cts: %s/%s through %s on %s, core_clk at %.1f ps against %.1f ps wanted" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [$net getName] $reached $target]
+}
+
+estimate_parasitics -placement
+lassign [report_clock_sinks core_clk slow] - core_mean -
+set core_nets {}
+foreach net [tree_nets $port_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set arrival [core_arrival $driver]
+    if {$arrival ne ""} { lappend core_nets [list $net $arrival] }
+}
+
+# SRAM clock pins on core_clk join its register tree as leaves of their own: a buffer beside each
+# pin, of a leaf buffer's size, fed from the net that feeds the nearest leaf buffers, so the pin is
+# clocked as the registers are. Their 25 fF would slow a leaf shared with registers. Those on a
+# lane clock take the nearest leaf of it.
+proc net_distance {iterm net} {
+    tcl::mathfunc::min {*}[lmap other [$net getITerms] { distance $iterm [$other getInst] }]
+}
+
+set parents [leaf_parents $port_net]
+foreach entry $macro_clock_pins {
+    lassign $entry iterm net_name
+    if {$net_name eq [$port_net getName]} {
+        set ranked [lmap parent $parents { list [net_distance $iterm $parent] $parent }]
+        lassign [lindex [lsort -real -index 0 $ranked] 0] distance parent
+        set name [regsub -all {\W+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]_leaf
+        set buffer [odb::dbInst_create $block [find_master $macro_leaf_buffer] $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        lassign [$iterm getAvgXY] - x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: %s/%s through %s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $name [$parent getName] [expr {$distance / $dbu}]]
+        continue
+    }
+    set leaves [register_leaves [$block findNet $net_name]]
+    if {![llength $leaves]} { error "no register leaf below $net_name for [[$iterm getInst] getName]" }
+    set ranked [lmap leaf $leaves { list [distance $iterm [[$leaf getFirstOutput] getInst]] $leaf }]
+    lassign [lindex [lsort -real -index 0 $ranked] 0] distance leaf
+    $iterm connect $leaf
+    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$leaf getName] [expr {$distance / $dbu}]]
+}
+estimate_parasitics -placement
+
+# The clock that a mux passes in function, and its arrival at the mux's functional input.
+proc functional_clock {functional_input} {
+    dict for {key value} [pin_arrivals [pin_of $functional_input] slow] {
+        lassign $key clock edge transition
+        if {$edge eq "rise" && $transition eq "rise"} { return [list $clock [expr {([lindex $value 0] + [lindex $value 1]) / 2}]] }
+    }
+    error "no clock reaches [[$functional_input getInst] getName]"
+}
+
+foreach mux $muxes {
+    [[lindex $mux 0] getInst] setDoNotTouch 0
+}
+
+# axi_clk: buffers ahead of its mux until its registers' mean insertion meets core_clk's, so that
+# the synchronous boundary sees no skew but the trees' own.
+set axi_mux ""
+foreach mux $muxes {
+    if {[lindex [functional_clock [lindex $mux 1]] 0] eq "axi_clk"} { set axi_mux $mux }
+}
+if {$axi_mux eq ""} { error "no clock mux takes axi_clk" }
+set functional_input [lindex $axi_mux 1]
+set mux_inst [$functional_input getInst]
+lassign [center $mux_inst] mux_x mux_y
+set delay_cells 0
+while {1} {
+    lassign [report_clock_sinks axi_clk slow] - axi_mean -
+    if {$core_mean - $axi_mean < $axi_match_tolerance} break
+    if {$delay_cells == $axi_delay_cells_max} { error "axi_clk stays [expr {$core_mean - $axi_mean}] ps ahead of core_clk" }
+    set delay [odb::dbInst_create $block [find_master $axi_delay_cell] axi_clk_delay_$delay_cells]
+    set delay_net [odb::dbNet_create $block axi_clk_delay_$delay_cells]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect [$functional_input getNet]
+    $functional_input disconnect
+    $functional_input connect $delay_net
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation $mux_x $mux_y
+    $delay setPlacementStatus PLACED
+    incr delay_cells
+    estimate_parasitics -placement
+}
+puts [format "cts: %d delay cells ahead of the axi_clk mux; mean insertion %.1f ps against core_clk's %.1f" \
+    $delay_cells $axi_mean $core_mean]
+
+# In test every register shifts on core_clk through the muxes. Each mux's core_clk input joins
+# the tree at the time that puts the mux's registers level with the core registers.
+foreach mux $muxes {
+    lassign $mux test_input functional_input
+    lassign [functional_clock $functional_input] clock arrival
+    lassign [report_clock_sinks $clock slow] - mean -
+    set name [regsub -all {\W+} [[$test_input getInst] getName] _]_test_clock
+    hang_on_tree $test_input $name [expr {$core_mean - ($mean - $arrival)}]
+    [$test_input getInst] setDoNotTouch 1
+}
+detailed_placement
+global_connect
+
+# Trunk: every clock net that drives no register, on M5 and M6 at twice the spacing. The kit's
+# width table has no double width there (M5 goes from 0.024 to 0.12 um), so the width stays.
+set widths {}
+set spacings {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    lappend widths [$layer getName] *1
+    lappend spacings [$layer getName] [expr {[$layer getName] in {M5 M6} ? "*2" : "*1"}]
+}
+create_ndr -name $clock_trunk_rule -width $widths -spacing $spacings
 set trunk {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set sinks 0
+    set registers 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} { incr sinks }
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} { incr registers }
     }
-    if {$sinks} continue
+    if {$registers} continue
     assign_ndr -ndr $clock_trunk_rule -net [$net getName]
     lappend trunk [$net getName]
 }
 route_on_layers $clock_trunk_layers $trunk
 puts "cts: [llength $trunk] trunk nets on $clock_trunk_layers with $clock_trunk_rule"
 
+# lane trees against their bands
+foreach mux $muxes {
+    set clock [lindex [functional_clock [lindex $mux 1]] 0]
+    if {![regexp {^lclk_(\w+)$} $clock -> lane]} continue
+    set low [expr {[$core yMin] + [lsearch $lanes $lane] * $band_height}]
+    set high [expr {$low + $band_height}]
+    set ys {}
+    foreach net [tree_nets [[[[lindex $mux 0] getInst] findITerm Y] getNet]] {
+        lappend ys [lindex [center [[$net getFirstOutput] getInst]] 1]
+    }
+    set outside [llength [lmap y $ys { if {$y >= $low && $y <= $high} continue; set y }]]
+    puts [format "cts: lane %s tree, %d cells from %.1f to %.1f um, band %.1f to %.1f um, %d outside" $lane [llength $ys] \
+        [expr {[tcl::mathfunc::min {*}$ys] / $dbu}] [expr {[tcl::mathfunc::max {*}$ys] / $dbu}] \
+        [expr {$low / $dbu}] [expr {$high / $dbu}] $outside]
+}
+
+# Lane data: every capture flop of a lane gets the same chain of buffers ahead of its data pin, so
+# that data from the pins tracks the lane clock through its mux and tree. The chain grows until the
+# lane's least setup and hold slacks are even; it and the flops are then left alone by repair.
+proc lane_slacks {lane} {
+    set setup {}
+    set hold {}
+    foreach inst [capture_flops [ord::get_db_block] $lane] {
+        set pin [get_pins [$inst getName]/D]
+        lappend setup [get_property $pin slack_max]
+        lappend hold [get_property $pin slack_min]
+    }
+    list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]
+}
+
+proc add_lane_stage {lane stage} {
+    global block lane_delay_cell
+    set groups {}
+    foreach inst [capture_flops $block $lane] {
+        set data [$inst findITerm D]
+        dict lappend groups [[$data getNet] getName] $data
+    }
+    set index 0
+    dict for {net_name pins} $groups {
+        set name lane_${lane}_match_${stage}_$index
+        set buffer [odb::dbInst_create $block [find_master $lane_delay_cell] $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect [$block findNet $net_name]
+        [$buffer findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+            lassign [center [$pin getInst]] pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $pins]}]
+            set y [expr {$y + $pin_y / [llength $pins]}]
+        }
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        set region [[[lindex $pins 0] getInst] getRegion]
+        if {$region ne "NULL"} { $region addInst $buffer }
+        incr index
+    }
+    estimate_parasitics -placement
+}
+
+foreach lane $lanes {
+    lassign [lane_slacks $lane] setup hold
+    set stages 0
+    set step 0
+    while {$setup - $hold > $step} {
+        incr stages
+        add_lane_stage $lane $stages
+        lassign [lane_slacks $lane] new_setup new_hold
+        set step [expr {$setup - $new_setup}]
+        set setup $new_setup
+        set hold $new_hold
+        if {$stages == $lane_delay_stages_max} break
+    }
+    puts [format "cts: lane %s takes %d buffers ahead of each capture flop; least setup %.1f ps, hold %.1f ps" \
+        $lane $stages $setup $hold]
+    foreach inst [capture_flops $block $lane] {
+        $inst setDoNotTouch 1
+        set net [[$inst findITerm D] getNet]
+        while {1} {
+            $net setDoNotTouch 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+            [$driver getInst] setDoNotTouch 1
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+}
+detailed_placement
+global_connect
+
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_sdc $func_sdc
+read_shift_mode
 estimate_parasitics -placement
 
 puts "cts: the trees as built"

@@ -1,0 +1,71 @@
+# Rumilly-PTA: clock tree through GDS and the hand-off views, read by the Makefile
+
+include tools/backend_tools.mk
+
+BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl
+MODE_SDC := constraints/func.sdc constraints/shift.sdc
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+PYTHON_EXE ?= python3
+VIEWS := $(BUILD)/views
+
+.PHONY: cts global_route route eco finish gds views layout_image backend
+
+backend: gds views
+
+# back-end stages, each from the checkpoint before it: STAGE CHECKPOINT INPUT
+define backend_stage
+$(BUILD)/stamps/$(1): flow/$(1).tcl $(BACKEND_SETTINGS) constraints/func.sdc tools/tools.mk tools/backend_tools.mk tools/run_backend_stage.tcl $(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(2).odb: $(BUILD)/stamps/$(1)
+	@mkdir -p $(BUILD)/logs
+	$$(LAYOUT_ENV) $$(call run_backend_stage,$(1),$(BUILD)/logs/$(1).json) > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+
+$(1): $(BUILD)/$(2).odb
+endef
+
+$(eval $(call backend_stage,cts,cts,$(BUILD)/place.odb))
+$(eval $(call backend_stage,global_route,global_route,$(BUILD)/cts.odb))
+$(eval $(call backend_stage,route,route,$(BUILD)/global_route.odb))
+$(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb))
+$(eval $(call backend_stage,finish,final,$(BUILD)/eco.odb))
+
+# The finish stage writes the DEF and netlist beside its database.
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+	@test -f $@
+
+# GDS: the kit's cell layouts merged into the routed DEF; the SRAM macros have no layout in the kit
+$(BUILD)/stamps/gds: scripts/merge_gds.py $(BUILD)/final.def FORCE
+	$(stamp)
+
+$(BUILD)/final.gds: $(BUILD)/stamps/gds
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final.def --out $@ --top $(DESIGN) \
+	    --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	        $(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	    --empty '^fake(ram|regfile)' > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
+gds: $(BUILD)/final.gds
+
+# hand-off views: Liberty at each corner in a session of its own, the LEF abstract and SPEF with
+# the slow one, the constraints of both modes and the final netlist
+$(BUILD)/stamps/views: flow/views.tcl $(BACKEND_SETTINGS) $(MODE_SDC) tools/tools.mk tools/backend_tools.mk tools/run_backend_stage.tcl $(BUILD)/final.odb FORCE
+	$(stamp)
+
+$(VIEWS)/$(DESIGN)_slow.lib: $(BUILD)/stamps/views $(BUILD)/final.v
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	$(LAYOUT_ENV) VIEW_CORNER=slow $(call run_backend_stage,views,$(BUILD)/logs/views_slow.json) > $(BUILD)/logs/views_slow.log 2>&1 || { tail -20 $(BUILD)/logs/views_slow.log; exit 1; }
+	$(LAYOUT_ENV) VIEW_CORNER=fast $(call run_backend_stage,views,$(BUILD)/logs/views_fast.json) > $(BUILD)/logs/views_fast.log 2>&1 || { tail -20 $(BUILD)/logs/views_fast.log; exit 1; }
+	cp $(MODE_SDC) $(VIEWS)/
+	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
+
+views: $(VIEWS)/$(DESIGN)_slow.lib
+
+# a small picture of the layout for the README
+$(BUILD)/layout.png: scripts/layout_image.tcl $(BUILD)/final.def
+	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	    scripts/layout_image.tcl > $(BUILD)/logs/layout_image.log 2>&1 || { tail -20 $(BUILD)/logs/layout_image.log; exit 1; }
+
+layout_image: $(BUILD)/layout.png
