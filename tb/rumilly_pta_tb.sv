@@ -1833,6 +1833,62 @@ module rumilly_pta_tb;
             fail("of a write and a read presented together, the write was not accepted first");
     endtask
 
+    // Off the word grid: every register at each byte offset, with writes that would change
+    // IRQ_ENABLE or start an acquisition if they were taken.
+    task automatic unaligned_registers(input string what);
+        logic [31:0] status;
+        logic [31:0] irq_enable;
+        logic [31:0] after;
+        read_register(STATUS_ADDRESS, status, what);
+        read_register(IRQ_ENABLE_ADDRESS, irq_enable, what);
+        for (int offset = 1; offset < 4; offset++) begin
+            for (int address = 0; address < 12'h020; address += 4) begin
+                read_expect(12'(address + offset), 32'h0, 32'hffff_ffff, SLVERR,
+                            {what, ": unaligned register read"});
+                write_expect(12'(address + offset), 32'hffff_ffff, 4'hf, SLVERR,
+                             {what, ": unaligned register write"});
+            end
+            write_expect(IRQ_ENABLE_ADDRESS + 12'(offset), ~irq_enable, 4'hf, SLVERR,
+                         {what, ": unaligned IRQ_ENABLE write"});
+            write_expect(CTRL_ADDRESS + 12'(offset), START, 4'hf, SLVERR, {what, ": unaligned START"});
+            read_expect(12'h020 + 12'(random_below(248) * 4 + offset), 32'h0, 32'hffff_ffff, SLVERR,
+                        {what, ": unaligned unmapped read"});
+        end
+        read_expect(IRQ_ENABLE_ADDRESS, irq_enable, 32'hffff_ffff, OKAY,
+                    {what, ": IRQ_ENABLE after unaligned writes"});
+        read_expect(CTRL_ADDRESS, 32'h0, 32'hffff_ffff, OKAY, {what, ": CTRL after unaligned writes"});
+        read_register(STATUS_ADDRESS, after, what);
+        if (after[7:0] != status[7:0])
+            fail($sformatf("%s: unaligned writes changed STATUS from 0x%08h to 0x%08h", what, status, after));
+    endtask
+
+    task automatic unaligned_peaks(input string what);
+        int word;
+        for (int n = 0; n < 12; n++) begin
+            word = (n < 3) ? 0 : (n < 6) ? 255 : random_below(256);
+            read_expect(PEAK_ADDRESS + 12'(word * 4 + 1 + n % 3), 32'h0, 32'hffff_ffff, SLVERR,
+                        {what, ": unaligned peak read"});
+            write_expect(PEAK_ADDRESS + 12'(word * 4 + 1 + n % 3), 32'hffff_ffff, 4'hf, SLVERR,
+                         {what, ": unaligned peak write"});
+        end
+    endtask
+
+    // Both bins of the store word are read back after each refused write.
+    task automatic unaligned_pilot(input int slot);
+        int bin;
+        logic [11:0] address;
+        for (int n = 0; n < 12; n++) begin
+            bin = (n < 3) ? 0 : (n < 6) ? 511 : random_below(512);
+            address = PILOT_ADDRESS + 12'(bin * 4 + 1 + n % 3);
+            write_expect(address, ~case_pilot[slot][bin], 4'hf, SLVERR, "unaligned pilot write");
+            read_expect(address, 32'h0, 32'hffff_ffff, SLVERR, "unaligned pilot read");
+            read_expect(PILOT_ADDRESS + 12'(bin * 4), case_pilot[slot][bin], 32'hffff_ffff, OKAY,
+                        $sformatf("pilot bin %0d after an unaligned write", bin));
+            read_expect(PILOT_ADDRESS + 12'((bin ^ 256) * 4), case_pilot[slot][bin ^ 256], 32'hffff_ffff,
+                        OKAY, $sformatf("pilot bin %0d beside an unaligned write", bin ^ 256));
+        end
+    endtask
+
     // Every register and region
     task automatic test_registers();
         int slot;
@@ -1869,6 +1925,10 @@ module rumilly_pta_tb;
             write_expect(PEAK_ADDRESS + 12'(random_below(256) * 4), 32'h0, 4'hf, SLVERR, "PEAK is read-only");
         read_expect(STATUS_ADDRESS, 32'h0, 32'hffff_f0bf, OKAY, "STATUS after the refused writes");
 
+        // unaligned while idle after reset
+        unaligned_registers("after reset");
+        unaligned_peaks("after reset");
+
         // two acquisitions fill both pages, then both are read
         enable_irq();
         first_slot = find_case("iqneg");
@@ -1877,15 +1937,31 @@ module rumilly_pta_tb;
             return;
         randomize_skew(STROBE_SKEW_NS);
         ensure_pilot(first_slot);
+        unaligned_pilot(first_slot);
         start_acquisition(first_slot, -1.0, OKAY);
-        finish_acquisition(1'b1, "first page", peak_slot);
+
+        // unaligned clears leave IRQ_STATUS set
+        wait_acquisition_end(1'b1, 60000, status);
+        for (int offset = 1; offset < 4; offset++)
+            write_expect(IRQ_STATUS_ADDRESS + 12'(offset), 32'hffff_ffff, 4'hf, SLVERR,
+                         "unaligned IRQ_STATUS clear");
+        if (irq !== 1'b1)
+            fail("irq fell after unaligned IRQ_STATUS writes");
+        finish_acquisition(1'b0, "first page", peak_slot);
         first_slot = peak_slot;
         first_page = acquisition_page;
+        unaligned_registers("after a record");
+        unaligned_peaks("after a record");
         read_expect(STATUS_ADDRESS, 32'h4, 32'hffff_f0bf, OKAY, "STATUS after a record");
         read_register(CYCLES_ADDRESS, value, "CYCLES");
         ensure_pilot(slot);
         randomize_skew(STROBE_SKEW_NS);
         start_acquisition(slot, -1.0, OKAY);
+
+        // unaligned ABORT leaves the acquisition running
+        for (int offset = 1; offset < 4; offset++)
+            write_expect(CTRL_ADDRESS + 12'(offset), ABORT, 4'hf, SLVERR, "unaligned ABORT");
+        read_expect(STATUS_ADDRESS, 32'h1, 32'h0000_003f, OKAY, "STATUS after unaligned ABORT");
         finish_acquisition(1'b1, "second page", peak_slot);
         if (first_page == acquisition_page)
             fail("two acquisitions used the same peak store page");
