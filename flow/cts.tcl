@@ -227,7 +227,7 @@ proc core_arrival {iterm} {
 proc hang_on_tree {iterm name target} {
     global block core_nets tap_buffer tap_ps_per_um dbu
     set buffer [odb::dbInst_create $block [find_master $tap_buffer] $name]
-    set buffer_net [odb::dbNet_create $block $name]
+    set buffer_net [odb::dbNet_create $block ${name}_out]
     $buffer_net setSigType CLOCK
     [$buffer findITerm Y] connect $buffer_net
     $iterm connect $buffer_net
@@ -280,7 +280,7 @@ foreach entry $macro_clock_pins {
         lassign [lindex [lsort -real -index 0 $ranked] 0] distance parent
         set name [regsub -all {\W+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]_leaf
         set buffer [odb::dbInst_create $block [find_master $macro_leaf_buffer] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $net
@@ -331,7 +331,7 @@ while {1} {
     if {$core_mean - $axi_mean < $axi_match_tolerance} break
     if {$delay_cells == $axi_delay_cells_max} { error "axi_clk stays [expr {$core_mean - $axi_mean}] ps ahead of core_clk" }
     set delay [odb::dbInst_create $block [find_master $axi_delay_cell] axi_clk_delay_$delay_cells]
-    set delay_net [odb::dbNet_create $block axi_clk_delay_$delay_cells]
+    set delay_net [odb::dbNet_create $block axi_clk_delay_${delay_cells}_out]
     $delay_net setSigType CLOCK
     [$delay findITerm A] connect [$functional_input getNet]
     $functional_input disconnect
@@ -423,7 +423,7 @@ proc add_lane_stage {lane stage} {
     dict for {net_name pins} $groups {
         set name lane_${lane}_match_${stage}_$index
         set buffer [odb::dbInst_create $block [find_master $lane_delay_cell] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm A] connect [$block findNet $net_name]
         [$buffer findITerm Y] connect $net
         set x 0

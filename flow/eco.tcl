@@ -67,6 +67,13 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# In shift mode the lane capture flops are clocked from core_clk through the lane's root mux, later
+# than the mean arrival that the lane inputs count from, so their input hold is repaired there too.
+set_mode shift
+repair_timing -hold -hold_margin $eco_hold_margin
+set_mode func
+repair_timing -setup -setup_margin $eco_setup_margin
+
 # Cells that the repair left alone are locked while the new and resized ones find their sites.
 set locked {}
 foreach inst [$block getInsts] {
