@@ -6,6 +6,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 include backend.mk
+include signoff.mk
 
 SETTINGS := flow/settings.tcl
 LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD))

@@ -26,35 +26,34 @@ failing case, its severity, what the design does about it, and the test or run t
      - serious
      - Control takes strobe events only from lanes whose heartbeat it has seen change twice since its
        own reset.
-     - bench run ``lanes`` (lane clock stopped through a core reset, then an acquisition)
+     - bench run ``lanestop`` (lane clock stopped through a core reset, then acquisitions)
    * - With no reset synchronizer, ``core_rst_n`` released just before an edge reaches flops across
        the block on different cycles, and an AXI slave sampling the raw reset can take AW and refuse W.
      - serious
      - Each of the six domains has a reset synchronizer, and the AXI slave takes the core's
        synchronized reset across the timed boundary.
-     - sign-off crossings check, bench run ``resets``
+     - sign-off crossings check, bench runs ``core_reset``, ``axi_reset`` and ``random_reset``
    * - At the 2:1 boundary a one-core-cycle pulse launched at 941 ps is gone before the next axi_clk
        edge (irq never rises), and a one-axi-cycle START is seen by two core edges and starts twice.
        A phase flop reset with the core is wrong half the time after a core reset alone.
      - serious
      - Core to AXI events are levels or toggles. AXI to core commands are taken once, in the core
        cycle marked by a phase bit derived every cycle from an axi_clk toggle flop.
-     - bench run ``axi`` (commands at both phases), bench run ``resets`` (core reset released at each
-       phase)
+     - bench run ``phases`` (commands at both phases, core reset released at each phase)
    * - Loading pilot bins 0 to 511 in order overwrites half of every pilot word, since a word holds
        bins k and k + 256 and has no write mask. A read-modify-write during the multiply pass would
        collide with the engines' reads.
      - serious
      - A pilot write is a read-modify-write merged by WSTRB, served only while idle; while busy it
        completes with SLVERR and leaves the store unchanged.
-     - bench run ``axi`` (load in natural order and read back, partial WSTRB, write during an
+     - bench run ``pilot`` (load in natural order and read back, partial WSTRB, write during an
        acquisition)
    * - Four butterflies shrink the stages to 64 + L but not the pilot multiply, which the shared store
        limits to two bins a cycle, so four windows take about 6,900 cycles, or 13,800 when scaled to
        two butterflies, over the 13,000 bar.
      - serious
      - Only 1 and 2 butterflies are supported.
-     - workload run figures and the locked throughput goal
+     - ``acquisition_cycles`` of every bench run and the locked throughput goal (11,244 cycles)
    * - The throughput goal read one run's figure, so a slower acquisition in another run would pass.
      - minor
      - The goal reads the slowest acquisition of every run.
@@ -78,14 +77,15 @@ failing case, its severity, what the design does about it, and the test or run t
      - serious
      - Every window holds one lane, with the other component zero, so every peak belongs to one lane
        and the skew is the difference of two lane lags. This costs no cycles and no multipliers.
-     - reference model self-test, bench cases ``skew`` and ``iqneg`` (both signs)
+     - reference model self-test, bench cases ``skew`` and ``iqneg`` (both signs) in the ``workload`` run
    * - The reset synchronizer's output falls asynchronously and reaches synchronous-reset registers
        around a clock edge, so some command bits clear and the valid flop does not, and the core acts
        on a corrupted command.
      - serious
      - Two plain flops follow the synchronizer in every domain, so all registers of a domain see the
        reset change on the same edge.
-     - bench run ``resets`` (each reset in mid-traffic, released in each cycle of a transfer)
+     - bench runs ``core_reset`` and ``axi_reset`` (each reset in mid-traffic, at each cycle offset
+       into a transfer)
    * - A START between two groups of strobes 6 ns apart collects one group, then the other group of
        the next period, 24 ns apart, rejects the set and repeats this until the timeout.
      - serious
@@ -97,4 +97,4 @@ failing case, its severity, what the design does about it, and the test or run t
      - serious
      - START is refused with SLVERR while a record waits, so the record port is free whenever an
        acquisition ends.
-     - bench run ``axi`` (START with ``est_ready`` held low)
+     - bench run ``pilot`` (START while a record waits), ``workload`` (``est_ready`` held low)
