@@ -99,7 +99,7 @@ early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/signoff/$(DESIGN).early
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 
 # what every landing must pass
 ci: model-test function place check-floorplan check-floorplan-bad equivalence early
