@@ -18,8 +18,8 @@ set axi_match_tolerance 10
 # SRAM clock pins and the muxes' test inputs on the core_clk tree, and what a micron of wire costs
 # in picking a net for a test input
 set macro_leaf_buffer BUFx8_ASAP7_75t_L
-set tap_buffer BUFx4_ASAP7_75t_L
-set tap_ps_per_um 0.25
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_ps_per_um 0.1
 
 # lane registers kept this far inside their band, and lane data matched to the lane clocks
 set lane_band_margin 2.0

@@ -412,8 +412,10 @@ proc lane_slacks {lane} {
     list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]
 }
 
-proc add_lane_stage {lane stage} {
-    global block lane_delay_cell
+proc add_lane_stage {lane} {
+    global block lane_delay_cell lane_stages
+    dict incr lane_stages $lane
+    set stage [dict get $lane_stages $lane]
     set groups {}
     foreach inst [capture_flops $block $lane] {
         set data [$inst findITerm D]
@@ -444,21 +446,40 @@ proc add_lane_stage {lane stage} {
     estimate_parasitics -placement
 }
 
+set lane_stages {}
 foreach lane $lanes {
+    dict set lane_stages $lane 0
     lassign [lane_slacks $lane] setup hold
-    set stages 0
     set step 0
-    while {$setup - $hold > $step} {
-        incr stages
-        add_lane_stage $lane $stages
+    while {$setup - $hold > $step && [dict get $lane_stages $lane] < $lane_delay_stages_max} {
+        add_lane_stage $lane
         lassign [lane_slacks $lane] new_setup new_hold
         set step [expr {$setup - $new_setup}]
         set setup $new_setup
         set hold $new_hold
-        if {$stages == $lane_delay_stages_max} break
     }
     puts [format "cts: lane %s takes %d buffers ahead of each capture flop; least setup %.1f ps, hold %.1f ps" \
-        $lane $stages $setup $hold]
+        $lane [dict get $lane_stages $lane] $setup $hold]
+}
+
+# Port budgets follow the tree from here on, in both modes.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_shift_mode
+estimate_parasitics -placement
+
+# In shift mode the capture flops take core_clk through the lane's mux, and their data counts from
+# core_clk's mean arrival. Where that leaves their hold short, the lane's chain grows further.
+foreach lane $lanes {
+    lassign [lane_slacks $lane] setup hold
+    while {$hold < $hold_margin && [dict get $lane_stages $lane] < $lane_delay_stages_max} {
+        add_lane_stage $lane
+        lassign [lane_slacks $lane] setup hold
+        puts [format "cts: lane %s takes one more buffer for shift mode; least setup %.1f ps, hold %.1f ps" $lane $setup $hold]
+    }
+}
+
+foreach lane $lanes {
     foreach inst [capture_flops $block $lane] {
         $inst setDoNotTouch 1
         set net [[$inst findITerm D] getNet]
@@ -473,11 +494,6 @@ foreach lane $lanes {
 }
 detailed_placement
 global_connect
-
-# Port budgets follow the tree from here on.
-set ::clock_tree_built 1
-read_sdc $func_sdc
-read_shift_mode
 estimate_parasitics -placement
 
 puts "cts: the trees as built"

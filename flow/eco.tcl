@@ -67,8 +67,8 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# In shift mode the lane capture flops are clocked from core_clk through the lane's root mux, later
-# than the mean arrival that the lane inputs count from, so their input hold is repaired there too.
+# Hold in shift mode too, where the scan paths and the crossings between domains are timed on
+# core_clk alone; setup in the functional mode again after it, since hold cells lengthen paths.
 set_mode shift
 repair_timing -hold -hold_margin $eco_hold_margin
 set_mode func

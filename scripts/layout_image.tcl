@@ -8,12 +8,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(LAYOUT_DEF)
 
-# about 500 pixels along the long edge, without the supply straps, which would hide the rest,
-# and without names, which are unreadable at this size
+# About 500 pixels along the long edge, with the clock nets as the only wires: the signal wires
+# and supply straps would hide the cells, macros and trees, and names are unreadable at this size.
 set block [ord::get_db_block]
 set height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
 set hidden {}
-foreach control {"Nets/Power" "Nets/Ground" "Instances/Physical/Fill cell" "Misc/Instances/Names"} {
+foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Instances/Physical/Fill cell" "Misc/Instances/Names"} {
     lappend hidden -display_option [list $control false]
 }
 save_image -resolution [expr {$height / 500.0}] {*}$hidden $::env(LAYOUT_IMAGE)
