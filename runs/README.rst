@@ -60,18 +60,34 @@ the table explain the runs that decided something.
      - 10,357
      - 60,748 at placement
    * - 5
-     - RUN5_COMMIT
+     - d20ef1c
      - ECO, stopped at extraction
-     - RUN5_WNS
+     - +29.1
      - 0
-     - RUN5_HOLD
+     - +29.3 / +12.4; shift -9.2 / -9.4
      - as run 4
      - 7
-     - RUN5_AREA
-     - RUN5_CELLS
+     - 10,427
+     - 69,000
+   * - 6
+     - 91b5396
+     - sign-off, SIGNOFF PASS
+     - +36.9
+     - 0
+     - +31.4 / +11.5; shift +28.0 / +7.6
+     - 10 to 19 edges, all with free tracks
+     - 0
+     - 10,345
+     - 68,610
+
+Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
+extraction and one-corner sessions give slightly different figures from the flow's (for example
++36.9 ps of setup slack against the flow's +25.2 ps).
 
 .. toctree::
 
+   sizing
    run02_capture_pin_short
    run03_unread_address_bits
    run05_eco_pin_shorts
+   run06_signoff

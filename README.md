@@ -10,11 +10,60 @@ the peaks over AXI4-Lite. It is one flat level, `rumilly_pta`, in ASAP7 at 1.062
 
 ![placed and routed layout](doc/layout.png)
 
-FIGURES_TABLE
+Figures from commit 91b5396 (run 6 in `runs/`): the flow from synthesis to GDS in a fresh build
+folder, the sign-off command on its final layout (SIGNOFF PASS, 28 checks passed, 6 not
+applicable) and the project's own checks. SRAM path figures rest on typical-only views with a 10%
+derate and are estimates.
+
+| target | limit | measured | measured by |
+|---|---|---|---|
+| core_clk period, setup slack at SS / FF | 941.18 ps, slack >= 0 | +36.9 / +95.6 ps | sign-off |
+| hold slack, func at SS / FF | >= 0 | +31.4 / +11.5 ps | sign-off |
+| setup / hold slack, shift at SS and FF | >= 0 | +615.9 / +7.6 ps (worst) | sign-off |
+| core_clk skew at SS | 80 ps | 49.2 ps (58.0 with no common-path credit) | sign-off (own script) |
+| core_clk insertion at SS | 350 ps | 223.0 ps mean, 256.9 ps latest sink | sign-off, own script |
+| lane clock insertion at SS | 350 ps | 155.5 to 172.5 ps | own script |
+| lane data-against-clock spread, SS / FF | 40 ps | 20.4 / 9.6 ps (worst lane) | own script |
+| lane window margin, every capture flop, SS / FF | >= 0 | setup 63.9 / 95.6 ps, hold 75.6 / 103.7 ps | own script (hand-off table) |
+| SLVT share of cells | 35% | 8.2% | own script |
+| static IR drop per rail | 3% | 0.61% (4.3 mV) | sign-off |
+| capture done to record posted | 13,000 cycles at 2 butterflies | 11,244 cycles, every run | bench, sign-off goal |
+| starting utilization | 54% | 54.0% at the floorplan, 60.3% placed | own script, sign-off |
+| cells | 100,000 ceiling; about 50,000 estimated | 57,246 synthesized, 68,610 placed | sign-off |
+| DRC, LVS, routing, antenna | no violation | 0, 0, 0; the kit has no antenna rules | sign-off |
+| coverage, lines / branches | 90% | 99.6% / 99.5% | sign-off |
+| mutants caught, all / control | 85% / 70% | 90% / 90% | sign-off |
+| scan shift through all 16 chains | every bit | all pass | own script |
+| control outputs known after reset, four-state | every output | all 7, on RTL, synthesized and final netlists | own script |
+| power of the workload run | none | 84.5 mW (54.0 mW in the SRAMs) | sign-off |
+
 
 ## Status
 
-STATUS_TEXT
+The design is signed off at commit 91b5396: one whole sign-off run gave SIGNOFF PASS and every
+own check passed on the same layout (run 6). The run was made as `make gds views` in a fresh build
+folder followed by the sign-off command and the own checks, which are the steps of `make signoff`.
+
+RTL freeze: the RTL is frozen at commit d20ef1c. The 54% starting utilization gives a core of
+125.17 x 250.29 um and a die of 127.33 x 252.45 um. From here on an RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
+
+Closed: the specification, reference model, RTL and testbench at full size; constraints for both
+modes; the flow from synthesis to GDS with scan, clock trees, ECO and hand-off views; CI; every
+target of the specification at SS and FF.
+
+Open, and written down rather than met:
+
+- Five mutants survive, each changing nothing that a port can show (the reasons are in
+  `doc/verification.rst`); the bars allow for them.
+- The placed cell count, 68,610, is 37% over the specification's estimate of about 50,000; two
+  butterflies are the supported count nearest to it (see `runs/sizing.rst`).
+- The kit ships no layout, no usable model and only typical timing for the SRAMs: they are black
+  boxes in DRC and LVS, have the project's own models, and their paths are estimates.
+- ASAP7 has no LVS deck; the sign-off command traces metal and vias to the cells' pins and
+  extracts no devices. Its DRC ran on 68 of the die's 338 windows.
+- Hold in shift mode keeps 7.6 ps at FF, the thinnest margin of the block.
+
 
 ## Using the repository
 
@@ -38,5 +87,7 @@ each one runs. Everything else is open tools: OpenROAD, Verilator, KLayout and P
   budgets.
 - `doc/interface.rst`: ports, registers, the record, and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review of the plan, each case with its fix and covering test.
+- `doc/verification.rst`: the reference model, the testbench runs, coverage and the surviving
+  mutants.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
 - `runs/`: the table of layout runs and a record of each run that decided something.
