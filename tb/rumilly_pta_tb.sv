@@ -1406,9 +1406,12 @@ module rumilly_pta_tb;
             ensure_pilot(slot);
             for (int skew = 0; skew < 2; skew++) begin
                 for (int point = 0; point < points; point++) begin
+                    // one lane late, three late, or the X pair early and the Y pair late
                     late = 4'(1 << random_below(4));
-                    if (point % 2 == 1)
+                    if (point % 3 == 1)
                         late = ~late;
+                    else if (point % 3 == 2)
+                        late = 4'b1100;
                     if (skew == 0)
                         split_skew(4'b0000, 0.0);
                     else
