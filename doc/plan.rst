@@ -403,7 +403,7 @@ therefore still be accepted, and complete, in the first edges after a reset pin 
 Floorplan
 ---------
 
-The outline follows from the synthesis of the full design (run 4 of the run table): 8,506 um2 of
+The outline follows from the synthesis of the full design (run 6 of the run table): 8,506 um2 of
 standard cells and 8,411 um2 of macros (four capture buffers of 281 um2, four banks of 1,556
 um2, the pilot store of 702 um2 and the peak store of 361 um2). At the specification's 54% starting
 utilization the core needs (8,506 + 8,411) / 0.54 = 31,328 um2, and twice as tall as wide that is
@@ -462,23 +462,28 @@ inside the lane's band.
    * - target at SS
      - limit
      - plan
-     - run 4
+     - run 6
    * - ``core_clk`` skew
      - 80 ps
      - 60 ps
-     - 55.0 ps
+     - 58.0 ps with no common-path credit
    * - ``core_clk`` insertion
      - 350 ps
      - 300 ps
-     - 252.2 ps
+     - 256.9 ps at the latest sink
    * - lane clock insertion
      - 350 ps
      - 100 ps
-     - 155 ps at most
+     - 172.5 ps at most
    * - lane data-against-clock spread
      - 40 ps
      - well inside
-     - 21.2 ps at most
+     - 20.4 ps at most
+
+The lane trees came out later than planned, because each lane clock passes its root mux and then
+the capture buffer's write clock and 66 flops spread over a strip 21.6 um tall. The data paths
+were matched to them with four or five buffers a bit, so the window margins stay near 64 to 87 ps
+of setup and 76 to 94 ps of hold at SS.
 
 Lane timing budget
 ------------------
