@@ -74,8 +74,9 @@ Coverage and mutants
 --------------------
 
 The benches reach 99.6% of the RTL's lines and 99.5% of its branches, and catch 27 of 30 mutants
-over all modules and 18 of 20 in control logic (sign-off run 6). Five mutants of the draws survive.
-Each changes nothing that the ports can show, as the following reasons give.
+over all modules and 18 of 20 in control logic (sign-off run 6; run 7, with the align runs' lanes
+also split two and two, caught 28 of 30). Five mutants of run 6's draws survive. Each changes
+nothing that the ports can show, as the following reasons give.
 
 .. list-table::
    :header-rows: 1

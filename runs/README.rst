@@ -79,6 +79,16 @@ the table explain the runs that decided something.
      - 0
      - 10,345
      - 68,610
+   * - 7
+     - 6c4bec1
+     - ``make signoff`` from an empty build folder, SIGNOFF PASS
+     - +36.9
+     - 0
+     - as run 6
+     - as run 6
+     - 0
+     - 10,345
+     - 68,610
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example

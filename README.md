@@ -40,9 +40,11 @@ derate and are estimates.
 
 ## Status
 
-The design is signed off at commit 91b5396: one whole sign-off run gave SIGNOFF PASS and every
-own check passed on the same layout (run 6). The run was made as `make gds views` in a fresh build
-folder followed by the sign-off command and the own checks, which are the steps of `make signoff`.
+The design is signed off. At commit 91b5396 one whole sign-off run gave SIGNOFF PASS and every own
+check passed on the same layout (run 6, whose figures the table gives). `make signoff` from an
+empty build folder at commit 6c4bec1, whose design files equal 91b5396's, repeated it (run 7):
+SIGNOFF PASS with 29 checks passed, the record check finding every main figure within 2% of
+`runs/signoff.csv`, every own check passing and every own check rejecting its bad input.
 
 RTL freeze: the RTL is frozen at commit d20ef1c. The 54% starting utilization gives a core of
 125.17 x 250.29 um and a die of 127.33 x 252.45 um. From here on an RTL change needs a reason
