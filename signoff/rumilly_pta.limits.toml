@@ -86,3 +86,9 @@ fakeregfile_128x64 = 1.0
 figure = "acquisition_cycles_at_two_butterflies"
 value = "bench_max_acquisition_cycles * bench_butterflies / 2"
 max = 13000
+
+# Outline at RTL freeze: 54% starting utilization of the frozen netlist gives a die of
+# 127.33 x 252.45 um; the bound allows only rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 32150
