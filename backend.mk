@@ -24,7 +24,7 @@ $(BUILD)/$(2).odb: $(BUILD)/stamps/$(1)
 $(1): $(BUILD)/$(2).odb
 endef
 
-$(eval $(call backend_stage,cts,cts,$(BUILD)/place.odb))
+$(eval $(call backend_stage,cts,cts,$(BUILD)/place.odb flow/scan_order.tcl))
 $(eval $(call backend_stage,global_route,global_route,$(BUILD)/cts.odb))
 $(eval $(call backend_stage,route,route,$(BUILD)/global_route.odb))
 $(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb))

@@ -502,6 +502,9 @@ foreach clock {core_clk axi_clk lclk_xi lclk_xq lclk_yi lclk_yq} {
 }
 report_corners
 
+# scan order against the trees as built
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin

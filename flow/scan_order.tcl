@@ -1,0 +1,1 @@
+# Scan order within each chain, once the clock trees are built
