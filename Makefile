@@ -62,12 +62,20 @@ check-floorplan: $(BUILD)/place.odb
 	@$(call check_def,$(BUILD)/floorplan.def,$(BUILD)/logs/check_floorplan.log)
 	@$(call check_def,$(BUILD)/place.def,$(BUILD)/logs/check_place.log)
 
-# The same check must reject a layout whose macros, pins and M7 metal break the plan.
+# The same check must reject a layout whose macros, pins and M7 metal break the plan, and one
+# whose scan chains break the scan rules for those two reasons alone.
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/logs
 	@if ($(call check_def,tests/cases/check_floorplan/bad_floorplan.def,$(BUILD)/logs/check_bad.log)); then \
 	    echo "check_floorplan passed a bad layout"; exit 1; \
 	else echo "check_floorplan rejected the bad layout, as it should"; fi
+	@if ($(call check_def,tests/cases/check_floorplan/bad_chains.def,$(BUILD)/logs/check_bad_chains.log)); then \
+	    echo "check_floorplan passed bad scan chains"; exit 1; fi
+	@if [ $$(grep -c '^FAIL' $(BUILD)/logs/check_bad_chains.log) = 2 ] \
+	    && grep -q '^FAIL  16 chains.*chain 1 goes from lclk_xi to core_clk .* without a lock-up latch' $(BUILD)/logs/check_bad_chains.log \
+	    && grep -q '^FAIL  longest chain 12 flops' $(BUILD)/logs/check_bad_chains.log; then \
+	    echo "check_floorplan rejected the bad scan chains, as it should"; \
+	else echo "check_floorplan failed the bad scan chains, but not as it should"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

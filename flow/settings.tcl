@@ -87,8 +87,12 @@ set place_density 0.60
 set tap_distance 25
 
 # scan
+# A chain that leaves one clock tree for another passes a lock-up latch clocked by the tree it
+# leaves: low-transparent after rising-edge flops, high-transparent after falling-edge ones.
 set scan_chain_count 16
+set scan_balance 0.10
 set scan_row_pitch 5.4
+set scan_lockup_cells {rise DLLx1_ASAP7_75t_L fall DHLx1_ASAP7_75t_L}
 
 # object queries shared by the stages and the check
 

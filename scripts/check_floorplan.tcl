@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set plan_utilization 0.54
 set plan_aspect_ratio 2.0
 set plan_chains 16
+set plan_chain_balance 0.10
 set plan_top_layer M7
 set plan_reserved_every 3
 
@@ -49,7 +50,7 @@ set placed [expr {[$block findInst scan_out_buffer_0] ne "NULL"}]
 
 # settings
 check [expr {$utilization == $plan_utilization && $aspect_ratio == $plan_aspect_ratio && $scan_chain_count == $plan_chains
-    && $reserved_layer eq $plan_top_layer && $reserved_track_every == $plan_reserved_every}] \
+    && $scan_balance <= $plan_chain_balance && $reserved_layer eq $plan_top_layer && $reserved_track_every == $plan_reserved_every}] \
     "settings: utilization $utilization, aspect $aspect_ratio, $scan_chain_count chains, every $reserved_track_every $reserved_layer track reserved"
 lassign [split $signal_layers -] low high
 check [expr {$top_routing_layer eq $plan_top_layer && $high eq $plan_top_layer && $low in {M1 M2} && $supply_pin_layer in {M6 M7}}] \
@@ -206,7 +207,7 @@ foreach x [[$block findTrackGrid $reserved] getGridX] {
 }
 check [expr {$open == 0 && $touched == 0}] "reserved $reserved_layer tracks: $open without obstruction, $touched touched by block metal"
 
-# scan chains: from each scan_in through SI and QN to its scan_out, on one clock and edge
+# scan chains: from each scan_in through SI and QN, and any lock-up latch, to its scan_out
 if {$placed} {
     set domain_of {}
     foreach inst [$block getInsts] {
@@ -233,16 +234,24 @@ if {$placed} {
         return $found
     }
 
+    proc is_latch {name} { regexp {^D[HL]Lx} [[[[ord::get_db_block] findInst $name] getMaster] getName] }
+
+    # A chain may go from falling to rising edge on one clock as it is, but it never goes from rising
+    # to falling, and it leaves a clock only through a lock-up latch on that clock, of the kind for
+    # the edge that it leaves.
     set chained {}
     set problems {}
+    set lengths {}
+    set lockups 0
     for {set index 0} {$index < $plan_chains} {incr index} {
         set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-        set domains {}
         set length 0
         set last ""
+        set latch ""
+        set segments {}
         while {1} {
             set next [lmap load [loads_through_buffers $net] {
-                expr {[lindex $load 0] eq "port" || [lindex $load 2] eq "SI" ? $load : [continue]}
+                expr {[lindex $load 0] eq "port" || [lindex $load 2] eq "SI" || ([lindex $load 2] eq "D" && [is_latch [lindex $load 1]]) ? $load : [continue]}
             }]
             if {[llength $next] != 1} {
                 lappend problems "chain $index breaks or branches after [expr {$last eq "" ? "scan_in" : $last}]"
@@ -253,18 +262,50 @@ if {$placed} {
                 if {$name ne "scan_out\[$index\]"} { lappend problems "chain $index ends on $name" }
                 break
             }
+            if {[is_latch $name]} {
+                if {$latch ne ""} { lappend problems "chain $index passes $latch and $name in a row" }
+                set latch $name
+                incr lockups
+                set net [[[$block findInst $name] findITerm Q] getNet]
+                continue
+            }
+            set domain [dict get $domain_of $name]
+            if {$last ne ""} {
+                lassign [dict get $domain_of $last] last_clock last_edge
+                lassign $domain clock edge
+                if {$last_edge eq "rise" && $edge eq "fall"} {
+                    lappend problems "chain $index goes from rising-edge $last to falling-edge $name"
+                }
+                if {$last_clock ne $clock && $latch eq ""} {
+                    lappend problems "chain $index goes from $last_clock to $clock at $name without a lock-up latch"
+                }
+                if {$latch ne ""} {
+                    set latch_clocks [lmap clock [get_property [get_pins $latch/CLK] clocks] { get_name $clock }]
+                    set kind [[[$block findInst $latch] getMaster] getName]
+                    if {$latch_clocks ne [list $last_clock] || $kind ne [dict get $scan_lockup_cells $last_edge]} {
+                        lappend problems "chain $index: lock-up $latch is a $kind on $latch_clocks after $last_edge-edge $last_clock"
+                    }
+                }
+            }
+            if {$last eq "" || [dict get $domain_of $last] ne $domain} { lappend segments "[join $domain " "]" }
+            set latch ""
             set last $name
-            dict set domains [dict get $domain_of $last] 1
             dict set chained $last 1
             incr length
             set net [[[$block findInst $last] findITerm QN] getNet]
         }
-        if {[dict size $domains] != 1} { lappend problems "chain $index spans [dict keys $domains]" }
         if {$last ne "" && [is_first_stage [$block findInst $last] $domain_of]} { lappend problems "chain $index ends on a first stage" }
-        puts [format "note  chain %2d: %5d flops on %s" $index $length [dict keys $domains]]
+        lappend lengths $length
+        puts [format "note  chain %2d: %5d flops on %s" $index $length [join $segments ", "]]
     }
     set loose [expr {[dict size $domain_of] - [dict size $chained]}]
-    check [expr {![llength $problems] && $loose == 0}] "$plan_chains chains, each on one clock and edge; $loose scan flops outside them" $problems
+    check [expr {![llength $problems] && $loose == 0}] \
+        "$plan_chains chains through $lockups lock-up latches, edges and clocks in order; $loose scan flops outside them" $problems
+
+    set mean [expr {double([tcl::mathop::+ {*}$lengths]) / $plan_chains}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    check [expr {$longest <= (1 + $plan_chain_balance) * $mean}] \
+        [format "longest chain %d flops, %.1f%% over the mean of %.1f" $longest [expr {100 * ($longest / $mean - 1)}] $mean]
 }
 
 puts "check_floorplan: [expr {$failures ? "$failures targets missed" : "all targets met"}] in $::env(CHECK_DEF)"
