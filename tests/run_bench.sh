@@ -3,7 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/bench/verilator
+# BENCH_DIR moves the build; BENCH_RTL runs the bench on a patched copy of rtl/
+work=${BENCH_DIR:-build/bench}/verilator
 jobs=4
 mkdir -p "$work/cells" "$work/logs"
 
@@ -30,7 +31,13 @@ if [ -f design.json ]; then
     mapfile -t rtl_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
 fi
 [ ${#runs[@]} -gt 0 ] || runs=("${default_runs[@]}")
+if [ -n "${BENCH_ONLY:-}" ]; then
+    mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -E -- "$BENCH_ONLY")
+fi
 [ ${#rtl_files[@]} -gt 0 ] || rtl_files=(rtl/*.sv)
+if [ -n "${BENCH_RTL:-}" ]; then
+    rtl_files=("${rtl_files[@]/#rtl\//$BENCH_RTL/}")
+fi
 
 # Kit cells that the RTL instantiates: the kit's combinational models renamed to the LVT flavour,
 # and a latch model of the clock gate, whose kit model needs the timing checks' delayed pins.
