@@ -2216,6 +2216,101 @@ module rumilly_pta_tb;
         write_expect(IRQ_STATUS_ADDRESS, 32'h1, 4'hf, OKAY, {what, ": IRQ_STATUS clear"});
     endtask
 
+    // Lane release at the running boundary. A lane domain leaves reset on the fourth rising edge of
+    // its clock after core_rst_n rises (the fifth only when the pin meets an edge), flips its
+    // heartbeat 8 and 16 lane cycles later, and counts as running 7 core cycles after control sees
+    // the second flip. A strobe toggle flips two lane edges after its strobe cycle and crosses like
+    // the heartbeat, so a strobe cycle on edge 18 + n is seen n core cycles after that flip. At
+    // n = 6 the strobe must be ignored, which a lane released early would take, and at n = 8 it
+    // must be taken even by a lane released on the fifth edge.
+    localparam int HEARTBEAT_FLIP_EDGES = 20;
+    localparam int STROBE_TOGGLE_EDGES = 2;
+    localparam int RUNNING_CYCLES = 7;
+
+    real lane_first_edge_ns [4];
+
+    // Restarts every lane clock with its rising edges half a core cycle after core_clk's, so
+    // that no lane edge comes near a core edge or the reset pin in the next few hundred cycles.
+    task automatic restart_lanes_mid_cycle();
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_running[lane] = 1'b0;
+            lane_strobe_enable[lane] = 1'b0;
+        end
+        core_cycles(4);
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_phase_ns[lane] = core_period_ns * 0.25 + 0.02 * real'(lane);
+            lane_first_edge_ns[lane] = now_ns() + lane_phase_ns[lane];
+            lane_running[lane] = 1'b1;
+        end
+    endtask
+
+    // the nth rising edge of a lane clock strictly after a time
+    function automatic real lane_edge_after(input int lane, input real time_ns, input int count);
+        int first;
+        first = int'($floor((time_ns - lane_first_edge_ns[lane]) / lane_period_ns[lane])) + 1;
+        return lane_first_edge_ns[lane] + real'(first + count - 1) * lane_period_ns[lane];
+    endfunction
+
+    task automatic enable_strobe_at(input int lane, input real time_ns);
+        fork
+            begin
+                wait_until(time_ns);
+                lane_strobe_enable[lane] = 1'b1;
+            end
+        join_none
+    endtask
+
+    // One acquisition started right after a core reset, with lane boundary_lane's first strobe
+    // seen 6 core cycles after its second heartbeat flip and every other lane's 8 after. With
+    // no boundary lane every lane is at 8 and the first set is taken.
+    task automatic release_at_boundary(input int slot, input int boundary_lane, input string what);
+        real released;
+        real strobe_cycle_ns [4];
+        int  offset;
+        int  period;
+        int  peak_slot;
+        show_lanes(slot);
+        restart_lanes_mid_cycle();
+
+        core_drive_point();
+        core_reset_assert();
+        core_cycles(CORE_RESET_CYCLES - 1);
+        core_reset_release(0);
+        released = core_reset_rise_ns;
+
+        period = next_align_period;
+        next_align_period += 1000;
+        for (int lane = 0; lane < 4; lane++) begin
+            offset = (lane == boundary_lane) ? RUNNING_CYCLES - 1 : RUNNING_CYCLES + 1;
+            strobe_cycle_ns[lane] = lane_edge_after(lane, released, HEARTBEAT_FLIP_EDGES + offset - STROBE_TOGGLE_EDGES);
+            lane_align_ns[lane] = strobe_cycle_ns[lane] - 0.25 * lane_period_ns[lane];
+            lane_align_period[lane] = period;
+            lane_align_request[lane]++;
+            enable_strobe_at(lane, strobe_cycle_ns[lane] - 0.6 * lane_period_ns[lane]);
+        end
+
+        acquisition_taken = records_taken;
+        acquisition_rises = valid_rises;
+        acquisition_first = (boundary_lane < 0) ? period + 1 : period + 2;
+        acquisition_last = acquisition_first;
+        data_epoch = acquisition_first;
+        write_expect(CTRL_ADDRESS, START, 4'hf, OKAY, {what, ": START"});
+        acquisition_start_ns = last_accept_ns;
+        if (last_accept_ns > released + (real'(CORE_RELEASE_CYCLES) + 0.1) * core_period_ns)
+            fail($sformatf("%s: START accepted %0.2f core_clk cycles after core_rst_n rose, more than 8", what,
+                           (last_accept_ns - released) / core_period_ns));
+        acquisition_case = slot;
+        acquisition_page = starts_since_reset % 2;
+        starts_since_reset++;
+        if (verbose)
+            $display("%s: core_rst_n rose at %0.3f ns, strobe cycles at %0.3f %0.3f %0.3f %0.3f ns, start expected on period %0d",
+                     what, released, strobe_cycle_ns[0], strobe_cycle_ns[1], strobe_cycle_ns[2], strobe_cycle_ns[3],
+                     acquisition_first);
+        finish_acquisition(irq_enabled, what, peak_slot);
+        if (peak_slot >= 0)
+            check_peak_page(acquisition_page, peak_slot, what);
+    endtask
+
     task automatic test_core_reset();
         int slot;
         int rises;
@@ -2321,6 +2416,11 @@ module rumilly_pta_tb;
 
         randomize_skew(STROBE_SKEW_NS);
         acquire(slot, -1.0, "acquisition after the core resets in transfers");
+
+        // each lane's release, one lane at a time on the running boundary
+        release_at_boundary(slot, -1, "every lane just past the running boundary");
+        for (int lane = 0; lane < 4; lane++)
+            release_at_boundary(slot, lane, $sformatf("lane %0d just short of the running boundary", lane));
     endtask
 
     task automatic test_axi_reset();
