@@ -3,13 +3,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/bench/verilator
+bench=${BENCH_DIR:-build/bench}
+work=$bench/verilator
 [ -f "$work/files.f" ] || { echo "run tests/run_bench.sh first, it writes $work/files.f" >&2; exit 1; }
-mkdir -p build/bench/poppy
+mkdir -p "$bench/poppy"
 failed=0
 index=0
 while IFS= read -r plusargs; do
-    log=build/bench/poppy/run$index.log
+    log=$bench/poppy/run$index.log
     seed=$(grep -oE '\+seed=[0-9]+' <<< "$plusargs" | cut -d= -f2 || true)
     # shellcheck disable=SC2086
     poppy sim -f "$work/files.f" --top rumilly_pta_tb --timescale 1ns/1ps --threads 4 --seed "${seed:-1}" \
