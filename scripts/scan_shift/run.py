@@ -107,8 +107,15 @@ def flop_edge(master):
     return {"H": "rise", "L": "fall"}[match.group(1)] if match else None
 
 
+def latch_phase(master):
+    """The clock level at which a lock-up latch is transparent."""
+    match = re.match(r"D([HL])Lx", master)
+    return {"H": "high", "L": "low"}[match.group(1)] if match else None
+
+
 def trace_chains(instances):
-    """Each chain from scan_in[k] to scan_out[k] as a list of (flop, edge), and its inversion."""
+    """Each chain from scan_in[k] to scan_out[k] as a list of (flop, edge) and (latch, phase), and
+    its inversion."""
     loads = {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
@@ -132,6 +139,8 @@ def trace_chains(instances):
                 master, pins = instances[name]
                 if pin == "SI" and flop_edge(master):
                     found.append(("flop", name, inverted))
+                elif pin == "D" and latch_phase(master):
+                    found.append(("latch", name, inverted))
                 elif pin == "A" and re.match(r"(BUF|INV)", master) and pins.get("Y"):
                     stack.append((pins["Y"], inverted ^ master.startswith("INV")))
         return found
@@ -161,12 +170,13 @@ def trace_chains(instances):
                 break
             on_chain.add(name)
             master, pins = instances[name]
-            flops.append((name, flop_edge(master)))
-            if not pins.get("QN"):
-                broken = f"chain {index} stops at {name}, whose QN is open"
+            output = "Q" if kind == "latch" else "QN"
+            flops.append((name, latch_phase(master) if kind == "latch" else flop_edge(master)))
+            if not pins.get(output):
+                broken = f"chain {index} stops at {name}, whose {output} is open"
                 break
-            inverted ^= 1
-            net = pins["QN"]
+            inverted ^= output == "QN"
+            net = pins[output]
         if broken:
             problems.append(broken)
         else:
@@ -174,12 +184,26 @@ def trace_chains(instances):
     return chains, problems
 
 
-def shift_delay(flops):
+def flop_count(stages):
+    return sum(1 for _, kind in stages if kind in ("rise", "fall"))
+
+
+def shift_delay(stages):
     """Cycles from scan_in to scan_out, with scan_in set a quarter cycle after the rising edge and
-    scan_out read just before that; each flop takes the first of its own edges after its input."""
+    scan_out read just before that; each flop takes the first of its own edges after its input, and
+    a latch passes its input at once while open or else when it next opens."""
     valid = 0.25
-    for _, edge in flops:
-        offset = 0.0 if edge == "rise" else 0.5
+    for _, kind in stages:
+        phase = valid - math.floor(valid)
+        if kind == "low":
+            if phase < 0.5:
+                valid = math.floor(valid) + 0.5
+            continue
+        if kind == "high":
+            if phase >= 0.5:
+                valid = math.floor(valid) + 1.0
+            continue
+        offset = 0.0 if kind == "rise" else 0.5
         capture = math.floor(valid - offset) + offset
         if capture <= valid:
             capture += 1.0
@@ -192,7 +216,7 @@ def shift_delay(flops):
 
 def write_package(path, chains):
     delays = [shift_delay(chains[index][0]) for index in range(CHAIN_COUNT)]
-    lengths = [len(chains[index][0]) for index in range(CHAIN_COUNT)]
+    lengths = [flop_count(chains[index][0]) for index in range(CHAIN_COUNT)]
     inverts = [chains[index][1] for index in range(CHAIN_COUNT)]
     path.write_text(
         "`timescale 1ns / 1ps\n"
@@ -219,13 +243,14 @@ def main():
         print(f"FAIL  scan_shift could not run: {error}")
         return 2
     chains, problems = trace_chains(instances)
-    chained = sum(len(flops) for flops, _ in chains.values())
+    chained = sum(flop_count(stages) for stages, _ in chains.values())
     scan_flops = sum(1 for master, _ in instances.values() if flop_edge(master))
     for index in sorted(chains):
-        flops, inverted = chains[index]
-        edges = sorted({edge for _, edge in flops})
-        print(f"note  chain {index:2d}: {len(flops):5d} flops on the {' and '.join(edges)} edge, "
-              f"{'inverting' if inverted else 'not inverting'}, {shift_delay(flops)} cycles")
+        stages, inverted = chains[index]
+        edges = sorted({kind for _, kind in stages if kind in ("rise", "fall")})
+        latches = len(stages) - flop_count(stages)
+        print(f"note  chain {index:2d}: {flop_count(stages):5d} flops on the {' and '.join(edges)} edge, "
+              f"{latches} lock-up latches, {'inverting' if inverted else 'not inverting'}, {shift_delay(stages)} cycles")
     if not problems and chained != scan_flops:
         problems.append(f"{scan_flops - chained} of {scan_flops} scan flops on no chain")
     for problem in problems:
