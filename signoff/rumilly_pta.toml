@@ -57,6 +57,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Where a chain leaves a lane's or the AXI tree for the core tree it passes a lock-up latch on the
+# tree it leaves, which holds the bit through the high phase so that the core tree's skew cannot
+# race it. Each latch is on a scan path only, and scan_en holds it off the function.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches between clock trees on the scan chains, passing data in shift mode only"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -79,11 +87,3 @@ from = ["core_rst_n", "axi_aresetn"]
 to = ["u_core_reset_sync.*", "u_axi_reset_sync.*", "g_lane[*].u_reset_sync.*"]
 modes = ["func"]
 reason = "asynchronous assertion and synchronous release in rumilly_reset_sync, one for each domain"
-
-# The lane chains end on scan outputs that the chip reads only in shift mode, where every register
-# runs on core_clk.
-[[crossing]]
-scheme = "static"
-from = ["g_lane[*].u_capture.*", "g_lane[*].u_reset_sync.*"]
-to = ["scan_out"]
-reason = "scan chain ends, unread in the functional mode"
