@@ -90,6 +90,6 @@ check-own-bad:
 	$(call expect_failure,measure_clocks,$(call own_timing,measure_clocks,SS,$(OWN_SPEF) $(OWN_BAD)/detoured_ports.spef,$(BUILD)/bad),2,^FAIL  (core_clk insertion|lclk_yi data less clock))
 	$(call expect_failure,lane_margins,$(call own_timing,lane_margins,SS,$(OWN_SPEF) $(OWN_BAD)/detoured_ports.spef,$(BUILD)/bad),2,^FAIL  lane (xq|yi):)
 	$(call expect_failure,cell_mix,CHECK_DEF=$(OWN_BAD)/slvt_heavy.def $(RUN_LAYOUT) scripts/cell_mix.tcl,1,^FAIL  SLVT 50.0%)
-	$(call expect_failure,scan_shift_stuck,SIMULATE='$(SIMULATE)' python3 scripts/scan_shift/run.py --netlist $(OWN_BAD)/stuck_chain.v --work $(BUILD)/bad/stuck_chain,2,^FAIL  chain (3|5): )
+	$(call expect_failure,scan_shift_stuck,SIMULATE='$(SIMULATE)' python3 scripts/scan_shift/run.py --netlist $(OWN_BAD)/stuck_chain.v --work $(BUILD)/bad/stuck_chain,3,^FAIL  chain (3|5|7): )
 	$(call expect_failure,scan_shift_cut,SIMULATE='$(SIMULATE)' python3 scripts/scan_shift/run.py --netlist $(OWN_BAD)/cut_chain.v --work $(BUILD)/bad/cut_chain,1,^FAIL  chain 9 reaches 0)
 	$(call expect_failure,reset_x,SIMULATE='$(SIMULATE)' python3 scripts/reset_x/run.py --replace $(OWN_BAD)/rumilly_record_port.sv --work $(BUILD)/bad/reset_x,1,^FAIL  est_valid is unknown)

@@ -1,3 +1,4 @@
+// Deliberately broken chains: chain 9 is cut, its scan output tied low.
 module rumilly_pta (core_clk, core_rst_n, est_valid, est_ready, est_data,
     lclk_xi, lane_xi_data, lane_xi_sync, lclk_xq, lane_xq_data, lane_xq_sync,
     lclk_yi, lane_yi_data, lane_yi_sync, lclk_yq, lane_yq_data, lane_yq_sync,

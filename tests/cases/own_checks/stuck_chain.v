@@ -1,3 +1,5 @@
+// Deliberately broken chains: chain 3 has its scan enable tied low, chain 5 runs on a lane clock
+// that shift mode never starts, and chain 7 ends through a latch on such a clock, which never opens.
 module rumilly_pta (core_clk, core_rst_n, est_valid, est_ready, est_data,
     lclk_xi, lane_xi_data, lane_xi_sync, lclk_xq, lane_xq_data, lane_xq_sync,
     lclk_yi, lane_yi_data, lane_yi_sync, lclk_yq, lane_yq_data, lane_yq_sync,
@@ -46,6 +48,7 @@ module rumilly_pta (core_clk, core_rst_n, est_valid, est_ready, est_data,
  input scan_en;
  input [15:0] scan_in;
  output [15:0] scan_out;
+ wire lockup_7_d;
 
  SDFHx1_ASAP7_75t_L flop_0 (.CLK(core_clk),
     .QN(scan_out[0]),
@@ -83,10 +86,13 @@ module rumilly_pta (core_clk, core_rst_n, est_valid, est_ready, est_data,
     .SE(scan_en),
     .SI(scan_in[6]));
  SDFHx1_ASAP7_75t_L flop_7 (.CLK(core_clk),
-    .QN(scan_out[7]),
+    .QN(lockup_7_d),
     .D(1'b0),
     .SE(scan_en),
     .SI(scan_in[7]));
+ DHLx1_ASAP7_75t_L lockup_7 (.CLK(lclk_xq),
+    .D(lockup_7_d),
+    .Q(scan_out[7]));
  SDFHx1_ASAP7_75t_L flop_8 (.CLK(core_clk),
     .QN(scan_out[8]),
     .D(1'b0),
