@@ -69,3 +69,19 @@ $(BUILD)/layout.png: scripts/layout_image.tcl $(BUILD)/final.def
 	    scripts/layout_image.tcl > $(BUILD)/logs/layout_image.log 2>&1 || { tail -20 $(BUILD)/logs/layout_image.log; exit 1; }
 
 layout_image: $(BUILD)/layout.png
+
+# Hold buffers and hold misses by endpoint class, on one database at each corner and mode: on the
+# clock tree stage's checkpoint before repair by default, or HOLD_DB with HOLD_SPEF ({corner} in
+# the name stands for SS or FF).
+HOLD_DB ?= $(BUILD)/cts_trees.odb
+HOLD_SPEF ?= estimate
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@for mode in func shift; do for corner in SS FF; do \
+	    log=$(BUILD)/logs/hold_classes_$$(basename $(HOLD_DB) .odb)_$${mode}_$$corner.log; \
+	    $(LAYOUT_ENV) HOLD_DB=$(HOLD_DB) SPEF='$(HOLD_SPEF)' CORNER=$$corner MODE=$$mode \
+	        $(RUN_LAYOUT) scripts/hold_classes.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep -E "^(\||hold_classes)" $$log; \
+	done; done
