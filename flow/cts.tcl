@@ -171,61 +171,48 @@ proc tree_nets {net} {
     return $found
 }
 
-# Nets of the tree that drive registers and nothing else.
-proc register_leaves {net} {
-    set leaves {}
-    foreach tree_net [tree_nets $net] {
-        set registers 0
-        set others 0
-        foreach iterm [$tree_net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[is_register [$iterm getInst]]} { incr registers } else { incr others }
-        }
-        if {$registers && !$others} { lappend leaves $tree_net }
-    }
-    return $leaves
-}
-
-# Nets of the tree that drive buffers of register leaves: a buffer hung on one of them stands
-# where a leaf buffer of the tree would.
-proc leaf_parents {net} {
-    set leaves [lmap leaf [register_leaves $net] { $leaf getName }]
-    set parents {}
-    foreach tree_net [tree_nets $net] {
-        foreach iterm [$tree_net getITerms] {
-            if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
-            set output [[$iterm getInst] findITerm Y]
-            if {[$output getNet] ne "NULL" && [[$output getNet] getName] in $leaves} {
-                lappend parents $tree_net
-                break
-            }
-        }
-    }
-    return $parents
-}
-
 proc distance {iterm inst} {
     lassign [$iterm getAvgXY] - pin_x pin_y
     lassign [center $inst] x y
     expr {abs($x - $pin_x) + abs($y - $pin_y)}
 }
 
-# Arrival of core_clk's rising edge at a pin, midway between early and late, as the means are.
-proc core_arrival {iterm} {
+# Arrival of a clock's rising edge at a pin, midway between early and late, as the means are.
+proc clock_arrival {iterm clock} {
     set arrival ""
     dict for {key value} [pin_arrivals [pin_of $iterm] slow] {
-        if {$key eq {core_clk rise rise}} { set arrival [expr {([lindex $value 0] + [lindex $value 1]) / 2}] }
+        if {$key eq [list $clock rise rise]} { set arrival [expr {([lindex $value 0] + [lindex $value 1]) / 2}] }
     }
     return $arrival
 }
 
-# A mux's test input joins the core_clk tree through a buffer of its own, fed from the tree net
-# whose arrival brings the pin nearest the wanted time; a net costs its error in time plus a little
-# for each micron between its driver and the pin. The buffer stands at that driver, so that the
-# tree carries no long branch, and a second pick corrects the first by the buffer's and the wire's
-# delay.
-proc hang_on_tree {iterm name target} {
-    global block core_nets tap_buffer tap_ps_per_um dbu
+# Nets of a clock's tree from a net down, each with the arrival at its driver.
+proc timed_tree_nets {net clock} {
+    set timed {}
+    foreach tree_net [tree_nets $net] {
+        set driver [$tree_net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set arrival [clock_arrival $driver $clock]
+        if {$arrival ne ""} { lappend timed [list $tree_net $arrival] }
+    }
+    return $timed
+}
+
+# The clock that a mux passes in function, and its arrival at the mux's functional input.
+proc functional_clock {functional_input} {
+    dict for {key value} [pin_arrivals [pin_of $functional_input] slow] {
+        lassign $key clock edge transition
+        if {$edge eq "rise" && $transition eq "rise"} { return [list $clock [expr {([lindex $value 0] + [lindex $value 1]) / 2}]] }
+    }
+    error "no clock reaches [[$functional_input getInst] getName]"
+}
+
+# A clock pin joins a tree through a buffer of its own, fed from the tree net whose arrival brings
+# the pin nearest the wanted time; a net costs its error in time plus a little for each micron
+# between its driver and the pin. The buffer stands at that driver, so that the tree carries no
+# long branch, and a second pick corrects the first by the buffer's and the wire's delay.
+proc hang_on_tree {iterm name target clock nets} {
+    global block tap_buffer tap_ps_per_um dbu
     set buffer [odb::dbInst_create $block [find_master $tap_buffer] $name]
     set buffer_net [odb::dbNet_create $block ${name}_out]
     $buffer_net setSigType CLOCK
@@ -234,7 +221,7 @@ proc hang_on_tree {iterm name target} {
     set aim $target
     foreach pass {1 2} {
         set best ""
-        foreach candidate $core_nets {
+        foreach candidate $nets {
             lassign $candidate net arrival
             set cost [expr {abs($arrival - $aim) + $tap_ps_per_um * [distance $iterm [[$net getFirstOutput] getInst]] / $dbu}]
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
@@ -247,69 +234,86 @@ proc hang_on_tree {iterm name target} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
-        set reached [core_arrival $iterm]
+        set reached [clock_arrival $iterm $clock]
         set aim [expr {$aim - ($reached - $target)}]
     }
-    puts [format "cts: %s/%s through %s on %s, core_clk at %.1f ps against %.1f ps wanted" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $name [$net getName] $reached $target]
+    puts [format "cts: %s/%s through %s on %s, %s at %.1f ps against %.1f ps wanted" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [$net getName] $clock $reached $target]
 }
 
 estimate_parasitics -placement
-lassign [report_clock_sinks core_clk slow] - core_mean -
-set core_nets {}
-foreach net [tree_nets $port_net] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set arrival [core_arrival $driver]
-    if {$arrival ne ""} { lappend core_nets [list $net $arrival] }
+lassign [report_clock_sinks core_clk slow] - core_mean core_latest
+set core_nets [timed_tree_nets $port_net core_clk]
+
+# SRAM clock pins run ahead of their registers. Every SRAM input asks for 50 ps of hold, which a
+# register launching on the same edge cannot give, while the SRAM inputs' setup and the reads have
+# hundreds of ps to spare. Each pin takes two buffers of its own: one beside the pin, since its
+# 25 fF at the end of a long wire, or on a leaf shared with registers, would cost tens of ps, and
+# one at the driver of a tree net higher up, since a long branch on that net would delay every
+# register below it. Of the nets whose driver lies within reach, the pair joins the one that brings
+# the pin nearest macro_clock_advance ahead of the registers' mean, as timed with each in turn, and
+# on core_clk no earlier than macro_skew_room before the latest register.
+proc schedule_macro_pin {iterm name target earliest clock nets} {
+    global block tap_buffer macro_tap_reach dbu
+    set leaf [odb::dbInst_create $block [find_master $tap_buffer] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_out]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    lassign [$iterm getAvgXY] - x y
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set feed [odb::dbInst_create $block [find_master $tap_buffer] ${name}_feed]
+    set feed_net [odb::dbNet_create $block ${name}_feed_out]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$leaf findITerm A] connect $feed_net
+    $feed setPlacementStatus PLACED
+    set input [$feed findITerm A]
+    set best ""
+    foreach candidate $nets {
+        lassign $candidate net arrival
+        set driver [[$net getFirstOutput] getInst]
+        if {$arrival > $target || [distance $iterm $driver] > $macro_tap_reach * $dbu} continue
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+        $feed setLocation {*}[center $driver]
+        estimate_parasitics -placement
+        lassign [dict get [pin_arrivals [pin_of $iterm] slow] [list $clock rise rise]] early late
+        set reached [expr {($early + $late) / 2}]
+        set early_fault [expr {$early < $earliest}]
+        set error [expr {abs($reached - $target)}]
+        if {$best eq "" || $early_fault < [lindex $best 0] || ($early_fault == [lindex $best 0] && $error < [lindex $best 1])} {
+            set best [list $early_fault $error $reached $net]
+        }
+    }
+    if {$best eq ""} { error "no $clock net within $macro_tap_reach um of [[$iterm getInst] getName]" }
+    lassign $best - - reached net
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    $feed setLocation {*}[center [[$net getFirstOutput] getInst]]
+    puts [format "cts: %s/%s through %s on %s, %s at %.1f ps against %.1f ps wanted" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [$net getName] $clock $reached $target]
 }
 
-# SRAM clock pins on core_clk join its register tree as leaves of their own: a buffer beside each
-# pin, of a leaf buffer's size, fed from the net that feeds the nearest leaf buffers, so the pin is
-# clocked as the registers are. Their 25 fF would slow a leaf shared with registers. Those on a
-# lane clock take the nearest leaf of it.
-proc net_distance {iterm net} {
-    tcl::mathfunc::min {*}[lmap other [$net getITerms] { distance $iterm [$other getInst] }]
-}
-
-set parents [leaf_parents $port_net]
 foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
+    set name [regsub -all {\W+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]_leaf
+    set root [$block findNet $net_name]
     if {$net_name eq [$port_net getName]} {
-        set ranked [lmap parent $parents { list [net_distance $iterm $parent] $parent }]
-        lassign [lindex [lsort -real -index 0 $ranked] 0] distance parent
-        set name [regsub -all {\W+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]_leaf
-        set buffer [odb::dbInst_create $block [find_master $macro_leaf_buffer] $name]
-        set net [odb::dbNet_create $block ${name}_out]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        lassign [$iterm getAvgXY] - x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts [format "cts: %s/%s through %s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] $name [$parent getName] [expr {$distance / $dbu}]]
-        continue
+        set clock core_clk
+        set mean $core_mean
+        set earliest [expr {$core_latest - $macro_skew_room}]
+        set nets $core_nets
+    } else {
+        set clock [lindex [functional_clock [$root getFirstOutput]] 0]
+        lassign [report_clock_sinks $clock slow] - mean -
+        set earliest 0
+        set nets [timed_tree_nets $root $clock]
     }
-    set leaves [register_leaves [$block findNet $net_name]]
-    if {![llength $leaves]} { error "no register leaf below $net_name for [[$iterm getInst] getName]" }
-    set ranked [lmap leaf $leaves { list [distance $iterm [[$leaf getFirstOutput] getInst]] $leaf }]
-    lassign [lindex [lsort -real -index 0 $ranked] 0] distance leaf
-    $iterm connect $leaf
-    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$leaf getName] [expr {$distance / $dbu}]]
+    schedule_macro_pin $iterm $name [expr {$mean - $macro_clock_advance}] $earliest $clock $nets
 }
 estimate_parasitics -placement
-
-# The clock that a mux passes in function, and its arrival at the mux's functional input.
-proc functional_clock {functional_input} {
-    dict for {key value} [pin_arrivals [pin_of $functional_input] slow] {
-        lassign $key clock edge transition
-        if {$edge eq "rise" && $transition eq "rise"} { return [list $clock [expr {([lindex $value 0] + [lindex $value 1]) / 2}]] }
-    }
-    error "no clock reaches [[$functional_input getInst] getName]"
-}
 
 foreach mux $muxes {
     [[lindex $mux 0] getInst] setDoNotTouch 0
@@ -352,7 +356,7 @@ foreach mux $muxes {
     lassign [functional_clock $functional_input] clock arrival
     lassign [report_clock_sinks $clock slow] - mean -
     set name [regsub -all {\W+} [[$test_input getInst] getName] _]_test_clock
-    hang_on_tree $test_input $name [expr {$core_mean - ($mean - $arrival)}]
+    hang_on_tree $test_input $name [expr {$core_mean - ($mean - $arrival)}] core_clk $core_nets
     [$test_input getInst] setDoNotTouch 1
 }
 detailed_placement
@@ -504,6 +508,9 @@ report_corners
 
 # scan order against the trees as built
 source [file join [file dirname [info script]] scan_order.tcl]
+
+# trees without repair, for the hold report by endpoint class
+write_db $build_dir/cts_trees.odb
 
 # repair at both corners
 repair_design
