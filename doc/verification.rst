@@ -35,8 +35,10 @@ Top-level testbench
 -------------------
 
 ``tb/rumilly_pta_tb.sv`` runs in Verilator (as the sign-off command runs it) and in the four-state
-simulator. AXI and record-port monitors run in every test: AWREADY equals WREADY, responses are
-held until taken, no transfer is accepted in reset, ``est_data`` is stable while it waits, and no
+simulator. It drives and reads the ports alone, because the sign-off command also runs it on the
+synthesized and final netlists and on mutated designs, none of which keeps the RTL's internal
+names. AXI and record-port monitors run in every test: AWREADY equals WREADY, responses are held
+until taken, no transfer is accepted in reset, ``est_data`` is stable while it waits, and no
 control output is unknown after reset.
 
 .. list-table::
@@ -64,39 +66,96 @@ control output is unknown after reset.
    * - ``errors``
      - missing lane clock and strobe (timeout), misaligned start, ABORT in every phase, the timeout
        boundary
-   * - ``core_reset``, ``axi_reset``, ``random_reset``
-     - each reset alone at minimum length in every state and at each cycle of a transfer, both
-       together from a random start, and an access in the first cycle after
+   * - ``core_reset``
+     - the core reset alone at minimum length while idle, in each step of an acquisition, just
+       before the record, with a record waiting and at each cycle of a transfer, with an access in
+       the first cycle after; then each lane's release, from the first strobe it takes (see below)
+   * - ``axi_reset``, ``random_reset``
+     - the AXI reset alone in the same way, and both resets together from a random start
 
 Every acquisition of every run took 11,244 cycles from capture done to record posted.
+
+Lane release
+------------
+
+A lane domain leaves reset on the fourth rising edge of its clock after ``core_rst_n`` rises (the
+fifth only when the pin meets an edge). No port shows that edge directly, but the running rule
+does: the lane flips its heartbeat 8 and 16 lane cycles after its release, and control takes strobe
+events from it only from 7 core cycles after it sees the second flip. A strobe toggle flips two lane
+edges after its strobe cycle and crosses through the same kind of synchronizer, so a strobe cycle on
+edge 18 + n after the pin rises is seen n core cycles after that second flip.
+
+The last part of the ``core_reset`` run restarts the lane clocks with their rising edges half a
+core cycle from those of ``core_clk``, so that no edge meets the reset pin or a core edge, releases
+a core reset and writes START at once. Each lane's first strobe is then placed at its own n, where
+n = 8 leaves room for a release on the fifth edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - acquisition
+     - first strobes
+     - start
+   * - 1
+     - every lane at n = 8
+     - on the strobe after the first set
+   * - 2 to 5
+     - one lane (XI, XQ, YI, YQ in turn) at n = 6, the others at 8
+     - one pilot period later
+
+In a lane released one edge early every flip comes a cycle sooner, so control sees its strobe at
+n = 7, takes it, and the capture starts a period early, which the timing of ``est_valid``, the
+record and the peaks all show. The check is exact: with the lane under test at n = 7 the design
+takes its strobe and the run fails.
 
 Coverage and mutants
 --------------------
 
-The benches reach 99.6% of the RTL's lines and 99.5% of its branches, and catch 27 of 30 mutants
-over all modules and 18 of 20 in control logic (sign-off run 6; run 7, with the align runs' lanes
-also split two and two, caught 28 of 30). Five mutants of run 6's draws survive. Each changes
-nothing that the ports can show, as the following reasons give.
+The benches reach 99.6% of the RTL's lines (1,055 of 1,059) and 99.5% of its branches (597 of
+600), and catch 29 of 30 mutants over all modules and 18 of 20 in control logic (sign-off function
+checks at commit 1dbd77c, ``--only bench,coverage,mutants``). That run drew the same mutants as
+runs 6 and 7.
+
+Two of the five mutants that survived run 6 are caught now, both by the ``core_reset`` run:
+
+- lane YI's reset synchronizer with its first release stage stuck released, by the lane release
+  check above;
+- lane XI's strobe toggle inverted. It was taken to change only the toggle's value after reset,
+  but the mutant inverts the register for every reader, its own hold path included, so the toggle
+  flips in every lane cycle without a strobe and XI always looks live. The ``align`` runs catch it
+  as well, since their lanes are also split two and two.
+
+The other three survive because they are equivalent at the ports: no input sequence makes an output
+differ, for the following reasons.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no test can see it
-   * - a low key bit stuck at 1 in the compare of one peak list
-     - it matters only when a new key exceeds the last entry by 1 to 8, which needs an equal
-       magnitude with a smaller lag arriving later; each list receives its lags in rising order
-   * - the XI strobe toggle inverted
-     - only the toggle's value after reset changes, and the core acts on changes; the one extra
-       change comes before the lane counts as running
-   * - one stage of the YI reset synchronizer stuck released
-     - the lane leaves reset one lane cycle earlier, which no port shows
-   * - the done logic taken as if a write were under way
-     - it needs the address at 127 while writing is off, which only happens right after arm falls,
-       where the arm branch has priority
-   * - the estimator's lane-valid flag not reset
-     - ``compute`` is cleared by the same reset, and the one extra pulse only reloads record bits that
-       the next record overwrites before anything is posted
+   * - bit 3 of rank 7's key read as 1 in the compare of list 0 of polarization Y
+     - The compare changes only when a new key exceeds rank 7's key by 1 to 8. A key is {m, ~lag},
+       so that needs equal m and a smaller lag arriving later, or m greater by one and a lag at
+       least 504 greater. Each list receives its lags in rising order, and they span 254 at most
+       (list 0 takes the even lags 0 to 254), so neither can happen. A cleared rank 7 (key 0)
+       would need m = 0 at a lag of 503 or more.
+   * - lane XQ's done logic taken as if a write were under way
+     - Done would rise with the write address at 127 while writing is off and arm is seen. The
+       last write also wraps the address to 0, so the address is 127 with writing off only in the
+       lane cycle after arm was not seen or the lane was in reset. Arm cannot be seen in that
+       cycle: a lane reset clears the arm synchronizer, and control keeps arm low for more than
+       ten cycles between acquisitions.
+   * - the estimator's lane-valid flag without its reset
+     - ``compute`` is cleared by the same reset on the same edge, so the flag differs only in the
+       first cycle of a reset, where it reloads bits [47:0] of the estimator's record. Those bits
+       leave only with a posted record, which needs ``record_valid``, held low by the reset, and
+       every record posted later has reloaded them from its own compute first.
+
+``tests/cases/mutants/`` keeps the five as patches on the RTL, each with the verdict that the bench
+must give, and ``tests/run_mutant_cases.sh`` runs the bench on a patched copy of ``rtl/`` for
+each (``BENCH_DIR`` places the copies). The patch of the peak list changes every list, not only the
+drawn one. At commit 0662549 the two caught mutants failed (``core_reset``, and both ``align``
+runs) and the three equivalent ones passed every run.
 
 Unit benches
 ------------
