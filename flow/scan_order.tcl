@@ -1,11 +1,13 @@
 # Scan order within each chain, once the clock trees are built
 
-# A chain is cut into segments at its lock-up latches and edge changes. Within a segment the flops
-# are taken from the latest clock arrival in shift mode at the fast corner to the earliest, so that
-# no SI sees its capture edge much later than its launch edge. Among the flops that arrive within
-# scan_order_window of the latest one left, the nearest comes next, which keeps the wires short.
+# A chain is cut into segments at its lock-up latches and edge changes, and each segment is taken
+# leaf by leaf, from the leaf of the latest clock arrival in shift mode at the fast corner to that
+# of the earliest, so that no SI sees its capture edge much later than its launch edge. Among the
+# leaves within scan_order_window of the latest one left, the next is one under the same clock gate
+# or root if there is one, and the nearest of those. A step between a gated and an ungated subtree
+# carries the on-chip variation of both branches, which is where the shift hold misses were.
 set block [ord::get_db_block]
-set scan_order_window 3.0
+set scan_order_window 1.5
 
 proc scan_loads {net} {
     set found {}
@@ -40,6 +42,32 @@ proc shift_arrival {inst} {
 
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Index of the instance nearest a position, and its distance.
+proc nearest {position insts} {
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $insts]} {incr index} {
+        set gap [distance $position [center [lindex $insts $index]]]
+        if {$best_distance eq "" || $gap < $best_distance} {
+            set best $index
+            set best_distance $gap
+        }
+    }
+    list $best $best_distance
+}
+
+# The clock gate or root above a leaf net, through buffers.
+proc branch_of {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return [$inst getName] }
+    }
 }
 
 # chains as they were stitched: {head_net segment.. tail_iterm}, a segment being {latch flops}
@@ -123,25 +151,48 @@ foreach chain $chains {
             set previous $inst
         }
 
-        set left [lmap entry [lsort -real -decreasing -index 1 [lmap inst $flops { list $inst [dict get $arrivals $inst] }]] { lindex $entry 0 }]
-        set order {}
-        while {[llength $left]} {
-            set latest [dict get $arrivals [lindex $left 0]]
-            set best 0
-            set best_distance ""
-            for {set candidate 0} {$candidate < [llength $left]} {incr candidate} {
-                set inst [lindex $left $candidate]
-                if {[dict get $arrivals $inst] < $latest - $scan_order_window} break
-                set gap [distance $position [center $inst]]
-                if {$best_distance eq "" || $gap < $best_distance} {
-                    set best $candidate
-                    set best_distance $gap
-                }
+        set leaves {}
+        foreach inst $flops {
+            dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+        }
+        set leaf_arrivals {}
+        dict for {leaf members} $leaves {
+            set sum 0.0
+            foreach inst $members {
+                set sum [expr {$sum + [dict get $arrivals $inst]}]
             }
-            set inst [lindex $left $best]
-            lappend order $inst
-            set left [lreplace $left $best $best]
-            set position [center $inst]
+            dict set leaf_arrivals $leaf [expr {$sum / [llength $members]}]
+        }
+        set left [lmap entry [lsort -real -decreasing -index 1 [lmap leaf [dict keys $leaves] {
+            list $leaf [dict get $leaf_arrivals $leaf]
+        }]] { lindex $entry 0 }]
+
+        set order {}
+        set branch ""
+        while {[llength $left]} {
+            set latest [dict get $leaf_arrivals [lindex $left 0]]
+            set best ""
+            foreach same_branch {1 0} {
+                for {set candidate 0} {$candidate < [llength $left]} {incr candidate} {
+                    set leaf [lindex $left $candidate]
+                    if {[dict get $leaf_arrivals $leaf] < $latest - $scan_order_window} break
+                    if {$same_branch && [branch_of $leaf] ne $branch} continue
+                    set gap [lindex [nearest $position [dict get $leaves $leaf]] 1]
+                    if {$best eq "" || $gap < [lindex $best 1]} { set best [list $candidate $gap] }
+                }
+                if {$best ne ""} break
+            }
+            set leaf [lindex $left [lindex $best 0]]
+            set left [lreplace $left [lindex $best 0] [lindex $best 0]]
+            set branch [branch_of $leaf]
+            set members [dict get $leaves $leaf]
+            while {[llength $members]} {
+                set index [lindex [nearest $position $members] 0]
+                set inst [lindex $members $index]
+                lappend order $inst
+                set members [lreplace $members $index $index]
+                set position [center $inst]
+            }
         }
 
         set previous ""
