@@ -49,19 +49,68 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds
 
 gds: $(BUILD)/final.gds
 
-# hand-off views: Liberty at each corner in a session of its own, the LEF abstract and SPEF with
-# the slow one, the constraints of both modes and the final netlist
+# hand-off views: Liberty of each mode at each corner in a session of its own, the LEF abstract and
+# SPEF with the functional slow one, the SDC of each mode at each corner, the GDS and the final netlist
 $(BUILD)/stamps/views: flow/views.tcl $(BACKEND_SETTINGS) $(MODE_SDC) tools/tools.mk tools/backend_tools.mk tools/run_backend_stage.tcl $(BUILD)/final.odb FORCE
 	$(stamp)
 
-$(VIEWS)/$(DESIGN)_slow.lib: $(BUILD)/stamps/views $(BUILD)/final.v
+$(VIEWS)/$(DESIGN)_slow.lib: $(BUILD)/stamps/views
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	$(LAYOUT_ENV) VIEW_CORNER=slow $(call run_backend_stage,views,$(BUILD)/logs/views_slow.json) > $(BUILD)/logs/views_slow.log 2>&1 || { tail -20 $(BUILD)/logs/views_slow.log; exit 1; }
 	$(LAYOUT_ENV) VIEW_CORNER=fast $(call run_backend_stage,views,$(BUILD)/logs/views_fast.json) > $(BUILD)/logs/views_fast.log 2>&1 || { tail -20 $(BUILD)/logs/views_fast.log; exit 1; }
-	cp $(MODE_SDC) $(VIEWS)/
-	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
+	$(LAYOUT_ENV) VIEW_CORNER=slow VIEW_MODE=shift $(call run_backend_stage,views,$(BUILD)/logs/views_shift_slow.json) > $(BUILD)/logs/views_shift_slow.log 2>&1 || { tail -20 $(BUILD)/logs/views_shift_slow.log; exit 1; }
+	$(LAYOUT_ENV) VIEW_CORNER=fast VIEW_MODE=shift $(call run_backend_stage,views,$(BUILD)/logs/views_shift_fast.json) > $(BUILD)/logs/views_shift_fast.log 2>&1 || { tail -20 $(BUILD)/logs/views_shift_fast.log; exit 1; }
 
-views: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_shift_slow.lib $(VIEWS)/$(DESIGN)_shift_fast.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN)_slow.lib
+	@test -f $@
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The SDC of a mode at a corner, NAME_MODE_CORNER.sdc, resolves the port budgets' clock reference
+# in a plain timing session of the final netlist and SPEF, as sign-off resolves it.
+VIEW_REPORTS := $(BUILD)/reports/views
+PORT_TIMING := scripts/port_timing.tcl flow/settings.tcl
+STA = sta -no_splash -exit -threads $(THREADS)
+MODELS := $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib fast.lib shift_slow.lib shift_fast.lib)
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
+view_timing = mode=$$(echo $(1) | cut -d_ -f1); name=$$(echo $(1) | cut -d_ -f2); \
+    corner=$$(case $$name in slow) echo SS;; fast) echo FF;; esac); \
+    model=$(VIEWS)/$(DESIGN)_$$(echo $(1) | sed 's/^func_//').lib; \
+    common="CORNER=$$corner NETLIST=$(BUILD)/final.v SPEF=$(VIEWS)/$(DESIGN).spef REPORT_DIR=$(VIEW_REPORTS)"
+
+$(VIEWS)/$(DESIGN)_%.sdc: scripts/handoff_sdc.tcl $(PORT_TIMING) $(MODE_SDC) $(VIEWS)/$(DESIGN).spef $(BUILD)/final.v
+	@mkdir -p $(VIEW_REPORTS)
+	@$(call view_timing,$*); log=$(VIEW_REPORTS)/handoff_sdc_$*.log; \
+	env $$common MODE=$$mode VIEWS_DIR=$(VIEWS) $(STA) scripts/handoff_sdc.tcl > $$log 2>&1; status=$$?; \
+	grep -E "^(FAIL|handoff_sdc)" $$log; test $$status = 0
+
+# Each SDC times the netlist as the block's own, and the Liberty model under it keeps every
+# boundary check of the block, none looser.
+$(VIEW_REPORTS)/compare_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(MODELS) scripts/port_slacks.tcl scripts/compare_port_slacks.tcl
+	@$(call view_timing,$*); slacks=$(VIEW_REPORTS)/port_slacks_$${mode}_$$corner; \
+	env $$common SDC=$< SLACKS=$${slacks}_handoff.csv $(STA) scripts/port_slacks.tcl > $(VIEW_REPORTS)/port_slacks_$*.log 2>&1 \
+	    || { tail -5 $(VIEW_REPORTS)/port_slacks_$*.log; exit 1; }; \
+	env $$common SDC=$< SLACKS=$${slacks}_model.csv MODEL=$$model $(STA) scripts/port_slacks.tcl \
+	    > $(VIEW_REPORTS)/model_slacks_$*.log 2>&1 || { tail -5 $(VIEW_REPORTS)/model_slacks_$*.log; exit 1; }; \
+	status=0; \
+	tclsh scripts/compare_port_slacks.tcl sdc $${slacks}_block.csv $${slacks}_handoff.csv "$$mode at $$corner" > $@.new || status=1; \
+	tclsh scripts/compare_port_slacks.tcl model $${slacks}_block.csv $${slacks}_model.csv "$$mode at $$corner" >> $@.new || status=1; \
+	grep -E "^(FAIL|pass|note)" $@.new; mv $@.new $@; test $$status = 0
+
+# The lane margin table, from the views' SPEF; LAYOUT_RUN names the run in its first line.
+LAYOUT_RUN ?= an unnumbered run in $(BUILD)
+$(VIEWS)/lane_margins.rst: scripts/lane_margins.tcl scripts/final_timing.tcl $(VIEWS)/$(DESIGN).spef $(BUILD)/final.def
+	@mkdir -p $(VIEW_REPORTS)
+	@$(call lane_table,$(VIEWS)/$(DESIGN).spef,$(VIEW_REPORTS),$(VIEWS)/lane_margins)
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef) $(MODELS) $(HANDOFF_SDC) $(VIEWS)/lane_margins.rst
+views: $(VIEW_FILES) $(patsubst $(VIEWS)/$(DESIGN)_%.sdc,$(VIEW_REPORTS)/compare_%.txt,$(HANDOFF_SDC))
 
 # a small picture of the layout for the README
 $(BUILD)/layout.png: scripts/layout_image.tcl $(BUILD)/final.def
