@@ -499,9 +499,65 @@ the whole window. The per-lane margin table at SS and FF is a hand-off view.
 Scan
 ----
 
-Sixteen chains, each within one clock domain, are stitched by placement after a first global
-placement. Eight take the core flops (about 1,500 each), one the AXI flops, four the rising-edge
-lane flops and four the falling-edge lane capture flops, which stay apart from the rising-edge ones.
-ASAP7's scan flops have only an inverted output, so the chains invert. No chain ends on a
-synchronizer's first stage. The reset synchronizers' asynchronous stages stay outside the chains,
-and in ``scan_mode`` the raw reset bypasses them. Clock gates take ``scan_en`` on their test input.
+Every register except the asynchronous stages of the reset synchronizers is a scan flop, 11,426 in
+all, and they are stitched by placement into sixteen chains after a first global placement. In
+shift mode every domain shifts on ``core_clk`` through its own root mux and tree, so one chain
+may run through several trees. Each clock other than ``core_clk`` leads one chain, and the core
+flops fill every chain up to the mean length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - head
+     - rest
+     - flops
+   * - 0 to 3
+     - lane XI, XQ, YI or YQ: 33 falling-edge, then 181 rising-edge flops
+     - a lock-up latch, then 500 or 501 core flops
+     - 714 or 715
+   * - 4
+     - 98 AXI flops
+     - a lock-up latch, then 616 core flops
+     - 714
+   * - 5 to 15
+     - none
+     - 714 core flops
+     - 714
+
+The longest chain must stay within 10% of the mean, so a pattern takes 715 shift cycles. ASAP7's
+scan flops have only an inverted output, so a chain of odd length inverts from ``scan_in`` to
+``scan_out`` and one of even length does not.
+
+Within a chain the falling-edge flops come first. A falling-edge flop launches half a period
+before the next rising edge, so a rising-edge flop behind it has 2.5 ns of setup and of hold in
+shift mode, and each of the two holds a bit of its own. The reverse order would not work: a
+falling-edge flop behind a rising-edge one takes the same bit half a period later, so the pair
+holds one bit between them, and a single latch cannot fix that. The stitch never builds that
+order and the floorplan check rejects it.
+
+Where a chain leaves one clock tree for another, it passes a lock-up latch clocked by the tree
+that it leaves: ``DLLx1`` (transparent while the clock is low) after rising-edge flops, ``DHLx1``
+(transparent while it is high) after falling-edge ones. The latch closes on the edge that launches
+the bit and opens half a period later, so the flop behind it sees the bit change half a period
+after the launch. Its hold then tolerates any skew between the two trees short of 2.5 ns, and
+setup keeps the other half period. For example, the last rising-edge flop of lane XI launches on
+the XI tree, ``scan_lockup_0`` holds the old bit while that clock is high, and the first core flop
+of chain 0 takes the old bit on the core tree with 2.5 ns to spare either way. The five latches
+are ``scan_lockup_0`` to ``scan_lockup_4``. A change from falling to rising edge within one tree
+needs no latch, for the reason above. In the functional mode a latch reaches only an SI pin,
+which ``scan_en`` at 0 deselects.
+
+Shift hold between neighbours of one tree depends on the skew between their clock pins, since the
+SI hold time of the scan flop is close to zero. Once the trees are built, each stretch of a chain
+between latches and edge changes is therefore reordered leaf by leaf, from the leaf whose clock
+arrives latest in shift mode at the fast corner to the one that arrives earliest. Among the
+leaves within 1.5 ps of the latest one left, the next is one under the same clock gate (or the
+ungated root) if there is one, and the nearest of those. A step from a gated to an ungated
+subtree carries the on-chip variation of both branches and is the step most likely to need a hold
+buffer, so such steps are taken only when no other leaf is left in the window. The membership and
+length of each chain do not change.
+
+No chain ends on a synchronizer's first stage. The reset synchronizers' asynchronous stages stay
+outside the chains, and in ``scan_mode`` the raw reset bypasses them. Clock gates take ``scan_en``
+on their test input.
