@@ -2751,6 +2751,19 @@ module rumilly_pta_tb;
 
         if (completed_acquisitions > 0)
             $display("FIGURE acquisition_cycles %0d", acquisition_cycles_max);
+
+        // The project's RTL runs bind checks on internal signals; netlists have no such names.
+`ifdef RUMILLY_RTL_CHECKS
+        if (rumilly_rtl_checks::bound == 0)
+            $display("RTL checks: no instance to bind to in this design, so none ran");
+        else
+            $display("RTL checks: %0d bound, %0d reset releases and %0d lane reset edges judged, %0d failed",
+                     rumilly_rtl_checks::bound, rumilly_rtl_checks::releases, rumilly_rtl_checks::lane_resets,
+                     rumilly_rtl_checks::failures);
+        failures += rumilly_rtl_checks::failures;
+`else
+        $display("RTL checks: not compiled in, so this run judges the ports alone");
+`endif
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -73,8 +73,16 @@ done
 
 printf '%s\n' "${runs[@]}" > "$work/runs.txt"
 echo "$period_ns" > "$work/period_ns"
-printf '%s\n' "$cells" "${rtl_files[@]}" macros/*.sv tb/rumilly_lane_driver.sv tb/rumilly_pta_tb.sv \
-    | awk '!seen[$0]++' > "$work/files.f"
+# The RTL checks are bound here only, since the sign-off command runs the bench on netlists and
+# mutated designs without internal names. BENCH_RTL_CHECKS=0 leaves them out as it does.
+define=()
+checks=()
+if [ "${BENCH_RTL_CHECKS:-1}" != 0 ]; then
+    define=("+define+RUMILLY_RTL_CHECKS")
+    checks=(tb/rumilly_rtl_checks.sv)
+fi
+printf '%s\n' "${define[@]}" "$cells" "${rtl_files[@]}" macros/*.sv "${checks[@]}" \
+    tb/rumilly_lane_driver.sv tb/rumilly_pta_tb.sv | awk '!seen[$0]++' > "$work/files.f"
 
 # build
 verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
