@@ -9,6 +9,7 @@ for case_file in tests/cases/mutants/*.patch; do
     name=$(basename "$case_file" .patch)
     expect=$(sed -n 's/^expect: *//p' "$case_file")
     runs=$(sed -n 's/^runs: *//p' "$case_file")
+    checks=$(sed -n 's/^rtl checks: *//p' "$case_file")
     copy=$work/$name
     rm -rf "$copy"
     mkdir -p "$copy"
@@ -16,7 +17,8 @@ for case_file in tests/cases/mutants/*.patch; do
     patch -s -p1 -d "$copy" < "$case_file"
 
     # A build that breaks is no catch, so the verdict comes from the summary line alone.
-    BENCH_DIR=$copy/bench BENCH_RTL=$copy/rtl BENCH_ONLY="$runs" tests/run_bench.sh > "$copy/bench.log" 2>&1 || true
+    BENCH_DIR=$copy/bench BENCH_RTL=$copy/rtl BENCH_ONLY="$runs" BENCH_RTL_CHECKS=$([ "$checks" = on ] && echo 1 || echo 0) \
+        tests/run_bench.sh > "$copy/bench.log" 2>&1 || true
     summary=$(grep -E '^bench: [0-9]+ runs, [0-9]+ failed' "$copy/bench.log" || true)
     if [ -z "$summary" ]; then
         echo "ERROR $name: the bench did not run ($copy/bench.log)"
