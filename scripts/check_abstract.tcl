@@ -136,16 +136,18 @@ foreach net [$block getNets] {
     set sides {}
     foreach shape $shapes {
         if {[lindex $shape 0] ne $supply_pin_layer} { lappend wrong "$name has a shape on [lindex $shape 0]" }
-        lassign $shape - x0 - x1
-        if {$x0 == [lindex $die_box 0]} { dict incr sides W }
-        if {$x1 == [lindex $die_box 2]} { dict incr sides E }
+        lassign $shape - x0 y0 x1 y1
+        if {$x0 == [lindex $die_box 0]} { dict set sides W $y0,$y1 1 }
+        if {$x1 == [lindex $die_box 2]} { dict set sides E $y0,$y1 1 }
     }
-    if {![dict exists $sides W] || ![dict exists $sides E] || [dict get $sides W] != [dict get $sides E]} {
-        lappend wrong "$name reaches the west edge [expr {[dict exists $sides W] ? [dict get $sides W] : 0}] times and the east [expr {[dict exists $sides E] ? [dict get $sides E] : 0}]"
+    set west [expr {[dict exists $sides W] ? [lsort [dict keys [dict get $sides W]]] : {}}]
+    set east [expr {[dict exists $sides E] ? [lsort [dict keys [dict get $sides E]]] : {}}]
+    if {![llength $west] || $west ne $east} {
+        lappend wrong "$name reaches the west edge with [llength $west] straps and the east with [llength $east]"
     }
-    lappend supplies "$name [dict get $sides W] on each side"
+    lappend supplies "$name [llength $west] straps"
 }
-check [expr {![llength $wrong] && [info exists supplies]}] "supply pins on $supply_pin_layer at the east and west edges: [join [expr {[info exists supplies] ? $supplies : {}}] {, }]" $wrong
+check [expr {![llength $wrong] && [info exists supplies]}] "supply pins on $supply_pin_layer ending at both the east and west edges: [join [expr {[info exists supplies] ? $supplies : {}}] {, }]" $wrong
 
 # obstructions: every wire of the block under an obstruction or a pin of its layer
 set cell [expr {2 * $dbu}]
