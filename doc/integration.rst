@@ -1,94 +1,345 @@
 Integration notes
 =================
 
-Rumilly-PTA is delivered as one hard block, ``rumilly_pta``, for the DSP's ASAP7 floorplan. This
-note lists what the chip needs to place it, feed it and time it.
+Rumilly-PTA is delivered as one hard block, ``rumilly_pta``, of 127.332 x 252.45 um in ASAP7. It
+abuts the four converter back ends on its west edge and timing recovery on its east edge, and
+takes AXI4-Lite from the fabric on its north edge. This note gives the chip what it needs to place
+the block, feed it, time it and test it.
+
+Figures are from run 7 of the run table, the layout that passed sign-off at commit 6c4bec1, with
+the views written from it by ``make views``. They will be renewed from the final run.
 
 Hand-off views
 --------------
 
-``make views`` writes them into ``build/rumilly_pta/views/`` from the final layout, and ``make gds``
-writes the GDS beside the final database.
+``make views`` writes every view from the final layout into ``build/rumilly_pta/views/``, building
+the layout first where it is missing.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - note
+     - content
    * - GDS
-     - ``final.gds``
-     - the kit's cell layouts merged into the routed block; the SRAM macros are placed as empty
-       cells, since the kit has no layout for them
+     - ``rumilly_pta.gds``
+     - the kit's cell layouts merged into the routed block; the SRAM macros are empty cells, since
+       the kit has no layout for them
    * - LEF abstract
-     - ``views/rumilly_pta.lef``
-     - pins, obstructions on M1 to M7, and the reserved M7 tracks kept free
+     - ``rumilly_pta.lef``
+     - pins, supply pins, obstructions on M1 to M7 with every third M7 track left free
    * - Liberty
-     - ``views/rumilly_pta_slow.lib``, ``views/rumilly_pta_fast.lib``
-     - SS and FF, each written in a session with only that corner loaded
+     - ``rumilly_pta_slow.lib``, ``rumilly_pta_fast.lib``; ``rumilly_pta_shift_slow.lib``,
+       ``rumilly_pta_shift_fast.lib``
+     - the block as one cell at SS and at FF, each written in a session with only that corner
+       loaded, for mode ``func`` and for mode ``shift``
    * - netlist
-     - ``final.v``
-     - scan stitched
+     - ``rumilly_pta.v``
+     - the final netlist, scan stitched
    * - SPEF
-     - ``views/rumilly_pta.spef``
-     - extracted from the final layout
+     - ``rumilly_pta.spef``
+     - extracted from the final layout with the kit's one set of rules, so it serves both corners
    * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - the block's constraints for both modes, in ps and fF
+     - ``rumilly_pta_func_slow.sdc``, ``rumilly_pta_func_fast.sdc``, ``rumilly_pta_shift_slow.sdc``,
+       ``rumilly_pta_shift_fast.sdc``
+     - the block's constraints of each mode, one file for each corner, in ps and fF
    * - lane margins
-     - ``reports/lane_margins.rst`` and ``.csv``
+     - ``lane_margins.rst``, ``lane_margins.csv``
      - setup and hold margin at every capture flop against the pin window, at SS and FF
 
-The SRAM macros have typical timing views only. Every path into or out of an SRAM is timed with a
-10% derate on the macro, and its figures are estimates.
+The block's own constraints count the port budgets from the mean arrival of the clock at the
+block's registers, which a helper of the sign-off command finds on the layout. The SDC view writes
+that reference out. Each file names the register nearest the mean at its corner and uses its clock
+pin as the reference. Where that pin is hidden, as it is when the block is its Liberty model, the
+file takes the register's arrival as a number instead (for example, ``core_clk`` reaches it 203.96
+to 239.65 ps after the block's pin at SS in mode ``func``). The register differs between the
+corners, which is why every corner has its own file.
 
-Placement and routing
----------------------
+``make views`` also checks its views. Every SDC is read in a plain timing session of the final
+netlist and SPEF, and must give the same slack at every port as the block's own SDC, to 0.02 ps.
+The Liberty model of each corner is then timed in a small chip-style session under the same SDC
+and compared with the full block (see Timing with the Liberty model). The LEF abstract is checked
+against the final layout by the project's own sign-off checks. The run record of the hand-off
+views in ``runs/`` gives the results.
 
-The block is 127.3 x 252.5 um. Its pins are on M4 (east and west edges) and M5 (north and south
-edges), grouped by interface.
+Pins
+----
+
+Signal pins are 0.024 um wide on a 0.48 um pitch, M4 on the east and west edges and M5 on the
+north and south edges. Coordinates are from the block's origin at its south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
+     - where
    * - west
-     - the four lanes, XI to YQ from south to north, each lane clock in the middle of its group; the
-       block expects to abut the converter back ends there
-   * - east, middle
-     - ``est_*``, ``core_clk``, ``core_rst_n``; the block expects to abut timing recovery
+     - M4
+     - the lanes, XI to YQ from south to north, 34 each (32 data, the sync strobe and the clock, with
+       the clock in the middle of its group)
+     - y from 24.2 to 40.0 (XI, ``lclk_xi`` at 32.36), 86.8 to 102.6 (XQ, 94.96), 149.3 to 165.2
+       (YI, 157.50) and 211.9 to 227.8 um (YQ, 220.09)
+   * - east
+     - M4
+     - ``est_valid``, ``est_ready``, ``est_data``, ``core_clk``, ``core_rst_n`` (68)
+     - y from 110.4 to 142.6 um, ``core_clk`` at 126.25
    * - north
-     - AXI4-Lite, ``axi_clk``, ``axi_aresetn``, ``irq``
+     - M5
+     - AXI4-Lite, ``axi_clk``, ``axi_aresetn``, ``irq`` (109)
+     - x from 36.8 to 88.6 um, ``axi_clk`` at 63.66
    * - south
-     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (34)
+     - x from 56.0 to 71.8 um
 
-The block routes on M1 to M7. On M7 it leaves every third track free, counted from the first M7
-track of the block, for the chip's equalizer-to-FEC buses overhead. M8 and above are the chip's.
+The block routes on M1 to M7. On M7 it uses two tracks of every three and leaves the third free
+over its whole height for the chip's equalizer-to-FEC buses, counting from its first M7 track at
+x = 0.016 um (pitch 0.064 um, so the free tracks are at 0.016 + 0.192 k um). The abstract's M7
+obstruction is a band over each pair of the block's own tracks, ending one spacing short of the
+free tracks beside it, so a minimum-width chip wire on a free track is legal. M8 and above are the
+chip's.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+     - insertion at SS, earliest to latest
+     - at FF
+   * - ``core_clk``
+     - 941.18 ps
+     - main clock
+     - 199.0 to 256.9 ps
+     - 126.0 to 162.8 ps
+   * - ``axi_clk``
+     - 1,882.35 ps
+     - ``core_clk`` divided by 2, rising edges aligned at the pins
+     - 194.7 to 229.4 ps
+     - 120.4 to 142.7 ps
+   * - ``lclk_xi`` to ``lclk_yq``
+     - 941.18 ps, both edges
+     - asynchronous to every other clock
+     - 107.3 to 172.5 ps
+     - 63.3 to 99.6 ps
+
+Insertion is measured from the block's pin to its registers and SRAM clock pins with the 5% derates,
+by the project's own clock measurement in run 7. ``core_clk`` and ``axi_clk`` cross without
+synchronizers, and the block matches ``axi_clk`` to ``core_clk`` inside, so the chip must bring
+their rising edges to the block's pins aligned within its own skew budget. Both come from the core
+PLL. The lane clocks need no relation to anything. In shift mode every tree runs on ``core_clk``.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - counted from
+   * - ``lane_*_data``, ``lane_*_sync``
+     - own lane clock, both edges
+     - valid 150 ps either side of each clock edge (input delay 320.6 ps max, 150 ps min)
+     - the lane clock's edge at the pin
+   * - AXI4-Lite inputs and outputs, ``irq``
+     - ``axi_clk``
+     - 1,035 ps outside the block, 0 ps min
+     - ``axi_clk`` at the registers: 196.06 to 230.77 ps after the pin at SS, 121.49 to 141.80 ps
+       at FF
+   * - ``est_ready``, ``est_valid``, ``est_data``
+     - ``core_clk``
+     - 376 ps outside the block, 0 ps min
+     - ``core_clk`` at the registers: 203.96 to 239.65 ps after the pin at SS, 130.17 to 151.65 ps
+       at FF
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - ``core_clk``
+     - 376 ps, as the record port, although idle
+     - as the record port
+   * - every data port in mode ``shift``
+     - ``core_clk`` at 5 ns
+     - 1,000 ps in and out, 0 ps min
+     - ``core_clk`` at the registers: 207.09 to 242.03 ps at SS, 131.65 to 153.05 ps at FF
+   * - ``core_rst_n``, ``axi_aresetn``
+     - none
+     - arrive within 940 ps at the first synchronizer stage, with no hold relation
+     - the pin
+
+The arrival figures are early and late, as the SDC view gives them for run 7. A chip that times
+the block from its pins adds them to the budget: for example an AXI input must arrive at the pin
+no later than 1,035 + 230.77 = 1,265.77 ps after the ``axi_clk`` edge at SS.
+
+Lane margins
+------------
+
+The lane margin table gives the setup and hold slack of every one of the 264 capture flops (32 data
+bits and the sync strobe of each lane, on both clock edges) against the pin window, at SS and FF.
+``make views`` times the final layout with the views' SPEF at each corner and writes it beside the
+views, with the run and the commit that made it in its first line, and its copy from run 7 is the
+lane margin table in this folder. The least margin of each lane, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - XI
+     - 63.8
+     - 93.6
+     - 95.5
+     - 112.0
+   * - XQ
+     - 86.7
+     - 75.4
+     - 108.0
+     - 103.7
+   * - YI
+     - 86.0
+     - 76.9
+     - 107.7
+     - 104.6
+   * - YQ
+     - 78.1
+     - 78.1
+     - 102.4
+     - 106.6
+
+Every lane is inside its window at both corners, with the least setup margin on the falling edge
+of lane XI's sync strobe.
+
+Resets
+------
+
+Both resets may be asserted at any time and are released through a synchronizer in every domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles, with every running lane clock running for 8 of its cycles inside
+       them
+     - clears the core and the four lane domains: an acquisition in progress, status, interrupt
+       status, the record port and the sequence count. The AXI slave refuses new transfers until
+       the core is out of reset, and completes one already accepted with SLVERR. A lane whose
+       clock is stopped resets when its clock returns.
+   * - ``axi_aresetn``
+     - 8 ``axi_clk`` cycles
+     - clears the AXI slave: a pending transfer is dropped, ``irq`` and IRQ_ENABLE are cleared. An
+       acquisition in progress continues and posts its record.
+
+The first transfer is accepted at most 8 ``core_clk`` cycles after ``core_rst_n`` rises, and at
+most 6 ``axi_clk`` cycles after ``axi_aresetn`` rises.
 
 Supplies
 --------
 
-VDD and VSS are the M6 straps, which end on the east and west edges as the block's supply pins. The
-chip must connect them there, from M7 on the tracks the block leaves to it or from M6. The IR drop
-figure of the block counts from those pins; the chip's own drop to them adds to it, so the chip
-must keep its part within its share of the 3% budget.
+VDD and VSS are M6 straps of 0.288 um on a 5.4 um pitch, 46 of each, which run across the block and
+end on both the east and the west edge as its supply pins. The chip must connect every strap at
+both edges on M6. The block puts no supply on M7, and its grid reaches the SRAMs' M4 rails through
+the M5 straps.
 
-Clocks and resets
------------------
+The specification allows 3% of static drop per rail (18.9 mV at 0.63 V), and the drops of the chip
+and the block add. The block takes 1% of it (6.3 mV) and the chip's grid may drop up to 2% (12.6
+mV) to the block's supply pins. The block's own drop from its pins is 0.61% (4.27 mV) in run 7, at
+the power of the workload run with the specification's SRAM powers.
 
-``core_clk`` and ``axi_clk`` must come from the same PLL with their rising edges aligned at the
-pins, since the boundary between them is timed and has no synchronizers. The block's ``core_clk``
-insertion delay is in the run table and the Liberty model, and the chip must balance the two
-clocks to the block's pins. The lane clocks are asynchronous to everything.
-
-``core_rst_n`` must be low for at least 16 ``core_clk`` cycles, and ``axi_aresetn`` for at least 8
-``axi_clk`` cycles; both may be asserted at any time. In ``scan_mode`` the reset synchronizers are
-bypassed, so the chip's test controller drives the resets directly.
-
-Test
+Scan
 ----
 
-``scan_mode`` is static. With it at 1, ``axi_clk`` and every lane clock are replaced by ``core_clk``
-at the root, and the sixteen chains shift on ``core_clk`` with ``scan_en`` high. The chains invert.
-The shift mode is timed at 200 MHz by ``constraints/shift.sdc``.
+The block has sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` is static and
+must be held at 1 for the whole test: it switches ``axi_clk`` and every lane clock to ``core_clk``
+at their roots and lets the raw resets bypass the synchronizers, so the chip's test controller
+drives the resets directly. ``scan_en`` at 1 shifts, at 0 captures, and takes the clock gates'
+test inputs. The shift mode is timed at 200 MHz on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - head
+     - flops
+     - lock-up latches
+     - inverts
+   * - 0 to 3
+     - one lane each, falling-edge flops first
+     - see runs/scan_chains.rst
+     - see runs/scan_chains.rst
+     - see runs/scan_chains.rst
+   * - 4
+     - the AXI slave
+     - see runs/scan_chains.rst
+     - see runs/scan_chains.rst
+     - see runs/scan_chains.rst
+   * - 5 to 15
+     - core flops only
+     - see runs/scan_chains.rst
+     - see runs/scan_chains.rst
+     - see runs/scan_chains.rst
+
+ASAP7's scan flops have only an inverted output, so a chain of odd length inverts and one of even
+length does not.
+
+Timing with the Liberty model
+-----------------------------
+
+Case analysis fixes the mode inside a Liberty cell, so each mode has its own model. The models hold
+every setup and hold check of the lane inputs on both clock edges, the AXI4-Lite and record port
+checks and the clock-to-output arcs. Timed under the SDC view in run 7, every such slack of the
+models is within 2 ps of the full block's at SS and FF, or tighter. The largest optimism is 1.75 ps
+on a scan input's hold at SS, and 1.4 ps on the hold of lane YQ, where the model interpolates its
+tables at the input slew of the ports' driving cell. The least hold slack among the ports where
+the model is optimistic is 24.8 ps (``scan_in[15]`` in mode ``shift`` at FF).
+
+One kind of bound cannot be written into a Liberty cell. The resets, and in mode ``func`` the scan
+outputs of the lane chains, are bounded by ``set_max_delay 940 -ignore_clock_latency``, and the
+model's arcs count from the clock pin with the clock's insertion inside them. Its checks on these
+pins therefore read up to 189 ps looser than the block's at SS. The chip must not rely on the
+model's reset arcs. It must bring each reset from its source to the block's pin within the block's
+slack on that bound, which is 650 ps for ``core_rst_n`` and 759 ps for ``axi_aresetn`` at SS in
+run 7. The crossings between the lane clocks and ``core_clk`` are bounded the same way, but they
+stay inside the block and need nothing from the chip.
+
+Note that in mode ``shift`` a plain OpenSTA session leaves the registers behind clock gates untimed,
+because it passes no clock edge through a gate whose test enable is held at 1. In run 7 it finds no
+path from ``scan_in[2]`` to ``scan_in[7]``, and the model times them. The sign-off command times
+them too. Where the chip needs exact figures, it should time the block flat from the netlist and
+SPEF with the SDC view.
+
+Estimates and what was not checked
+----------------------------------
+
+The kit's SRAM macros have typical timing views only. Every path into or out of an SRAM is timed
+with a 10% derate on the macro, and its figures are estimates, as are the SRAM clock pins' share of
+the ``core_clk`` insertion, the lane clocks' write clock into the capture buffers, and the block's
+IR drop, which takes the specification's SRAM powers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - not checked
+     - reason
+   * - DRC inside the SRAM macros, and in the windows of the die that the DRC run did not draw
+     - the kit has no SRAM layout, and the sign-off DRC ran on 68 of the die's 338 windows
+   * - LVS beyond metal and vias
+     - ASAP7 ships no LVS deck; sign-off traces metal and vias to the cells' pins and extracts no
+       devices
+   * - antenna rules
+     - the kit has none, and the abstract carries no antenna data
+   * - the Liberty models' reset bounds
+     - a Liberty cell cannot hold a ``set_max_delay`` that ignores clock insertion (see Timing
+       with the Liberty model)
+   * - shift-mode paths behind clock gates in a plain OpenSTA session
+     - the timer passes no edge through a gate whose test enable is held at 1; sign-off and the
+       model time them

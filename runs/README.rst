@@ -101,3 +101,4 @@ extraction and one-corner sessions give slightly different figures from the flow
    run03_unread_address_bits
    run05_eco_pin_shorts
    run06_signoff
+   handoff_views
