@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
-# the references as sign-off resolves them on this layout
+# the references as sign-off resolves them on this layout, left in the SDC's own variables
 set source [open $mode_sdc]
 set lines [split [string trimright [read $source] \n] \n]
 close $source
@@ -20,9 +20,13 @@ foreach line $lines {
 }
 if {![dict size $references]} { error "[file tail $mode_sdc] takes no reference from at_mean_arrival" }
 set arrivals {}
-foreach key [array names ::clock_arrival::chosen] {
-    lassign [split $key ,] clock label
-    with_output_to_variable text [list report_arrival -digits 4 $::clock_arrival::chosen($key)]
+dict for {name clock} $references {
+    set words [set ::$name]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} { error "\$$name is '$words', with no reference pin: is the clock tree there?" }
+    set pin [lindex $words $at+1]
+    set label [get_full_name $pin]
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "no rising arrival of $clock at $label"
     }
