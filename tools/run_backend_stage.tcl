@@ -27,6 +27,11 @@ proc clock_tree_bound {skew} {
     list -max_skew $skew
 }
 
+# Hold repair pads ends that already meet the margin unless told to repair only those that miss it.
+proc hold_repair_options {} {
+    list -hold_missed_only
+}
+
 # OpenROAD gives routing layers to the classes of signal and clock nets only; these nets get their own.
 proc route_on_layers {layers nets} {
     set_net_routing -layers $layers $nets
