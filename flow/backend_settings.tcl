@@ -16,16 +16,17 @@ set axi_delay_cells_max 16
 set axi_match_tolerance 10
 
 # SRAM clock pins and the muxes' test inputs on their trees, and what a micron of wire costs in
-# picking a net for a test input
+# picking a net for a test input. The net that feeds an SRAM clock pin has its driver within
+# 100 um, or on a lane tree may pass within 40 um of the pin.
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_ps_per_um 0.1
+set tap_reach 100
+set tap_stub_reach 40
 
 # An SRAM input holds for 50 ps, and with the 8 ps of uncertainty and the ECO's margin it needs its
 # data 66 ps after the clock. A register on the same edge gives about 28 ps of clock-to-Q at FF, so
-# the SRAM clock runs the other 38 ps, rounded up, ahead of its registers' mean. The net that feeds
-# it has its driver within 100 um of the pin.
+# the SRAM clock runs the other 38 ps, rounded up, ahead of its registers' mean.
 set macro_clock_advance 40
-set macro_tap_reach 100
 
 # The SRAM clock pins count in core_clk's skew, whose limit is 80 ps. None may arrive more than
 # 70 ps before the latest register, which leaves 10 ps for the routed tree.

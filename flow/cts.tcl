@@ -207,10 +207,11 @@ proc functional_clock {functional_input} {
     error "no clock reaches [[$functional_input getInst] getName]"
 }
 
-# A clock pin joins a tree through a buffer of its own, fed from the tree net whose arrival brings
-# the pin nearest the wanted time; a net costs its error in time plus a little for each micron
-# between its driver and the pin. The buffer stands at that driver, so that the tree carries no
-# long branch, and a second pick corrects the first by the buffer's and the wire's delay.
+# A mux's test input joins the core_clk tree through a buffer of its own, fed from the tree net
+# whose arrival brings the pin nearest the wanted time; a net costs its error in time plus a little
+# for each micron between its driver and the pin. The buffer stands at that driver, so that the
+# tree carries no long branch, and a second pick corrects the first by the buffer's and the wire's
+# delay.
 proc hang_on_tree {iterm name target clock nets} {
     global block tap_buffer tap_ps_per_um dbu
     set buffer [odb::dbInst_create $block [find_master $tap_buffer] $name]
@@ -241,20 +242,15 @@ proc hang_on_tree {iterm name target clock nets} {
         [[$iterm getMTerm] getName] $name [$net getName] $clock $reached $target]
 }
 
-estimate_parasitics -placement
-lassign [report_clock_sinks core_clk slow] - core_mean core_latest
-set core_nets [timed_tree_nets $port_net core_clk]
-
-# SRAM clock pins run ahead of their registers. Every SRAM input asks for 50 ps of hold, which a
-# register launching on the same edge cannot give, while the SRAM inputs' setup and the reads have
-# hundreds of ps to spare. Each pin takes two buffers of its own: one beside the pin, since its
-# 25 fF at the end of a long wire, or on a leaf shared with registers, would cost tens of ps, and
-# one at the driver of a tree net higher up, since a long branch on that net would delay every
-# register below it. Of the nets whose driver lies within reach, the pair joins the one that brings
-# the pin nearest macro_clock_advance ahead of the registers' mean, as timed with each in turn, and
-# on core_clk no earlier than macro_skew_room before the latest register.
-proc schedule_macro_pin {iterm name target earliest clock nets} {
-    global block tap_buffer macro_tap_reach dbu
+# An SRAM clock pin joins its tree through a buffer beside it, since its 25 fF at the end of a long
+# wire, or on a leaf shared with registers, would cost tens of ps. That buffer takes a second one
+# at the driver of a tree net higher up, since a long branch on that net would delay every register
+# below it, or, on a tree that binds no skew, hangs on a net that passes within the given reach.
+# Of the nets within reach, or of all where none is, the pin takes the one that brings it nearest
+# the wanted time, as timed with each in turn, and whose early arrival at the pin is no earlier
+# than the given bound.
+proc schedule_clock_pin {iterm name target earliest stub_reach clock nets} {
+    global block tap_buffer tap_reach dbu
     set leaf [odb::dbInst_create $block [find_master $tap_buffer] $name]
     set leaf_net [odb::dbNet_create $block ${name}_out]
     $leaf_net setSigType CLOCK
@@ -267,35 +263,72 @@ proc schedule_macro_pin {iterm name target earliest clock nets} {
     set feed_net [odb::dbNet_create $block ${name}_feed_out]
     $feed_net setSigType CLOCK
     [$feed findITerm Y] connect $feed_net
-    [$leaf findITerm A] connect $feed_net
     $feed setPlacementStatus PLACED
-    set input [$feed findITerm A]
+    set leaf_input [$leaf findITerm A]
+    set feed_input [$feed findITerm A]
+    set reach [expr {$tap_reach * $dbu}]
     set best ""
-    foreach candidate $nets {
+    foreach candidate [concat $nets [list {}] $nets] {
+        if {$candidate eq ""} {
+            if {$best ne ""} break
+            set reach 1e12
+            continue
+        }
         lassign $candidate net arrival
+        if {$arrival > $target} continue
         set driver [[$net getFirstOutput] getInst]
-        if {$arrival > $target || [distance $iterm $driver] > $macro_tap_reach * $dbu} continue
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect $net
-        $feed setLocation {*}[center $driver]
-        estimate_parasitics -placement
-        lassign [dict get [pin_arrivals [pin_of $iterm] slow] [list $clock rise rise]] early late
-        set reached [expr {($early + $late) / 2}]
-        set early_fault [expr {$early < $earliest}]
-        set error [expr {abs($reached - $target)}]
-        if {$best eq "" || $early_fault < [lindex $best 0] || ($early_fault == [lindex $best 0] && $error < [lindex $best 1])} {
-            set best [list $early_fault $error $reached $net]
+        set ways {}
+        if {[tcl::mathfunc::min {*}[lmap other [$net getITerms] { distance $iterm [$other getInst] }]] <= $stub_reach * $dbu} {
+            lappend ways direct
+        }
+        if {[distance $iterm $driver] <= $reach} { lappend ways feed }
+        foreach way $ways {
+            foreach input [list $leaf_input $feed_input] {
+                if {[$input getNet] ne "NULL"} { $input disconnect }
+            }
+            if {$way eq "direct"} {
+                $leaf_input connect $net
+            } else {
+                $feed_input connect $net
+                $leaf_input connect $feed_net
+                $feed setLocation {*}[center $driver]
+            }
+            estimate_parasitics -placement
+            lassign [dict get [pin_arrivals [pin_of $iterm] slow] [list $clock rise rise]] early late
+            set reached [expr {($early + $late) / 2}]
+            set early_fault [expr {$early < $earliest}]
+            set error [expr {abs($reached - $target)}]
+            if {$best eq "" || $early_fault < [lindex $best 0] || ($early_fault == [lindex $best 0] && $error < [lindex $best 1])} {
+                set best [list $early_fault $error $reached $net $way]
+            }
         }
     }
-    if {$best eq ""} { error "no $clock net within $macro_tap_reach um of [[$iterm getInst] getName]" }
-    lassign $best - - reached net
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $net
-    $feed setLocation {*}[center [[$net getFirstOutput] getInst]]
-    puts [format "cts: %s/%s through %s on %s, %s at %.1f ps against %.1f ps wanted" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $name [$net getName] $clock $reached $target]
+    if {$best eq ""} { error "no $clock net within reach of [[$iterm getInst] getName]" }
+    lassign $best - - reached net way
+    foreach input [list $leaf_input $feed_input] {
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+    }
+    if {$way eq "direct"} {
+        $leaf_input connect $net
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $feed_net
+    } else {
+        $feed_input connect $net
+        $leaf_input connect $feed_net
+        $feed setLocation {*}[center [[$net getFirstOutput] getInst]]
+    }
+    puts [format "cts: %s/%s through %s on %s (%s), %s at %.1f ps against %.1f ps wanted" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [$net getName] $way $clock $reached $target]
 }
 
+estimate_parasitics -placement
+lassign [report_clock_sinks core_clk slow] - core_mean core_latest
+set core_nets [timed_tree_nets $port_net core_clk]
+
+# SRAM clock pins run ahead of their registers. Every SRAM input asks for 50 ps of hold, which a
+# register launching on the same edge cannot give, while the SRAM inputs' setup and the reads have
+# hundreds of ps to spare. On core_clk none may arrive more than macro_skew_room before the latest
+# register, since the macros count in its skew, and none hangs on a tree net directly.
 foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
     set name [regsub -all {\W+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]_leaf
@@ -304,14 +337,16 @@ foreach entry $macro_clock_pins {
         set clock core_clk
         set mean $core_mean
         set earliest [expr {$core_latest - $macro_skew_room}]
+        set stub_reach 0
         set nets $core_nets
     } else {
         set clock [lindex [functional_clock [$root getFirstOutput]] 0]
         lassign [report_clock_sinks $clock slow] - mean -
         set earliest 0
+        set stub_reach $tap_stub_reach
         set nets [timed_tree_nets $root $clock]
     }
-    schedule_macro_pin $iterm $name [expr {$mean - $macro_clock_advance}] $earliest $clock $nets
+    schedule_clock_pin $iterm $name [expr {$mean - $macro_clock_advance}] $earliest $stub_reach $clock $nets
 }
 estimate_parasitics -placement
 
@@ -515,7 +550,9 @@ write_db $build_dir/cts_trees.odb
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps to the margin: padding the ends that already meet it cost about a thousand
+# buffers a stage, and the margins already hold what the later stages and sign-off need.
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 

@@ -65,12 +65,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 
 # Hold in shift mode too, where the scan paths and the crossings between domains are timed on
 # core_clk alone; setup in the functional mode again after it, since hold cells lengthen paths.
 set_mode shift
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 set_mode func
 repair_timing -setup -setup_margin $eco_setup_margin
 
