@@ -17,7 +17,7 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm SI] || [regexp {^D[HL]Lx} $master] || [string match scan_out_buffer_* [$inst getName]]} {
             lappend found $iterm
-        } elseif {[string match BUF* $master]} {
+        } elseif {[regexp {^(BUF|INV)} $master]} {
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL"} { lappend found {*}[scan_loads [$output getNet]] }
         }
@@ -250,7 +250,7 @@ foreach chain $reordered {
     $tail connect $net
 }
 
-# Buffers that drove only scan inputs are left without loads and go.
+# Buffers and inverters that drove only scan inputs are left without loads and go.
 set removed 0
 while {[llength $orphans]} {
     set next {}
@@ -259,7 +259,7 @@ while {[llength $orphans]} {
         set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
         if {$loads || [llength [$net getBTerms]]} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
         set buffer [$driver getInst]
         lappend next [[$buffer findITerm A] getNet]
         odb::dbInst_destroy $buffer

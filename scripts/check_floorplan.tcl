@@ -214,13 +214,14 @@ if {$placed} {
         if {[is_scan_flop $inst]} { dict set domain_of [$inst getName] [scan_domain $inst] }
     }
 
-    # Loads of a net past any buffers, as {port NAME} or {pin INSTANCE PIN}.
+    # Loads of a net past any buffers and the inverter pairs of repair, as {port NAME} or
+    # {pin INSTANCE PIN}.
     proc loads_through_buffers {net} {
         set found {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 lappend found [list pin [$inst getName] [[$iterm getMTerm] getName]]
                 continue
             }
@@ -251,7 +252,8 @@ if {$placed} {
         set segments {}
         while {1} {
             set next [lmap load [loads_through_buffers $net] {
-                expr {[lindex $load 0] eq "port" || [lindex $load 2] eq "SI" || ([lindex $load 2] eq "D" && [is_latch [lindex $load 1]]) ? $load : [continue]}
+                expr {([lindex $load 0] eq "port" && [string match scan_out* [lindex $load 1]]) || [lindex $load 2] eq "SI"
+                    || ([lindex $load 2] eq "D" && [is_latch [lindex $load 1]]) ? $load : [continue]}
             }]
             if {[llength $next] != 1} {
                 lappend problems "chain $index breaks or branches after [expr {$last eq "" ? "scan_in" : $last}]"
