@@ -199,10 +199,22 @@ extraction. The least margins agree within 0.4 ps:
      - 103.7 (XQ)
      - 103.7 (XQ)
 
+From an empty build folder
+--------------------------
+
+``make views`` in an empty build folder, on a clean export of commit 02ebb11, ran the whole flow
+from synthesis to GDS and then wrote and checked every view in one go: GDS, LEF, the four Liberty
+models, netlist, SPEF, the four SDC files and the lane margin table. That flow already has the
+rebuilt scan chains, so its layout is not run 7's and its figures are not the ones above. Every
+comparison passed (938 and 912 port slacks equal in modes ``func`` and ``shift``, the models within
+2 ps), every lane was inside its window at both corners, and the abstract check passed on its LEF.
+Now that the lanes head their chains, the ports under ``set_max_delay`` in mode ``func`` are the
+resets and ``scan_in[0]`` to ``scan_in[3]``, which reach the lanes' first flops through the
+core-to-lane crossing's bound.
+
 Not checked
 -----------
 
-We did not run ``make views`` from an empty build folder on run 7's commit; the flow of this commit
-builds a different layout. The shift-mode models were compared with a plain session that leaves the
-gated registers untimed, so those 26 checks have no reference. The abstract check does not look at
+The shift-mode models were compared with a plain session that leaves the gated registers untimed,
+so those 26 checks (28 on the later layout) have no reference. The abstract check does not look at
 vias or at the cells' own metal, which the abstract covers by growing each layer's shapes.
