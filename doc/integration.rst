@@ -303,8 +303,9 @@ tables at the input slew of the ports' driving cell. The least hold slack among 
 the model is optimistic is 24.8 ps (``scan_in[15]`` in mode ``shift`` at FF).
 
 One kind of bound cannot be written into a Liberty cell. The resets, and in mode ``func`` the scan
-outputs of the lane chains, are bounded by ``set_max_delay 940 -ignore_clock_latency``, and the
-model's arcs count from the clock pin with the clock's insertion inside them. Its checks on these
+ports that meet a lane's flops (the lane chains' outputs in run 7), are bounded by ``set_max_delay``
+with ``-ignore_clock_latency``, and the model's arcs count from the clock pin with the clock's
+insertion inside them. Its checks on these
 pins therefore read up to 189 ps looser than the block's at SS. The chip must not rely on the
 model's reset arcs. It must bring each reset from its source to the block's pin within the block's
 slack on that bound, which is 650 ps for ``core_rst_n`` and 759 ps for ``axi_aresetn`` at SS in

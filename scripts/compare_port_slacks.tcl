@@ -63,6 +63,7 @@ dict for {key value} $block {
         lappend faults [list looser $port $check $edge $slack $other_slack]
     }
 }
+
 # A check that only the model makes is tighter, not wrong: in shift mode the plain session leaves
 # the registers behind clock gates untimed, since OpenSTA passes no edge through a gate whose test
 # enable is held at 1, and the model times them.
