@@ -239,7 +239,7 @@ if {$placed} {
 
     # A chain may go from falling to rising edge on one clock as it is, but it never goes from rising
     # to falling, and it leaves a clock only through a lock-up latch on that clock, of the kind for
-    # the edge that it leaves.
+    # the edge that it leaves. Repair may resize a latch, so only its kind counts.
     set chained {}
     set problems {}
     set lengths {}
@@ -284,7 +284,8 @@ if {$placed} {
                 if {$latch ne ""} {
                     set latch_clocks [lmap clock [get_property [get_pins $latch/CLK] clocks] { get_name $clock }]
                     set kind [[[$block findInst $latch] getMaster] getName]
-                    if {$latch_clocks ne [list $last_clock] || $kind ne [dict get $scan_lockup_cells $last_edge]} {
+                    set wanted [regsub {x.*} [dict get $scan_lockup_cells $last_edge] {}]
+                    if {$latch_clocks ne [list $last_clock] || [regsub {x.*} $kind {}] ne $wanted} {
                         lappend problems "chain $index: lock-up $latch is a $kind on $latch_clocks after $last_edge-edge $last_clock"
                     }
                 }
