@@ -1,4 +1,4 @@
-// Checks on internal signals that the design plan names, bound into the RTL by the project's bench scripts
+// Checks on internal signals that no port shows, bound into the RTL by the bench scripts
 package rumilly_rtl_checks;
 
     timeunit 1ns;
