@@ -41,6 +41,19 @@ names. AXI and record-port monitors run in every test: AWREADY equals WREADY, re
 until taken, no transfer is accepted in reset, ``est_data`` is stable while it waits, and no
 control output is unknown after reset.
 
+Where the design plan fixes a signal that no port shows, the project's bench scripts bind a check
+into the RTL (``tb/rumilly_rtl_checks.sv``), as follows.
+
+- Every domain's synchronized reset is asserted two to three of its clock edges after the reset
+  pin falls and released four to five edges after it rises. A lane whose clock was stopped through
+  the low time may start its reset only when the clock returns, but must still be in reset on the
+  third edge.
+- A lane reset clears the strobe, heartbeat and start toggles.
+
+Every run prints how many releases and lane reset edges these checks judged, or that they were not
+compiled in. The sign-off command never compiles them, since its netlist and mutant runs have no
+internal names to bind to, so what they catch does not count among its mutants.
+
 .. list-table::
    :header-rows: 1
 
@@ -106,14 +119,15 @@ n = 8 leaves room for a release on the fifth edge.
 In a lane released one edge early every flip comes a cycle sooner, so control sees its strobe at
 n = 7, takes it, and the capture starts a period early, which the timing of ``est_valid``, the
 record and the peaks all show. The check is exact: with the lane under test at n = 7 the design
-takes its strobe and the run fails.
+takes its strobe and the run fails. The run also passes on the synthesized and final netlists of
+run 7, from three random starts and from all ones (sign-off gatesim at commit 0662549).
 
 Coverage and mutants
 --------------------
 
 The benches reach 99.6% of the RTL's lines (1,055 of 1,059) and 99.5% of its branches (597 of
 600), and catch 29 of 30 mutants over all modules and 18 of 20 in control logic (sign-off function
-checks at commit 1dbd77c, ``--only bench,coverage,mutants``). That run drew the same mutants as
+checks at commit f408eb9, ``--only bench,coverage,mutants``). That run drew the same mutants as
 runs 6 and 7.
 
 Two of the five mutants that survived run 6 are caught now, both by the ``core_reset`` run:
@@ -144,18 +158,44 @@ differ, for the following reasons.
        last write also wraps the address to 0, so the address is 127 with writing off only in the
        lane cycle after arm was not seen or the lane was in reset. Arm cannot be seen in that
        cycle: a lane reset clears the arm synchronizer, and control keeps arm low for more than
-       ten cycles between acquisitions.
+       ten core cycles between acquisitions.
    * - the estimator's lane-valid flag without its reset
      - ``compute`` is cleared by the same reset on the same edge, so the flag differs only in the
        first cycle of a reset, where it reloads bits [47:0] of the estimator's record. Those bits
        leave only with a posted record, which needs ``record_valid``, held low by the reset, and
        every record posted later has reloaded them from its own compute first.
 
-``tests/cases/mutants/`` keeps the five as patches on the RTL, each with the verdict that the bench
-must give, and ``tests/run_mutant_cases.sh`` runs the bench on a patched copy of ``rtl/`` for
-each (``BENCH_DIR`` places the copies). The patch of the peak list changes every list, not only the
-drawn one. At commit 0662549 the two caught mutants failed (``core_reset``, and both ``align``
-runs) and the three equivalent ones passed every run.
+``tests/cases/mutants/`` keeps these five as patches on the RTL, each with the verdict that the
+bench must give, and ``tests/run_mutant_cases.sh`` runs the bench on a patched copy of ``rtl/``
+for each (``BENCH_DIR`` places the copies). The five are run with the RTL checks left out, as the
+sign-off command runs them, and the patch of the peak list changes every list, not only the drawn
+one. Two more cases are for the RTL checks, with which they run: lane XI's strobe toggle leaving
+reset at 1, and the AXI domain's reset synchronizer with its first release stage stuck released.
+Without the checks both pass every run, so a draw of either by the sign-off command would survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL checks
+     - bench
+   * - ``reset_sync_stage``
+     - off
+     - fails ``core_reset`` (lane YI short of the running boundary)
+   * - ``strobe_toggle``
+     - off
+     - fails both ``align`` runs
+   * - ``capture_done``, ``estimator_valid``, ``peak_list_key``
+     - off
+     - passes every run
+   * - ``strobe_toggle_reset``
+     - on
+     - fails ``lanestop`` (toggle at 1 after a reset edge)
+   * - ``axi_reset_sync_stage``
+     - on
+     - fails ``axi_reset`` (released on the third edge)
+
+These verdicts are from ``tests/run_mutant_cases.sh`` at commit f408eb9.
 
 Unit benches
 ------------
