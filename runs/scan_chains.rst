@@ -132,6 +132,39 @@ work and repairs hold only up to the 5 ps margin. Both stay non-negative. The SI
 left near the repair margin instead of padded by buffers, so their worst slack at FF fell from
 +11.5 to +7.6 ps.
 
+The chains of this run, as the scan shift simulation traced them on the final netlist (a chain
+inverts when it holds an odd number of flops, and the delay counts the cycles from a bit at
+``scan_in`` to the same bit at ``scan_out`` in the testbench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - lock-up latches
+     - inverts
+     - delay, cycles
+   * - 0, 1 (lanes XI, XQ)
+     - 715
+     - 1
+     - yes
+     - 714
+   * - 2, 3 (lanes YI, YQ)
+     - 714
+     - 1
+     - no
+     - 713
+   * - 4 (AXI)
+     - 714
+     - 1
+     - no
+     - 714
+   * - 5 to 15
+     - 714
+     - 0
+     - no
+     - 714
+
 Crossings and structure passed on the final layout too, the latter with its note ``latches that
 are listed: 5``.
 
