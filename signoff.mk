@@ -1,13 +1,20 @@
 # Sign-off: the sign-off command on the final layout, then the project's own checks of what it does
 # not measure, each on the final layout or netlist, and each seen to reject its bad input
 
-.PHONY: signoff
+# The release run applies the release bars, under which nothing may stay open, and renews
+# runs/signoff.csv from its figures.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff release
 signoff: gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory check-own-bad || status=1; \
 	exit $$status
+
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
 
 
 # own sign-off scripts, after the sign-off command: what it doesn't measure
