@@ -212,14 +212,40 @@ inside its window (least setup 66.5 ps, least hold 74.4 ps at SS), and SLVT is 9
 The lane trees reach their capture flops about 12 ps later than before, because the write clocks
 hang on them, so the lane data matching took one more stage in each lane (132 buffers).
 
+With the scan order
+-------------------
+
+The same fixes on commit 88b1a1b, whose scan order step reorders each chain after the trees, were
+built from synthesis to GDS and judged by the sign-off command in every group but the function
+checks. The stages added 1,112, 34 and 79 hold buffers, 1,225 in all, of which 1,001 are on
+``fakeram7_64x256`` write data and 19 on scan inputs. The layout has 63,638 placed cells.
+
+::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  record       12 of 14 items passed
+            fail cell_area_um2: 10000, recorded as 10345 (within 207)
+            fail excepted_endpoints: 140, recorded as 156 (within 0.02)
+    SIGNOFF FAIL rumilly_pta (not signed off): 22 passed; failed: goals, record
+
+Setup slack is +35.9 ps at SS and hold slack +5.5 ps at FF in both modes (again a bank address
+input), shift setup +706.2 ps at SS, the static drop 0.82%, workload power 84.1 mW, and the own
+clock script reads a ``core_clk`` skew of 67.4 ps and a latest insertion of 258.3 ps at SS. The
+goals check found no bench figure because the function checks were left out. The record check
+fails on the cell area, 3.3% under run 7's because of the buffers removed, and on the excepted
+endpoints, which the new scan chains bring to 140 without these fixes too.
+
 Not checked
 -----------
 
-The sign-off command ran only its timing and power groups on these layouts: DRC, LVS, routing,
-equivalence, gate-level simulation and the record check were not run here, though the router's
-own reports of this run list no violation. ``runs/signoff.csv`` still holds run 7's figures, so a
-whole sign-off run fails its record check until that file is brought up to date. The own scan
-shift and four-state simulations and the hand-off views were not run on this layout. The layouts
-of commit 0d7130e have an empty scan order step; the scan order of later commits was not combined
-with these fixes. SRAM timing rests on typical-only views, so every SRAM figure above is an
-estimate.
+The function checks (bench, coverage, mutants and gate-level simulation) were not run on these
+layouts, nor the own scan shift and four-state simulations, nor the hand-off views.
+``runs/signoff.csv`` still holds run 7's figures, so a whole sign-off run fails its record check
+until that file is brought up to date from a whole run. The pair compared in the tables above was
+judged by the timing and power groups only. SRAM timing rests on typical-only views, so every SRAM
+figure above is an estimate.
