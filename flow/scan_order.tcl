@@ -40,7 +40,7 @@ proc shift_arrival {inst} {
     error "[$inst getName] has no $edge arrival in shift mode"
 }
 
-proc distance {a b} {
+proc manhattan {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
@@ -49,7 +49,7 @@ proc nearest {position insts} {
     set best 0
     set best_distance ""
     for {set index 0} {$index < [llength $insts]} {incr index} {
-        set gap [distance $position [center [lindex $insts $index]]]
+        set gap [manhattan $position [center [lindex $insts $index]]]
         if {$best_distance eq "" || $gap < $best_distance} {
             set best $index
             set best_distance $gap
@@ -145,7 +145,7 @@ foreach chain $chains {
         set previous ""
         foreach inst $flops {
             if {$previous ne ""} {
-                set wire_before [expr {$wire_before + [distance [center $previous] [center $inst]]}]
+                set wire_before [expr {$wire_before + [manhattan [center $previous] [center $inst]]}]
                 if {[dict get $arrivals $inst] - [dict get $arrivals $previous] > $scan_order_window} { incr late_before }
             }
             set previous $inst
@@ -198,7 +198,7 @@ foreach chain $chains {
         set previous ""
         foreach inst $order {
             if {$previous ne ""} {
-                set wire_after [expr {$wire_after + [distance [center $previous] [center $inst]]}]
+                set wire_after [expr {$wire_after + [manhattan [center $previous] [center $inst]]}]
                 if {[dict get $arrivals $inst] - [dict get $arrivals $previous] > $scan_order_window} { incr late_after }
             }
             set previous $inst
