@@ -1,8 +1,9 @@
 # Sign-off: the sign-off command on the final layout, then the project's own checks of what it does
 # not measure, each on the final layout or netlist, and each seen to reject its bad input
 
-# The release run applies the release bars, under which nothing may stay open, and renews
-# runs/signoff.csv from its figures.
+# The release run applies the release bars, under which nothing may stay open, and compares its
+# figures with runs/signoff.csv. The command renews that file only in a run of its own
+# (make signoff SIGNOFF_FLAGS=--record), never in a release.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release
@@ -14,7 +15,7 @@ signoff: gds views
 	exit $$status
 
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 
 # own sign-off scripts, after the sign-off command: what it doesn't measure
