@@ -451,8 +451,13 @@ Clock trees
 
 ``core_clk`` has one tree for every core register and SRAM clock pin, built from a root near the
 core's centre with LVT buffers, its wires estimated on M5 and routed on M4 to M7. The SRAM clock pins
-are taken off the tree builder's macro tree and hung on the register tree, so that they arrive with
-the flops. ``axi_clk`` has its own small tree in the north, matched to ``core_clk`` at the boundary
+are taken off the tree builder's macro tree and hung on the register tree about 40 ps ahead of the
+registers' mean, each through a buffer beside the pin fed from a higher net of the tree. Every SRAM
+input needs 50 ps of hold in its typical-only view, and a register launching on the same edge gives
+only about 28 ps of clock-to-output at FF, so a macro clocked with its flops would need some 40 ps
+of hold delay on every input. The advance stops 70 ps before the latest register, since the macros
+count in the skew limit, and it also gives the read paths more room. The capture buffers' write
+clocks hang on their lane trees. ``axi_clk`` has its own small tree in the north, matched to ``core_clk`` at the boundary
 registers. Each lane clock runs from its pin through the root mux to one or two buffer levels, all
 inside the lane's band.
 

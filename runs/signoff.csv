@@ -2,16 +2,16 @@ name,figure,value
 rumilly_pta,acquisition_cycles_at_two_butterflies,11244
 rumilly_pta,bench_acquisition_cycles,11244
 rumilly_pta,bench_butterflies,2
-rumilly_pta,cell_area_um2,10344.9
+rumilly_pta,cell_area_um2,10000.2
 rumilly_pta,core_area_um2,31329.3
 rumilly_pta,die_area_um2,32145
-rumilly_pta,excepted_endpoints,156
+rumilly_pta,excepted_endpoints,140
 rumilly_pta,exceptions,12
-rumilly_pta,hold_slack_ns,0.007579
+rumilly_pta,hold_slack_ns,0.005451
 rumilly_pta,max_delays_ns,0.94
 rumilly_pta,period_ns,0.94118
-rumilly_pta,power_mw,84.5003
-rumilly_pta,setup_slack_ns,0.036926
+rumilly_pta,power_mw,84.122
+rumilly_pta,setup_slack_ns,0.035852
 rumilly_pta,synth_cells,57246
-rumilly_pta,timed_endpoints,49010
-rumilly_pta,wire_length_um,450426
+rumilly_pta,timed_endpoints,49020
+rumilly_pta,wire_length_um,454840
