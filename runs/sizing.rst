@@ -25,9 +25,11 @@ of about 50,000 placed cells.
      - 11,244
 
 Two butterflies come nearest, 15% over the estimate, and are built. One butterfly would be 28%
-under it. The placed design of run 6 holds 68,610 cells, 37% over the estimate: the clock trees,
-the port buffers, the matched lane data paths, the scan enable tree and about 5,500 hold buffers
-(4,454 after the clock tree, 48 at global route and 959 in the ECO, from the stage logs) come on
-top of the synthesized netlist. The count at one butterfly was not placed. The peak lists are the largest
+under it. The placed design of run 6 held 68,610 cells, 37% over the estimate, of which 6,452
+were hold buffers. With the SRAM clocks scheduled ahead of their registers, the scan chains
+ordered along the trees and hold repair kept to the ends that miss the margin, run 11 places
+63,638 cells, 27% over the estimate: the clock trees, the port buffers, the matched lane data
+paths, the scan enable tree, five lock-up latches and 1,225 hold buffers come on top of the
+synthesized netlist (``hold_classes`` gives them by class). The count at one butterfly was not placed. The peak lists are the largest
 part (about 14,000 cells a polarization at two butterflies), ahead of the FFT engines (about
 13,000 each).
