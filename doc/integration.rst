@@ -6,8 +6,9 @@ abuts the four converter back ends on its west edge and timing recovery on its e
 takes AXI4-Lite from the fabric on its north edge. This note gives the chip what it needs to place
 the block, feed it, time it and test it.
 
-Figures are from run 7 of the run table, the layout that passed sign-off at commit 6c4bec1, with
-the views written from it by ``make views``. They will be renewed from the final run.
+Figures are from run 11 of the run table, the whole flow at commit bec7d60 with the views written
+from it by ``make views``. That layout passed the sign-off command (SIGNOFF PASS) and every own
+check.
 
 Hand-off views
 --------------
@@ -51,16 +52,19 @@ The block's own constraints count the port budgets from the mean arrival of the 
 block's registers, which a helper of the sign-off command finds on the layout. The SDC view writes
 that reference out. Each file names the register nearest the mean at its corner and uses its clock
 pin as the reference. Where that pin is hidden, as it is when the block is its Liberty model, the
-file takes the register's arrival as a number instead (for example, ``core_clk`` reaches it 203.96
-to 239.65 ps after the block's pin at SS in mode ``func``). The register differs between the
-corners, which is why every corner has its own file.
+file takes the register's arrival as a number instead (for example, ``core_clk`` reaches it 211.27
+to 250.54 ps after the block's pin at SS in mode ``func`` in run 11). The register differs between
+the corners, which is why every corner has its own file.
 
 ``make views`` also checks its views. Every SDC is read in a plain timing session of the final
 netlist and SPEF, and must give the same slack at every port as the block's own SDC, to 0.02 ps.
 The Liberty model of each corner is then timed in a small chip-style session under the same SDC
 and compared with the full block (see Timing with the Liberty model). The LEF abstract is checked
-against the final layout by the project's own sign-off checks. The run record of the hand-off
-views in ``runs/`` gives the results.
+against the final layout by the project's own sign-off checks. In run 11 the SDC views gave the
+block's own slack at all 938 port checks of mode ``func`` and all 928 of mode ``shift``, at both
+corners. The models kept 930 and 926 of the block's checks within 2 ps, and the abstract passed
+with all 664 reserved M7 tracks free. The run record "Hand-off views of run 7" explains why the SDC
+view names a register and why the abstract draws M7 as bands.
 
 Pins
 ----
@@ -115,24 +119,32 @@ Clocks
    * - ``core_clk``
      - 941.18 ps
      - main clock
-     - 199.0 to 256.9 ps
-     - 126.0 to 162.8 ps
+     - 190.8 to 258.3 ps
+     - 118.7 to 166.9 ps
    * - ``axi_clk``
      - 1,882.35 ps
      - ``core_clk`` divided by 2, rising edges aligned at the pins
-     - 194.7 to 229.4 ps
-     - 120.4 to 142.7 ps
+     - 213.4 to 269.0 ps
+     - 128.8 to 154.6 ps
    * - ``lclk_xi`` to ``lclk_yq``
      - 941.18 ps, both edges
      - asynchronous to every other clock
-     - 107.3 to 172.5 ps
-     - 63.3 to 99.6 ps
+     - 95.3 to 166.2 ps
+     - 54.7 to 96.2 ps
 
 Insertion is measured from the block's pin to its registers and SRAM clock pins with the 5% derates,
-by the project's own clock measurement in run 7. ``core_clk`` and ``axi_clk`` cross without
-synchronizers, and the block matches ``axi_clk`` to ``core_clk`` inside, so the chip must bring
-their rising edges to the block's pins aligned within its own skew budget. Both come from the core
-PLL. The lane clocks need no relation to anything. In shift mode every tree runs on ``core_clk``.
+by the project's own clock measurement on run 11 with sign-off's extraction. The earliest
+``core_clk`` sinks are SRAM clock pins, because the tree schedules them ahead of the registers that
+feed them to save hold buffers. ``core_clk`` reaches its sinks with a skew of 67.4 ps at SS without
+common-path credit, against the specification's 80 ps. Within each lane, the data and strobe
+arrivals against the clock at the capture flops spread by 12.4 ps at most (lane XQ at SS), against
+40 ps.
+
+``core_clk`` and ``axi_clk`` cross without synchronizers, and the block matches ``axi_clk`` to
+``core_clk`` inside. In run 11 their mean arrivals at the registers at SS, as sign-off measures
+them, are 232.6 ps and 230.2 ps. The chip must therefore bring their rising edges to the block's
+pins aligned within its own skew budget. Both come from the core PLL. The lane clocks need no
+relation to anything. In shift mode every tree runs on ``core_clk``.
 
 Port budgets
 ------------
@@ -151,12 +163,12 @@ Port budgets
    * - AXI4-Lite inputs and outputs, ``irq``
      - ``axi_clk``
      - 1,035 ps outside the block, 0 ps min
-     - ``axi_clk`` at the registers: 196.06 to 230.77 ps after the pin at SS, 121.49 to 141.80 ps
+     - ``axi_clk`` at the registers: 215.31 to 251.73 ps after the pin at SS, 129.81 to 150.68 ps
        at FF
    * - ``est_ready``, ``est_valid``, ``est_data``
      - ``core_clk``
      - 376 ps outside the block, 0 ps min
-     - ``core_clk`` at the registers: 203.96 to 239.65 ps after the pin at SS, 130.17 to 151.65 ps
+     - ``core_clk`` at the registers: 211.27 to 250.54 ps after the pin at SS, 134.91 to 156.27 ps
        at FF
    * - ``scan_in``, ``scan_out`` in mode ``func``
      - ``core_clk``
@@ -165,15 +177,15 @@ Port budgets
    * - every data port in mode ``shift``
      - ``core_clk`` at 5 ns
      - 1,000 ps in and out, 0 ps min
-     - ``core_clk`` at the registers: 207.09 to 242.03 ps at SS, 131.65 to 153.05 ps at FF
+     - ``core_clk`` at the registers: 212.37 to 251.42 ps at SS, 134.85 to 157.37 ps at FF
    * - ``core_rst_n``, ``axi_aresetn``
      - none
      - arrive within 940 ps at the first synchronizer stage, with no hold relation
      - the pin
 
-The arrival figures are early and late, as the SDC view gives them for run 7. A chip that times
-the block from its pins adds them to the budget: for example an AXI input must arrive at the pin
-no later than 1,035 + 230.77 = 1,265.77 ps after the ``axi_clk`` edge at SS.
+The arrival figures are early and late, as the SDC view gives them for run 11. A chip that times
+the block from its pins adds them to the budget. For example, an AXI input must arrive at the pin
+no later than 1,035 + 251.73 = 1,286.73 ps after the ``axi_clk`` edge at SS.
 
 Lane margins
 ------------
@@ -181,8 +193,9 @@ Lane margins
 The lane margin table gives the setup and hold slack of every one of the 264 capture flops (32 data
 bits and the sync strobe of each lane, on both clock edges) against the pin window, at SS and FF.
 ``make views`` times the final layout with the views' SPEF at each corner and writes it beside the
-views, with the run and the commit that made it in its first line, and its copy from run 7 is the
-lane margin table in this folder. The least margin of each lane, in ps:
+views, with the run and the commit that made it in its first line, and its copy from run 11 is the
+lane margin table in this folder. The own sign-off check times the same flops with sign-off's
+extraction and agrees with it within 0.8 ps. The least margin of each lane, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -193,28 +206,28 @@ lane margin table in this folder. The least margin of each lane, in ps:
      - setup at FF
      - hold at FF
    * - XI
-     - 63.8
-     - 93.6
-     - 95.5
-     - 112.0
+     - 79.4
+     - 74.7
+     - 104.8
+     - 103.8
    * - XQ
-     - 86.7
-     - 75.4
-     - 108.0
-     - 103.7
+     - 80.4
+     - 73.1
+     - 105.5
+     - 102.9
    * - YI
-     - 86.0
-     - 76.9
-     - 107.7
-     - 104.6
+     - 79.2
+     - 74.8
+     - 104.1
+     - 103.8
    * - YQ
-     - 78.1
-     - 78.1
-     - 102.4
-     - 106.6
+     - 65.3
+     - 82.6
+     - 97.6
+     - 106.5
 
-Every lane is inside its window at both corners, with the least setup margin on the falling edge
-of lane XI's sync strobe.
+Every lane is inside its window at both corners. The least setup margin is on the falling edge of
+lane YQ's sync strobe, and the least hold margin on the falling edge of ``lane_xq_data[31]``.
 
 Resets
 ------
@@ -252,8 +265,9 @@ the M5 straps.
 
 The specification allows 3% of static drop per rail (18.9 mV at 0.63 V), and the drops of the chip
 and the block add. The block takes 1% of it (6.3 mV) and the chip's grid may drop up to 2% (12.6
-mV) to the block's supply pins. The block's own drop from its pins is 0.61% (4.27 mV) in run 7, at
-the power of the workload run with the specification's SRAM powers.
+mV) to the block's supply pins. In run 11 the block's own drop from its pins is 5.76 mV on VSS and
+5.19 mV on VDD, at the power of the workload run with the specification's SRAM powers. Sign-off
+reports the VSS drop as 0.82%, because it counts against the kit's nominal 0.7 V.
 
 Scan
 ----
@@ -272,51 +286,60 @@ test inputs. The shift mode is timed at 200 MHz on ``core_clk``.
      - flops
      - lock-up latches
      - inverts
-   * - 0 to 3
-     - one lane each, falling-edge flops first
-     - see runs/scan_chains.rst
-     - see runs/scan_chains.rst
-     - see runs/scan_chains.rst
+   * - 0 and 1
+     - lanes XI and XQ, falling-edge flops first
+     - 715: 33 lane flops on the falling edge, 181 on the rising edge, then 501 core flops
+     - 1, before the core flops
+     - yes
+   * - 2 and 3
+     - lanes YI and YQ, falling-edge flops first
+     - 714: 33 and 181 lane flops as above, then 500 core flops
+     - 1, before the core flops
+     - no
    * - 4
      - the AXI slave
-     - see runs/scan_chains.rst
-     - see runs/scan_chains.rst
-     - see runs/scan_chains.rst
+     - 714: 98 AXI flops, then 616 core flops
+     - 1, before the core flops
+     - no
    * - 5 to 15
      - core flops only
-     - see runs/scan_chains.rst
-     - see runs/scan_chains.rst
-     - see runs/scan_chains.rst
+     - 714
+     - none
+     - no
 
-ASAP7's scan flops have only an inverted output, so a chain of odd length inverts and one of even
-length does not.
+The table is run 11's, from the scan stitch log and the scan shift simulation, which shifted every
+chain of the final netlist. A pattern therefore takes 715 shift cycles. Each lock-up latch is
+clocked by the tree that its chain leaves, so the first core flop behind it has half a shift
+period against the skew between the trees. ASAP7's scan flops have only an inverted output, so a
+chain of odd length inverts and one of even length does not.
 
 Timing with the Liberty model
 -----------------------------
 
 Case analysis fixes the mode inside a Liberty cell, so each mode has its own model. The models hold
 every setup and hold check of the lane inputs on both clock edges, the AXI4-Lite and record port
-checks and the clock-to-output arcs. Timed under the SDC view in run 7, every such slack of the
-models is within 2 ps of the full block's at SS and FF, or tighter. The largest optimism is 1.75 ps
-on a scan input's hold at SS, and 1.4 ps on the hold of lane YQ, where the model interpolates its
-tables at the input slew of the ports' driving cell. The least hold slack among the ports where
-the model is optimistic is 24.8 ps (``scan_in[15]`` in mode ``shift`` at FF).
+checks and the clock-to-output arcs. Timed under the SDC view in run 11, every such slack of the
+models is within 2 ps of the full block's at SS and FF, or tighter. The largest optimism is 1.54 ps
+on the hold of ``scan_in[4]`` at SS, and 0.8 ps on the hold of lane YI, where the model interpolates
+its tables at the input slew of the ports' driving cell. The least hold slack among the ports where
+the model is optimistic is 8.9 ps (``s_axi_wdata[24]`` in mode ``func`` at FF, where the model reads
+0.35 ps more).
 
 One kind of bound cannot be written into a Liberty cell. The resets, and in mode ``func`` the scan
-ports that meet a lane's flops (the lane chains' outputs in run 7), are bounded by ``set_max_delay``
-with ``-ignore_clock_latency``, and the model's arcs count from the clock pin with the clock's
-insertion inside them. Its checks on these
-pins therefore read up to 189 ps looser than the block's at SS. The chip must not rely on the
-model's reset arcs. It must bring each reset from its source to the block's pin within the block's
-slack on that bound, which is 650 ps for ``core_rst_n`` and 759 ps for ``axi_aresetn`` at SS in
-run 7. The crossings between the lane clocks and ``core_clk`` are bounded the same way, but they
+ports that meet a lane's flops (``scan_in[0]`` to ``scan_in[3]``, the heads of the lane chains),
+are bounded by ``set_max_delay`` with ``-ignore_clock_latency``, and the model's arcs count from
+the clock pin with the clock's insertion inside them. Its checks on these pins therefore read up to
+210 ps looser than the block's at SS. The chip must not rely on the model's reset arcs. It must
+bring each reset from its source to the block's pin within the block's slack on that bound, which
+in run 11 is 706 ps for ``core_rst_n`` and 732 ps for ``axi_aresetn``, the lesser of the two modes
+at SS. The crossings between the lane clocks and ``core_clk`` are bounded the same way, but they
 stay inside the block and need nothing from the chip.
 
 Note that in mode ``shift`` a plain OpenSTA session leaves the registers behind clock gates untimed,
-because it passes no clock edge through a gate whose test enable is held at 1. In run 7 it finds no
-path from ``scan_in[2]`` to ``scan_in[7]``, and the model times them. The sign-off command times
-them too. Where the chip needs exact figures, it should time the block flat from the netlist and
-SPEF with the SDC view.
+because it passes no clock edge through a gate whose test enable is held at 1. In run 11 it finds
+no path to ``scan_out[8]`` or to ``scan_out[11]`` to ``scan_out[15]``, and the model times them.
+The sign-off command times them too. Where the chip needs exact figures, it should time the block
+flat from the netlist and SPEF with the SDC view.
 
 Estimates and what was not checked
 ----------------------------------
