@@ -89,10 +89,66 @@ the table explain the runs that decided something.
      - 0
      - 10,345
      - 68,610
+   * - 8
+     - 0d7130e
+     - GDS, sign-off timing and power only
+     - +25.7
+     - 0
+     - +29.5 / +11.5; shift +29.5 / +6.4
+     - 25 tracks on 24 edges, none short
+     - not run
+     - 10,382
+     - 68,957
+   * - 9
+     - 0d7130e with 77e9212, 0069346 and 84d05db
+     - GDS, sign-off timing and power only
+     - +25.7
+     - 0
+     - +22.8 / +5.0; shift +22.8 / +5.0
+     - 12 tracks on 12 edges, none short
+     - not run
+     - 9,997
+     - 63,902
+   * - 10
+     - 1f7eded
+     - GDS, sign-off without the function checks
+     - +35.9
+     - 0
+     - +22.1 / +5.5; shift +25.9 / +5.5
+     - 13 tracks on 13 edges, none short
+     - 0
+     - 10,000
+     - 63,638
+   * - 11
+     - bec7d60
+     - ``make signoff`` from an empty build folder, SIGNOFF PASS, figures recorded
+     - +35.9
+     - 0
+     - +22.1 / +5.5; shift +25.9 / +5.5
+     - 13 tracks on 13 edges, none short
+     - 0
+     - 10,000
+     - 63,638
+   * - 12
+     - 6cb672e
+     - ``make release`` from an empty build folder, SIGNOFF PASS under the release bars
+     - +35.9
+     - 0
+     - +22.1 / +5.5; shift +25.9 / +5.5
+     - 13 tracks on 13 edges, none short
+     - 0
+     - 10,000
+     - 63,638
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
 +36.9 ps of setup slack against the flow's +25.2 ps).
+
+Runs 8 to 10 took the balanced scan chains (``scan_chains``) and the hold repairs by endpoint
+class (``hold_classes``) through the whole flow, each in a build folder of its own. Run 11 is the
+whole flow and sign-off at the commit that holds both, and run 12 repeats it under the release
+bars (``run11_release``). Overflow is the global router's figure after its repair, with free tracks
+at every edge.
 
 .. toctree::
 
@@ -102,3 +158,6 @@ extraction and one-corner sessions give slightly different figures from the flow
    run05_eco_pin_shorts
    run06_signoff
    handoff_views
+   hold_classes
+   scan_chains
+   run11_release
