@@ -121,7 +121,7 @@ the table explain the runs that decided something.
      - 63,638
    * - 11
      - bec7d60
-     - ``make signoff`` from an empty build folder, SIGNOFF PASS, figures recorded
+     - flow from an empty build folder, then sign-off with ``--record``: SIGNOFF PASS
      - +35.9
      - 0
      - +22.1 / +5.5; shift +25.9 / +5.5
