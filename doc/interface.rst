@@ -95,7 +95,8 @@ AXI4-Lite
 
 The slave serves one transfer at a time. A write is accepted when AWVALID and WVALID are both high:
 AWREADY and WREADY are then high together for one cycle, and BVALID follows. A read is accepted with
-ARREADY high for one cycle, and RVALID follows. If a write and a read are both waiting, the write is
+ARREADY high for one cycle, and RVALID follows. In what follows a transfer is accepted at the
+``axi_clk`` edge at which AWREADY and WREADY (or ARREADY) rise, one cycle before the handshake. If a write and a read are both waiting, the write is
 accepted first. Latency is not fixed, because a peak store read waits for the engine's writes, but
 every accepted transfer completes. Responses are OKAY (00) or SLVERR (10); a read with SLVERR returns
 zero data.
@@ -104,8 +105,10 @@ WSTRB matters only for the pilot store, where a byte whose strobe is low keeps i
 writes act on the whole word, whatever WSTRB says.
 
 No transfer is accepted while either the AXI slave or the core is in reset, in the sense of the
-synchronized reset that the design plan describes. A transfer accepted before the core enters reset
-completes with SLVERR. BRESP[0] and RRESP[0] are always 0.
+synchronized reset that the design plan describes. A transfer whose response has not been given when
+the core enters reset completes with SLVERR: the slave sets the response at the edge at which BVALID
+or RVALID rises, and it is SLVERR if the core's synchronized reset was asserted in the core cycle
+before that edge. BRESP[0] and RRESP[0] are always 0.
 
 Register map
 ------------
@@ -120,7 +123,8 @@ Register map
    * - 0x000
      - ID
      - R
-     - [31:16] 0x5054, [15:8] version 0x01, [7:4] 0, [3:0] ``BUTTERFLIES``
+     - [31:16] 0x5054, [15:8] revision (0x01 or 0x02, see Revisions), [7:4] 0, [3:0]
+       ``BUTTERFLIES``
    * - 0x004
      - CTRL
      - W
@@ -132,7 +136,8 @@ Register map
    * - 0x00C
      - IRQ_STATUS
      - R, W1C
-     - [0] an acquisition ended (record posted or error)
+     - [0] an acquisition ended (record posted or error, and in revision 0x02 also an ABORT that
+       ended a running acquisition)
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -173,7 +178,7 @@ STATUS:
      - meaning
    * - 0
      - busy
-     - an acquisition is running, from START accepted to record posted or error
+     - an acquisition is running, from START accepted to record posted, error or ABORT
    * - 1
      - record_waiting
      - ``est_valid`` is high and the record has not been taken
@@ -222,8 +227,8 @@ Contention and ordering
        stands in the cycle it is served, so reading the page that the running acquisition writes gives
        old or new entries, word by word
    * - IRQ_STATUS write-one-to-clear while an acquisition ends
-     - a write clears the bit only if it was already set when the write was accepted, so an end that
-       comes during the transfer always leaves the bit set
+     - see Interrupt: the write clears the bit only if it was set when the write was accepted, and an
+       end in the last cycles before the core takes the write is cleared with it
    * - a record posted while the previous one waits
      - cannot happen, START is refused while a record waits
    * - transfer during core reset
@@ -244,5 +249,91 @@ next one starts, so software can read one page while the next acquisition fills 
 Interrupt
 ---------
 
-IRQ_STATUS[0] is set when an acquisition ends with a record or an error (not on ABORT). ``irq`` is
-IRQ_STATUS[0] and IRQ_ENABLE[0], registered on ``axi_clk``.
+IRQ_STATUS[0] is set when an acquisition ends. A record or an error sets it in every revision. In
+revision 0x02 an ABORT that ends a running acquisition (the case that sets STATUS.aborted) sets it
+too, so that a driver waiting on ``irq`` after ABORT is woken. ``irq`` is IRQ_STATUS[0] and
+IRQ_ENABLE[0], registered on ``axi_clk``. For an ABORT, IRQ_STATUS[0] is set by the ``axi_clk`` edge
+at which the ABORT's BVALID rises, and ``irq`` rises one ``axi_clk`` cycle later.
+
+A write of 1 clears the bit only if the bit was set when the write was accepted. The core takes the
+write two ``axi_clk`` cycles after that edge and clears the bit one core cycle later. An end that sets
+the bit in the core cycle of the take, or later, leaves it set. While the bit is already set, an end
+in the three core cycles before the take is merged into it and cleared with it, so that end raises
+no interrupt. Software must therefore clear IRQ_STATUS[0] before it writes START. The bit is then
+clear whenever an acquisition can end during a clear, and no end is lost.
+
+Revisions
+---------
+
+ID[15:8] tells the revisions apart. Both have the same ports, register map and timing. Besides the
+ID, they differ only in what an ABORT does to IRQ_STATUS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID[15:8]
+     - release
+     - difference
+   * - 0x01
+     - 1.0
+     - an ABORT never sets IRQ_STATUS[0]
+   * - 0x02
+     - 1.1
+     - an ABORT that ends a running acquisition sets IRQ_STATUS[0]
+
+A driver of revision 0x01 that writes ABORT, then START, and then waits on ``irq`` is woken at once
+on revision 0x02, because START leaves IRQ_STATUS alone. Software for revision 0x02 clears
+IRQ_STATUS[0] after such an ABORT and before the next START, which is the rule of the section above.
+
+ABORT is taken in every state from START accepted until the estimator is told to compute, and is
+ignored after that and while idle. The cases below are those in which an ABORT can meet another end,
+a clear or a reset. A taken ABORT ends the acquisition in the cycle control takes it, whatever else
+that cycle holds, and ends it once. An ABORT completes with OKAY in every case but the core reset
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - case
+     - revision 0x01
+     - revision 0x02
+   * - ABORT during alignment, arm or capture, or during load, transform, multiply or drain
+     - STATUS.aborted alone is set, IRQ_STATUS unchanged, no record
+     - STATUS.aborted alone is set, IRQ_STATUS[0] is set, no record
+   * - ABORT taken in the cycle in which capture times out, in which the lanes' starts are found more
+       than W apart, or in which capture is done
+     - ABORT wins: STATUS.aborted alone is set, IRQ_STATUS unchanged
+     - ABORT wins: STATUS.aborted alone is set, IRQ_STATUS[0] is set once
+   * - ABORT taken in the cycle in which drain finishes
+     - ABORT wins: no compute and no record, STATUS.aborted alone
+     - as 0x01, and IRQ_STATUS[0] is set
+   * - ABORT after the estimator was told to compute, and in the cycle the record is posted
+     - ignored: the record is posted, STATUS.done is set, IRQ_STATUS[0] is set by that end
+     - as 0x01: one end, done, and IRQ_STATUS[0] set once
+   * - START and ABORT in one write
+     - as ABORT alone: it ends a running acquisition, and after compute or while idle it does nothing
+     - the same, with IRQ_STATUS[0] set where the acquisition ends
+   * - ABORT while idle
+     - nothing changes
+     - as 0x01: IRQ_STATUS unchanged
+   * - ABORT while IRQ_STATUS[0] is still set from an earlier end
+     - the bit stays set, STATUS.aborted is set
+     - the same, and ``irq`` has no new edge
+   * - IRQ_STATUS write of 1 right after a taken ABORT
+     - clears a bit left from an earlier end
+     - the ABORT's end sets the bit with its BVALID, two ``axi_clk`` cycles before the slave can accept
+       the next transfer, so the clear finds the bit set and clears it. The earliest clear is taken
+       seven core cycles after the abort end, so the two never meet in one cycle
+   * - ``axi_aresetn`` asserted once the core has taken the ABORT
+     - the acquisition ends aborted and the response is dropped; IRQ_ENABLE and ``irq`` are cleared
+     - as 0x01, and IRQ_STATUS[0] is set; ``irq`` is low from the slave's reset until IRQ_ENABLE is
+       written again, and then rises
+   * - ``axi_aresetn`` asserted before the core took the ABORT
+     - no request reaches the core and no response is given; the acquisition goes on to its own end
+     - as 0x01; that end sets IRQ_STATUS[0]
+   * - ``core_rst_n`` asserted around an ABORT
+     - a core reset before the core takes the write gives SLVERR, and so does one that comes before
+       the response; the reset ends any acquisition and clears STATUS and IRQ_STATUS
+     - as 0x01, except that an ABORT taken before the reset may set IRQ_STATUS[0], and ``irq`` with
+       it, for the cycles until the reset clears it; IRQ_STATUS reads 0 after the reset
