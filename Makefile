@@ -110,4 +110,5 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 
 # what every landing must pass
-ci: model-test function place check-floorplan check-floorplan-bad equivalence early
+ci: model-test function eco-function place check-floorplan check-floorplan-bad equivalence early
+include eco.mk

@@ -3,7 +3,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# BENCH_DIR moves the build; BENCH_RTL runs the bench on a patched copy of rtl/
+# BENCH_DIR moves the build; BENCH_RTL runs the bench on a patched copy of rtl/; BENCH_DESIGN and
+# BENCH_TB name another design description and testbench folder, such as a revision's patched copy
+design=${BENCH_DESIGN:-design.json}
+tb_dir=${BENCH_TB:-tb}
 work=${BENCH_DIR:-build/bench}/verilator
 jobs=4
 mkdir -p "$work/cells" "$work/logs"
@@ -25,10 +28,13 @@ default_runs=(
 runs=()
 period_ns=0.94118
 rtl_files=()
-if [ -f design.json ]; then
-    mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
-    period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-    mapfile -t rtl_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+if [ -f "$design" ]; then
+    mapfile -t runs < <(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
+    period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+    mapfile -t rtl_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
+elif [ -n "${BENCH_DESIGN:-}" ]; then
+    echo "no design description $design" >&2
+    exit 1
 fi
 [ ${#runs[@]} -gt 0 ] || runs=("${default_runs[@]}")
 if [ -n "${BENCH_ONLY:-}" ]; then
@@ -79,10 +85,10 @@ define=()
 checks=()
 if [ "${BENCH_RTL_CHECKS:-1}" != 0 ]; then
     define=("+define+RUMILLY_RTL_CHECKS")
-    checks=(tb/rumilly_rtl_checks.sv)
+    checks=("$tb_dir/rumilly_rtl_checks.sv")
 fi
 printf '%s\n' "${define[@]}" "$cells" "${rtl_files[@]}" macros/*.sv "${checks[@]}" \
-    tb/rumilly_lane_driver.sv tb/rumilly_pta_tb.sv | awk '!seen[$0]++' > "$work/files.f"
+    "$tb_dir/rumilly_lane_driver.sv" "$tb_dir/rumilly_pta_tb.sv" | awk '!seen[$0]++' > "$work/files.f"
 
 # build
 verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -14,6 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="a synthesized or final netlist in place of the RTL")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL files")
     parser.add_argument("--replace", action="append", default=[],
                         help="a source that stands in for the RTL file of the same name")
     parser.add_argument("--work", default=str(ROOT / "build/rumilly_pta/reset_x"))
@@ -24,13 +25,16 @@ def main():
     if arguments.netlist:
         design = [pathlib.Path(arguments.netlist)]
     else:
-        design = sorted((ROOT / "rtl").glob("*.sv"))
+        design = sorted(pathlib.Path(arguments.rtl).glob("*.sv"))
         for replacement in map(pathlib.Path, arguments.replace):
             names = [source.name for source in design]
             if replacement.name not in names:
                 print(f"FAIL  reset_x could not run: no RTL file {replacement.name} for {replacement} to replace")
                 return 2
             design[names.index(replacement.name)] = replacement
+    if not design:
+        print(f"FAIL  reset_x could not run: no RTL in {arguments.rtl}")
+        return 2
     for source in design:
         if not source.is_file():
             print(f"FAIL  reset_x could not run: no {source}")
