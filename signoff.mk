@@ -1,13 +1,20 @@
 # Sign-off: the sign-off command on the final layout, then the project's own checks of what it does
-# not measure, each on the final layout or netlist, and each seen to reject its bad input
+# not measure, each on the final layout or netlist, and each seen to reject its bad input. Release
+# 1.0 is signed off first, then revision 0x02, the functional ECO on its database (eco.mk).
 
 # The release run applies the release bars, under which nothing may stay open, and compares its
 # figures with runs/signoff.csv. The command renews that file only in a run of its own
 # (make signoff SIGNOFF_FLAGS=--record), never in a release.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff release
-signoff: gds views
+.PHONY: signoff release signoff-released
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-released || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+signoff-released: gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -83,9 +90,10 @@ own-abstract: $(VIEWS)/$(DESIGN).lef
 	$(call own_verdict,check_abstract,$$log); test $$status = 0
 
 # SLVT share on the final layout, utilization at the floorplan and at the end
+CELL_MIX_DEFS ?= $(BUILD)/floorplan.def $(OWN_LAYOUT)
 own-cell-mix:
 	@mkdir -p $(BUILD)/logs
-	@failed=0; for def in $(BUILD)/floorplan.def $(OWN_LAYOUT); do \
+	@failed=0; for def in $(CELL_MIX_DEFS); do \
 	    log=$(BUILD)/logs/cell_mix_$$(basename $$def .def).log; \
 	    CHECK_DEF=$$def $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/cell_mix.tcl > $$log 2>&1; status=$$?; \
 	    $(call own_verdict,cell_mix,$$log); \
@@ -95,8 +103,9 @@ own-cell-mix:
 own-scan:
 	SIMULATE='$(SIMULATE)' python3 scripts/scan_shift/run.py --netlist $(OWN_NETLIST) --work $(BUILD)/scan_shift
 
+RESET_RTL ?= rtl
 own-reset:
-	SIMULATE='$(SIMULATE)' python3 scripts/reset_x/run.py --work $(BUILD)/reset_x/rtl
+	SIMULATE='$(SIMULATE)' python3 scripts/reset_x/run.py --rtl $(RESET_RTL) --work $(BUILD)/reset_x/rtl
 	SIMULATE='$(SIMULATE)' python3 scripts/reset_x/run.py --netlist $(BUILD)/synth.v --work $(BUILD)/reset_x/synth
 	SIMULATE='$(SIMULATE)' python3 scripts/reset_x/run.py --netlist $(OWN_NETLIST) --work $(BUILD)/reset_x/final
 
@@ -121,5 +130,9 @@ check-own-bad:
 	$(call expect_failure,reset_x,SIMULATE='$(SIMULATE)' python3 scripts/reset_x/run.py --replace $(OWN_BAD)/rumilly_record_port.sv --work $(BUILD)/bad/reset_x,1,^FAIL  est_valid is unknown)
 	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(VIEWS)/$(DESIGN).lef > $(BUILD)/bad/misplaced_abstract.lef
 	$(call expect_failure,check_abstract,CHECK_LEF=$(BUILD)/bad/misplaced_abstract.lef LAYOUT_DB=$(BUILD)/final.odb $(RUN_LAYOUT) scripts/check_abstract.tcl,2,^FAIL  ([0-9]+ signal pins.*lane_xi_sync|[0-9]+ of [0-9]+ reserved M7 tracks))
+	@rm -rf $(BUILD)/bad/views_compare && mkdir -p $(BUILD)/bad/views_compare && cp $(MODELS) $(BUILD)/bad/views_compare/
+	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(VIEWS)/$(DESIGN).lef > $(BUILD)/bad/views_compare/$(DESIGN).lef
+	@awk -f $(OWN_BAD)/dropped_arc.awk $(VIEWS)/$(DESIGN)_slow.lib > $(BUILD)/bad/views_compare/$(DESIGN)_slow.lib
+	$(call expect_failure,compare_views,python3 scripts/compare_views.py $(VIEWS) $(BUILD)/bad/views_compare,2,^FAIL  (LEF differs: 1 shapes gone, 2 new|$(DESIGN)_slow.lib: 970 arcs against 969, 1 gone))
 	$(call expect_failure,compare_port_slacks_sdc,tclsh scripts/compare_port_slacks.tcl sdc $(OWN_BAD)/port_slacks_block.csv $(OWN_BAD)/port_slacks_unreferenced.csv bad,2,^FAIL  est_valid (setup|hold))
 	$(call expect_failure,compare_port_slacks_model,tclsh scripts/compare_port_slacks.tcl model $(OWN_BAD)/port_slacks_block.csv $(OWN_BAD)/port_slacks_rising_model.csv bad,3,^FAIL  (the model has no (setup|hold) check at lane_xi_data.0. on the fall|est_valid hold on the rise edge: the model is looser))
