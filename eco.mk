@@ -12,7 +12,7 @@ ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(shell find tests
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LAYOUT_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_START_DB=$(abspath $(BUILD)/final.odb) ECO_EDITS=$(abspath $(ECO_BUILD)/eco_edits.tcl)
 
-.PHONY: eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
+.PHONY: eco-released eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
 
 # The GDS and views are made by a second make on the ECO's folder, which must not see these rules.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
@@ -42,8 +42,15 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth
 
 eco-synth: $(ECO_BUILD)/synth.v
 
+# The ECO is made for release 1.0's database as signed off: a rebuild must give its final DEF again.
+RELEASED_DEF_SHA := eco/release_1.0_final_def.sha256
+eco-released: $(BUILD)/final.def
+	@echo "$$(cat $(RELEASED_DEF_SHA))  $(BUILD)/final.def" | sha256sum --check --quiet \
+	    || { echo "eco: $(BUILD)/final.def is not release 1.0's, whose SHA-256 is $$(cat $(RELEASED_DEF_SHA))"; exit 1; }
+	@echo "eco: $(BUILD)/final.def is release 1.0's ($$(cut -c1-12 $(RELEASED_DEF_SHA)))"
+
 # the changed cones and the edit script for the routed database
-$(ECO_BUILD)/eco_edits.tcl: scripts/eco_cones.py scripts/eco_netlist.py $(BUILD)/synth.v $(BUILD)/final.v $(ECO_BUILD)/synth.v
+$(ECO_BUILD)/eco_edits.tcl: scripts/eco_cones.py scripts/eco_netlist.py $(BUILD)/synth.v $(BUILD)/final.v $(ECO_BUILD)/synth.v | eco-released
 	python3 scripts/eco_cones.py --released-synthesis $(BUILD)/synth.v --new-synthesis $(ECO_BUILD)/synth.v \
 	    --layout-netlist $(BUILD)/final.v --platform $(PLATFORM_DIR) --prefix eco1 --inserted 'scan_out*' \
 	    --edits $@.new --report $(ECO_BUILD)/eco_cones.txt

@@ -133,6 +133,6 @@ check-own-bad:
 	@rm -rf $(BUILD)/bad/views_compare && mkdir -p $(BUILD)/bad/views_compare && cp $(MODELS) $(BUILD)/bad/views_compare/
 	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(VIEWS)/$(DESIGN).lef > $(BUILD)/bad/views_compare/$(DESIGN).lef
 	@awk -f $(OWN_BAD)/dropped_arc.awk $(VIEWS)/$(DESIGN)_slow.lib > $(BUILD)/bad/views_compare/$(DESIGN)_slow.lib
-	$(call expect_failure,compare_views,python3 scripts/compare_views.py $(VIEWS) $(BUILD)/bad/views_compare,2,^FAIL  (LEF differs: 1 shapes gone, 2 new|$(DESIGN)_slow.lib: 970 arcs against 969, 1 gone))
+	$(call expect_failure,compare_views,python3 scripts/compare_views.py $(VIEWS) $(BUILD)/bad/views_compare,2,^FAIL  (LEF differs: 1 shapes gone, 1 new|$(DESIGN)_slow.lib: 970 arcs against 969, 1 gone))
 	$(call expect_failure,compare_port_slacks_sdc,tclsh scripts/compare_port_slacks.tcl sdc $(OWN_BAD)/port_slacks_block.csv $(OWN_BAD)/port_slacks_unreferenced.csv bad,2,^FAIL  est_valid (setup|hold))
 	$(call expect_failure,compare_port_slacks_model,tclsh scripts/compare_port_slacks.tcl model $(OWN_BAD)/port_slacks_block.csv $(OWN_BAD)/port_slacks_rising_model.csv bad,3,^FAIL  (the model has no (setup|hold) check at lane_xi_data.0. on the fall|est_valid hold on the rise edge: the model is looser))

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compare the hand-off views of two revisions: the LEF abstract shape by shape, and every timing
-arc and pin of each Liberty model value by value. A view that can't be read, or a pin or arc that one
-side lacks, fails; changed values are listed with the largest first."""
+arc and pin of each Liberty model value by value. A view that can't be read, a moved or changed pin
+shape, or a pin or arc that one side lacks, fails. Obstructions, which follow the wiring, and moved
+table values are listed, the largest first."""
 
 import argparse
 import pathlib
@@ -141,16 +142,30 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL  the LEF abstracts could not be compared: {error}")
         return 2
-    if old == new:
-        pins = len({item[0] for item in old if item[0] not in ("SIZE", "OBS")})
-        print(f"pass  LEF equal: size, {pins} pins and the obstructions, shape by shape")
+    old_pins = {item for item in old if item[0] != "OBS"}
+    new_pins = {item for item in new if item[0] != "OBS"}
+    pins = len({item[0] for item in old_pins if item[0] != "SIZE"})
+    if old_pins == new_pins:
+        print(f"pass  LEF size and {pins} pins equal, shape by shape")
     else:
         failed = True
-        print(f"FAIL  LEF differs: {len(old - new)} shapes gone, {len(new - old)} new")
-        for item in sorted(old - new)[:options.show]:
+        print(f"FAIL  LEF differs: {len(old_pins - new_pins)} shapes gone, {len(new_pins - old_pins)} new")
+        for item in sorted(old_pins - new_pins)[:options.show]:
             print(f"        gone {item[0]}: {item[1]}")
-        for item in sorted(new - old)[:options.show]:
+        for item in sorted(new_pins - old_pins)[:options.show]:
             print(f"        new  {item[0]}: {item[1]}")
+    old_obstructions = old - old_pins
+    new_obstructions = new - new_pins
+    if old_obstructions == new_obstructions:
+        print(f"pass  LEF obstructions equal, {len(old_obstructions)} shapes")
+    else:
+        layers = {}
+        for sign, items in (("-", old_obstructions - new_obstructions), ("+", new_obstructions - old_obstructions)):
+            for item in items:
+                layer = item[1].split()[0]
+                layers.setdefault(layer, {"-": 0, "+": 0})[sign] += 1
+        summary = ", ".join(f"{layer} {count['-']} gone and {count['+']} new" for layer, count in sorted(layers.items()))
+        print(f"note  LEF obstructions follow the wiring: {summary}, of {len(old_obstructions)} shapes")
 
     # Liberty, model by model
     for model in options.models:
@@ -171,14 +186,21 @@ def main():
         added = sorted(set(new_arcs) - set(old_arcs))
         pin_changes = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
         changes = []
+        reshaped = []
         for key in sorted(set(old_arcs) & set(new_arcs)):
             for table in sorted(set(old_arcs[key]) | set(new_arcs[key])):
                 old_values = old_arcs[key].get(table)
                 new_values = new_arcs[key].get(table)
-                if old_values is None or new_values is None or len(old_values) != len(new_values):
+                if old_values is None or new_values is None:
                     missing.append(key + (table,))
                     continue
-                largest = max((abs(a - b) * scale for a, b in zip(old_values, new_values)), default=0.0)
+                if len(old_values) != len(new_values):
+                    # another index grid: only the table's ends compare
+                    reshaped.append(key + (table,))
+                    pairs = [(min(old_values), min(new_values)), (max(old_values), max(new_values))]
+                else:
+                    pairs = list(zip(old_values, new_values))
+                largest = max((abs(a - b) * scale for a, b in pairs), default=0.0)
                 if largest >= options.tolerance_ps:
                     changes.append((largest, key, table))
         changes.sort(reverse=True)
@@ -186,13 +208,15 @@ def main():
         failed |= verdict == "FAIL"
         print(f"{verdict}  {name}: {len(old_arcs)} arcs against {len(new_arcs)}, {len(missing)} gone, "
               f"{len(added)} new, {len(pin_changes)} pins changed, {len(changes)} tables moved by "
-              f"{options.tolerance_ps} ps or more")
+              f"{options.tolerance_ps} ps or more, {len(reshaped)} on another index grid")
         for key in missing[:options.show]:
             print(f"        gone {key}")
         for key in added[:options.show]:
             print(f"        new  {key}")
         for pin in pin_changes[:options.show]:
             print(f"        pin  {pin}: {old_pins.get(pin)} -> {new_pins.get(pin)}")
+        for key in reshaped[:options.show]:
+            print(f"        grid {key[0]} from {key[1]} ({key[2]}) {key[-1]}: compared at its ends")
         for largest, key, table in changes[:options.show]:
             print(f"        {largest:6.2f} ps  {key[0]} from {key[1]} ({key[2]}) {table}")
     return 1 if failed else 0

@@ -1,0 +1,1 @@
+99c32a1bfec68bf467581e01198c77304f58edf942864e2258c166ad8e18ba5f
