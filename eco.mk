@@ -12,7 +12,7 @@ ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(shell find tests
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LAYOUT_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_START_DB=$(abspath $(BUILD)/final.odb) ECO_EDITS=$(abspath $(ECO_BUILD)/eco_edits.tcl)
 
-.PHONY: eco-released eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
+.PHONY: eco-released eco-check-floorplan eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
 
 # The GDS and views are made by a second make on the ECO's folder, which must not see these rules.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
@@ -81,6 +81,9 @@ eco-gds: eco
 eco-views: eco-gds
 	@$(ECO_MAKE) views LAYOUT_RUN='$(LAYOUT_RUN)'
 
+# make views writes both revisions' views
+views: eco-views
+
 # the patched testbench on the patched RTL, and the ECO's netlist against the patched RTL
 eco-bench: eco-source
 	BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_TB=$(ECO_SRC)/tb BENCH_DIR=$(ECO_BUILD)/bench tests/run_bench.sh
@@ -89,6 +92,10 @@ eco-equivalence: eco
 	@mkdir -p $(ECO_BUILD)/logs
 	$(EQUIVALENCE) $(ECO_BUILD)/equivalence $(ECO_BUILD)/final.v $(ECO_BUILD)/synth_stages $(ECO_RTL) \
 	    > $(ECO_BUILD)/logs/equivalence.log 2>&1; status=$$?; grep -E "Verdict" $(ECO_BUILD)/logs/equivalence.log; test $$status = 0
+
+# floorplan, pin, M7 and scan targets on the ECO's final layout
+eco-check-floorplan: eco
+	@$(call check_def,$(ECO_BUILD)/final.def,$(ECO_BUILD)/logs/check_final.log)
 
 # the views of revision 0x02 against release 1.0's: the LEF shape by shape, every Liberty arc
 eco-compare-views: eco-views views
@@ -110,6 +117,7 @@ eco-signoff: eco-views
 	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_MAKE) signoff-own $(ECO_OWN) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-compare-views || status=1; \
 	exit $$status
 

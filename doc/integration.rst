@@ -341,6 +341,55 @@ no path to ``scan_out[8]`` or to ``scan_out[11]`` to ``scan_out[15]``, and the m
 The sign-off command times them too. Where the chip needs exact figures, it should time the block
 flat from the netlist and SPEF with the SDC view.
 
+Revision 0x02
+-------------
+
+Revision 0x02 (release 1.1) changes two things at the registers: an ABORT that ends a running
+acquisition sets IRQ_STATUS[0], and ID[15:8] reads 0x02 (interface specification, section
+"Revisions"). Software for 0x02 clears IRQ_STATUS[0] after such an ABORT and before the next START.
+The block's outline, pins, pin order, supplies, clock tree and every placed cell of release 1.0
+stay where they were. Everything above holds for both revisions unless this section says otherwise.
+
+The change was made as a functional ECO on release 1.0's routed database. Release 1.0 has no spare
+cells, so the ECO is not metal-only. It adds 16 logic cells and removes 11, in filler gaps beside
+the changed logic, so the base layers change at those sites. It reroutes the nets whose pins
+changed, 98 nets in all, on M2 to M7 with their vias (V1 to V6). The M7 changes are on 5 nets and
+keep off the reserved tracks. A chip that has already taken release 1.0's GDS therefore needs every
+layer of the block again.
+
+``make eco-views`` writes the views of revision 0x02 into ``build/rumilly_pta_eco1/views/``, with the
+same names as release 1.0's. ``make eco-compare-views`` compares them with release 1.0's. In run 13
+it found the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.0
+   * - GDS
+     - 16 cells added and 11 removed, 65 fillers replaced by 53, wiring of 98 nets on M2 to M7
+   * - LEF
+     - size, all 347 signal pins and the supply pins equal shape by shape; the obstructions, which
+       follow the wiring, differ on M2 to M6 (172 shapes gone and 181 new, of 35,431)
+   * - Liberty
+     - the same 970 arcs in each functional model and 944 in each shift model, with the same pins
+       and capacitances. The clock-to-output arcs of ``s_axi_rdata[8]`` and ``s_axi_rdata[9]``,
+       whose register outputs now also feed the new logic, moved by up to 10 ps at SS and 5 ps at
+       FF, with one table point of ``s_axi_rdata[9]`` at 19 ps in the fast shift model. One table
+       point of ``s_axi_rdata[24]`` moved by 31 ps at SS while the rest of that table moved by
+       0.5 ps. Every other table moved by 3.1 ps at most (``axi_clk``'s own checks at SS)
+   * - netlist, SPEF
+     - the new and removed cells and their nets
+   * - SDC
+     - the same constraints; the reference registers and their arrivals are those of the new layout
+   * - lane margin table
+     - equal to release 1.0's at every capture flop and corner (the capture flops and lane clock
+       trees were not touched)
+
+The block's timing figures of revision 0x02 are in the run record "Run 13: revision 0x02 as a
+functional ECO on release 1.0". Setup, hold, skew, insertion, lane margins, IR drop and power are
+within a few tenths of a picosecond, a millivolt or a milliwatt of release 1.0's.
+
 Estimates and what was not checked
 ----------------------------------
 
