@@ -12,7 +12,7 @@ ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(shell find tests
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LAYOUT_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_START_DB=$(abspath $(BUILD)/final.odb) ECO_EDITS=$(abspath $(ECO_BUILD)/eco_edits.tcl)
 
-.PHONY: eco-released eco-check-floorplan eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
+.PHONY: eco-unit eco-released eco-check-floorplan eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
 
 # The GDS and views are made by a second make on the ECO's folder, which must not see these rules.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
@@ -29,10 +29,13 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/source
 	@sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' design.json > $@
 	@echo "eco: $(ECO_SRC) holds the sources with $(notdir $(ECO_PATCHES))"
 
+$(ECO_RTL): $(ECO_SRC)/design.json
+	@test -f $@
+
 eco-source: $(ECO_SRC)/design.json
 
 # synthesis of the patched RTL, by the script and settings of release 1.0
-$(ECO_BUILD)/stamps/synth: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(SETTINGS) constraints/func.sdc FORCE
+$(ECO_BUILD)/stamps/synth: $(ECO_SRC)/design.json $(ECO_RTL) tools/synth.tcl tools/tools.mk $(SETTINGS) constraints/func.sdc FORCE
 	$(stamp)
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth
@@ -87,6 +90,10 @@ views: eco-views
 # the patched testbench on the patched RTL, and the ECO's netlist against the patched RTL
 eco-bench: eco-source
 	BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_TB=$(ECO_SRC)/tb BENCH_DIR=$(ECO_BUILD)/bench tests/run_bench.sh
+
+eco-unit: eco-source
+	UNIT_DESIGN=$(ECO_SRC)/design.json UNIT_TB=$(ECO_SRC)/tests/unit/ctrl/ctrl_tb.sv UNIT_WORK=$(ECO_BUILD)/unit/ctrl \
+	    SIMULATOR='$(SIMULATOR_RUN)' tests/unit/ctrl/run.sh
 
 eco-equivalence: eco
 	@mkdir -p $(ECO_BUILD)/logs

@@ -98,3 +98,59 @@ failing case, its severity, what the design does about it, and the test or run t
      - START is refused with SLVERR while a record waits, so the record port is free whenever an
        acquisition ends.
      - bench run ``pilot`` (START while a record waits), ``workload`` (``est_ready`` held low)
+
+Revision 0x02
+-------------
+
+The interrupt change of revision 0x02 was reviewed the same way before its patch was written. The
+reader had the requirements, the plan, the interface specification with the proposed outcomes and
+the 1.0 RTL, and worked every case where an ABORT meets another end, a clear or a reset, cycle by
+cycle. The specification was then fixed as below, and the RTL change stayed as proposed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ABORT sets IRQ_STATUS[0], software writes START without a clear, and that acquisition times
+       out while a clear is in flight (accepted 1,025 ``axi_clk`` cycles after START): the clear
+       removes the timeout's end with the ABORT's, ``irq`` never rises again, though the
+       specification promised that an end during a clear leaves the bit set.
+     - serious
+     - The Interrupt section states the rule exactly (an end in the three core cycles before the
+       take is merged into a set bit and cleared with it) and requires software to clear the bit
+       before START. No RTL change: making START clear the bit would change revision 0x01.
+     - bench run ``registers`` (clears around a timeout's end, with the bit left set and with it
+       cleared before START)
+   * - A revision 0x01 driver that writes ABORT, START and then waits on ``irq`` is woken at once on
+       revision 0x02, because START leaves IRQ_STATUS alone.
+     - minor
+     - The Revisions section says so and gives the software rule.
+     - bench run ``registers`` (ABORT with the bit set, START without a clear)
+   * - The core enters reset after accepting an ABORT but before BVALID: the response is OKAY, not
+       the SLVERR that the AXI4-Lite section promised for a transfer accepted before the reset.
+     - minor
+     - The AXI4-Lite section gives the slave's rule: SLVERR if the core's synchronized reset was
+       asserted in the core cycle before the edge at which BVALID or RVALID rises.
+     - bench run ``core_reset`` (``core_rst_n`` falling in each of ten core cycles around an ABORT)
+   * - "Accepted" was tied to no edge. IRQ_STATUS is sampled for a clear at the edge at which AWREADY
+       rises, one cycle before the handshake, so a bench that reads acceptance as the handshake
+       predicts the wrong result when an end comes between the two.
+     - minor
+     - The AXI4-Lite section defines acceptance as the edge at which AWREADY and WREADY (or ARREADY)
+       rise.
+     - bench run ``registers`` (a clear right after an ABORT, its edges checked)
+   * - The wording of the reset rows (``irq`` can already be high before the AXI reset), of the
+       IRQ_STATUS and STATUS.busy entries, and of the Revisions section (the ID differs too).
+     - editorial
+     - Reworded.
+     - bench run ``axi_reset`` (``axi_aresetn`` falling in each of four cycles from the ABORT's
+       accept edge)
+   * - The release 1.0 testbench and the control unit bench check the 1.0 outcomes, and fail on the
+       patched RTL.
+     - minor
+     - Their revision 0x02 expectations are a testbench patch in ``eco/``, beside the RTL patch.
+     - ``make eco-bench``, ``make eco-unit``

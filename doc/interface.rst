@@ -256,7 +256,7 @@ IRQ_ENABLE[0], registered on ``axi_clk``. For an ABORT, IRQ_STATUS[0] is set by 
 at which the ABORT's BVALID rises, and ``irq`` rises one ``axi_clk`` cycle later.
 
 A write of 1 clears the bit only if the bit was set when the write was accepted. The core takes the
-write two ``axi_clk`` cycles after that edge and clears the bit one core cycle later. An end that sets
+write one ``axi_clk`` cycle after that edge and clears the bit one core cycle later. An end that sets
 the bit in the core cycle of the take, or later, leaves it set. While the bit is already set, an end
 in the three core cycles before the take is merged into it and cleared with it, so that end raises
 no interrupt. Software must therefore clear IRQ_STATUS[0] before it writes START. The bit is then

@@ -205,3 +205,183 @@ model at one and two butterflies), of peak search and the estimator (random, tie
 values within the transform's bound, back-to-back windows, resets in mid-merge), and of lane
 capture, control and the AXI registers (alignment over the strobe period, a stopped lane clock,
 AXI error cases). Each runs in Verilator and in the four-state simulator.
+
+Revision 0x02
+-------------
+
+Revision 0x02 (release 1.1) changes two things that the ports show, as the interface
+specification's Revisions section describes: an ABORT that ends a running acquisition sets
+IRQ_STATUS[0], and ID[15:8] reads 0x02. It is a functional ECO, so the 1.0 testbench stays as it
+is. The revision's testbench changes are kept in ``eco/bench.patch``, which ``make eco-source``
+applies to the copy in the build folder together with the RTL patch, and ``make eco-bench`` runs
+the patched testbench on the patched RTL. The run list is the same for both revisions, so the new
+cases sit in four existing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision 0x02 cases
+   * - every run
+     - ID[15:8] = 0x02
+   * - ``errors``
+     - every ABORT that ends an acquisition expects IRQ_STATUS[0] set and ``irq`` rising one
+       ``axi_clk`` cycle after its BVALID; ABORT on locked lanes in alignment, arm wait, capture,
+       load, forward transform, pilot multiply and inverse transform, and in the cycle of a
+       timeout, of an alignment error (on both ``core_clk`` phases), of capture done and of the
+       end of drain; ABORT and START with ABORT from the posting cycle downwards, while a record
+       waits and while idle; a lane that never starts (a timeout, not an alignment error)
+   * - ``registers``
+     - ABORT and START with ABORT while idle, with IRQ_STATUS set and clear; ABORT with
+       IRQ_STATUS already set; a clear accepted around the end of a timeout, with the bit left set
+       by an ABORT and with the bit cleared before START; a clear right after an ABORT
+   * - ``core_reset``
+     - ``core_rst_n`` falling in each of ten core cycles around an ABORT
+   * - ``axi_reset``
+     - ``axi_aresetn`` falling in each of four ``axi_clk`` cycles from the ABORT's accept edge
+
+Locked lanes
+~~~~~~~~~~~~
+
+An ABORT can only meet another end in one core cycle, and with lanes at their own rates that
+cycle moves from one acquisition to the next. The ``errors`` run therefore sets every lane clock to
+the ``core_clk`` period at a fixed phase and places the first strobe a fixed number of core cycles
+after the START handshake. Every event of such an acquisition then falls on the same core cycle,
+counted from that handshake, and a write can be placed so that its handshake, and so the core
+cycle in which the core takes it, is on any ``axi_clk`` edge. Moving the strobe by one cycle moves
+every event by one cycle, which reaches the events that fall between two ``axi_clk`` edges.
+
+The cycles are found at the ports, as follows.
+
+- Capture done: CYCLES counts from it to the edge on which ``est_valid`` rose, so a reference
+  acquisition gives it exactly (cycle 188 after the handshake in the runs below).
+- Timeout and alignment error: an end decided in cycle n sets IRQ_STATUS on edge n + 2, and
+  ``irq`` rises on the first ``axi_clk`` edge at or after n + 3, as for an ABORT. An error whose
+  ``irq`` rises on edge m was therefore decided in cycle m - 4 or m - 3. An ABORT taken in m - 4
+  must win, and one taken in m - 2 must find the error already set. For the timeout, m is 2,052,
+  so the ABORT taken on edge 2,048 meets it.
+- End of drain: no port shows it, since the specification gives no latency from compute to the
+  record. The run places ABORT from the posting cycle downwards, one ``axi_clk`` cycle at a time and
+  on both strobe phases, until one is taken. Each one before must be ignored: the record is posted
+  on the same edge as without the ABORT, STATUS.done is set and ``irq`` rises once. The last ABORT
+  taken may move by one ``axi_clk`` cycle at most between the two phases.
+
+The patch also binds one more check into the RTL (``tb/rumilly_rtl_checks.sv``). A taken ABORT
+must end the acquisition in its own cycle with STATUS.aborted alone, one ``acquisition_end`` pulse,
+no ``loader_start`` and no ``estimator_compute``, and one in RECORD must be ignored. The check also
+counts the states and the other ends that taken ABORTs met, and the ``errors`` run fails if any of
+alignment to drain, the timeout, the alignment error, capture done, the end of drain or the posting
+cycle was missed. This covers the end of drain, which the ports cannot tell from the cycle before
+it. In the ``make eco-bench`` run below, each coinciding end was met once.
+
+Interrupt rules
+~~~~~~~~~~~~~~~
+
+The ``registers`` run holds the strobes off, so every acquisition times out and its end raises
+``irq`` on edge 2,052 after the START handshake. An IRQ_STATUS clear is then accepted on the edges
+from eight core cycles before that edge to the edge itself, and the core takes it one ``axi_clk``
+cycle after its accept edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clear accepted, core cycles before the end's ``irq`` edge
+     - IRQ_STATUS[0] set by an ABORT, START written without a clear
+     - IRQ_STATUS[0] cleared before START
+   * - 8, 6
+     - bit set, ``irq`` rises again on the end's edge
+     -
+   * - 4
+     - bit set or clear, no new ``irq`` edge
+     - bit set, ``irq`` rises on the end's edge
+   * - 2
+     - bit clear, the end raises no ``irq`` (the lost end of the Interrupt section)
+     - bit set, ``irq`` rises on the end's edge
+   * - 0, and 2 after the edge
+     - bit clear, no new ``irq`` edge (0 only)
+     - bit clear after ``irq`` rose on the end's edge
+
+At four cycles the end falls in the core cycle of the take or the one before it, which depends on
+a ``core_clk`` phase that no port shows, so either result is accepted there. The right-hand
+column is the software rule: with the bit cleared before START, every end raises ``irq``. The
+clear right after an ABORT is driven on the pins: the slave accepts it two ``axi_clk`` cycles after
+the ABORT's BVALID, ``irq`` rises one cycle after that BVALID and falls two cycles after the
+clear's accept edge, and IRQ_STATUS then reads 0.
+
+Resets around an ABORT
+~~~~~~~~~~~~~~~~~~~~~~
+
+A domain's synchronized reset is asserted on the second or third edge after its pin falls. The
+``core_reset`` and ``axi_reset`` runs drop the pin in each cycle around the ABORT, derive the
+outcome from either assertion edge and require that one of the two explains every round, since the
+pin always falls at the same point of the cycle. For the core reset the response must be SLVERR
+exactly when the reset was asserted in the core cycle before BVALID, and ``irq`` must rise one
+``axi_clk`` cycle after BVALID only when the reset clears IRQ_STATUS after that edge, then fall on
+the first ``axi_clk`` edge after the clear. For the AXI reset, an ABORT whose accept edge meets the
+assertion never reaches the core and the acquisition ends in its timeout, while a later assertion
+lets the core take it. Either end sets IRQ_STATUS, and ``irq`` stays low until IRQ_ENABLE is
+written again.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - what was run
+     - result
+   * - ``make eco-bench``, all 11 runs on the patched RTL
+     - all pass, 22.6 s of run time in all
+   * - unit bench of control, patched RTL and unit bench, Verilator and four-state simulator
+     - all 8 tests pass in each
+   * - sign-off function checks on the patched copy (``--only lock,design,bench,coverage,mutants``)
+     - all five pass; 20.9 s of simulation, lines 99.6% (1,056 of 1,060), branches 99.5% (597 of
+       600), mutants 29 of 30 over all modules and 18 of 20 in control logic
+   * - patched testbench on the 1.0 RTL, runs ``errors``, ``registers``, ``core_reset``,
+       ``axi_reset``
+     - all four fail: ID, IRQ_STATUS and ``irq`` after every ABORT that ends an acquisition, the
+       lost-end table, the clear after an ABORT, the reset rounds with IRQ_STATUS set, and the RTL
+       check of the ABORT end
+   * - unit bench of control on the 1.0 RTL
+     - ``map``, ``phases`` (ID) and ``align`` (IRQ_STATUS after ABORT) fail
+
+The mutants of the patched RTL are the draw of the 1.0 runs on the same expressions, and the
+survivors are the same three, with the arguments given above: bit 3 of rank 7's key in list 0 of
+polarization Y, lane XQ's done logic, and the estimator's lane-valid flag without its reset.
+
+A second draw (``--seed 2``, mutants only) caught 25 of 30 over all modules on the patched copy,
+below the bar of 26, and 19 of 20 in control logic. The same draw on release 1.0 caught 24 and 19.
+The one that the patch adds is alignment judged before all four lanes have started, caught by the
+lane that never starts. The other six survive in both releases, lie outside the logic that
+revision 0x02 changes, and are still open: ``est_ready`` left out of the record-waiting flag,
+response data cleared at the start of a pilot read, the AXI clock mux's test input stuck on, the
+FFT datapath clock gate always enabled, bit 28 of window 2's magnitude in the estimator inverted,
+and the loader's write flag set by its reset.
+
+Some checks give the same outcome in both revisions (the software rule, ABORT while idle or while
+a record waits, the priority of a taken ABORT over the other ends, the response rules around a
+reset, a lane that never starts). Each was seen to fail on a copy of the revision 0x02 RTL with one
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the RTL
+     - failing check
+   * - a clear that ignores the IRQ_STATUS value at its accept edge
+     - ``registers``, bit cleared before START
+   * - the timeout, the alignment error or capture done ahead of ABORT
+     - ``errors``, the ABORT in that cycle does not end the acquisition
+   * - the end of drain ahead of ABORT
+     - ``errors``, only with the RTL checks (the ports cannot show it)
+   * - ABORT taken in every state
+     - ``errors`` and ``registers``, ABORT while idle, while a record waits and in RECORD; unit
+       bench ``map``, IRQ_STATUS after ABORT while idle
+   * - START clearing IRQ_STATUS; an end that toggles IRQ_STATUS
+     - ``registers``, ABORT with the bit set and START without a clear
+   * - OKAY instead of SLVERR when the core enters reset during a transfer
+     - ``core_reset``, the rounds around an ABORT
+   * - the slave's request not cleared by its own reset
+     - ``axi_reset``, the rounds around an ABORT
+   * - alignment judged before all four lanes have started
+     - ``errors``, a lane that never starts

@@ -4,15 +4,19 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-work=build/unit/ctrl
+# UNIT_DESIGN, UNIT_TB and UNIT_WORK name another design description, bench and build folder, such
+# as a revision's patched copy
+work=${UNIT_WORK:-build/unit/ctrl}
+design=${UNIT_DESIGN:-design.json}
+bench=${UNIT_TB:-tests/unit/ctrl/ctrl_tb.sv}
 tests=(map pilot phases align record restart errors interrupt)
 mkdir -p "$work"
 
 files="$work/files.f"
 {
     ls macros/*.sv tb/cells/*.sv
-    python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]'
-    echo tests/unit/ctrl/ctrl_tb.sv
+    python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design"
+    echo "$bench"
 } > "$files"
 while read -r file; do
     [ -f "$file" ] || { echo "missing source $file" >&2; exit 1; }
