@@ -15,3 +15,19 @@ rumilly_pta,setup_slack_ns,0.035852
 rumilly_pta,synth_cells,57246
 rumilly_pta,timed_endpoints,49020
 rumilly_pta,wire_length_um,454840
+rumilly_pta_eco1,acquisition_cycles_at_two_butterflies,11244
+rumilly_pta_eco1,bench_acquisition_cycles,11244
+rumilly_pta_eco1,bench_butterflies,2
+rumilly_pta_eco1,cell_area_um2,10000.6
+rumilly_pta_eco1,core_area_um2,31329.3
+rumilly_pta_eco1,die_area_um2,32145
+rumilly_pta_eco1,excepted_endpoints,140
+rumilly_pta_eco1,exceptions,12
+rumilly_pta_eco1,hold_slack_ns,0.005451
+rumilly_pta_eco1,max_delays_ns,0.94
+rumilly_pta_eco1,period_ns,0.94118
+rumilly_pta_eco1,power_mw,84.1226
+rumilly_pta_eco1,setup_slack_ns,0.035747
+rumilly_pta_eco1,synth_cells,57252
+rumilly_pta_eco1,timed_endpoints,49020
+rumilly_pta_eco1,wire_length_um,455165
