@@ -213,6 +213,9 @@ Contention and ordering
      - outcome
    * - START while busy or while a record waits
      - SLVERR, nothing changes
+   * - START taken in the cycle in which ``est_ready`` takes the waiting record
+     - accepted: the record counts as taken in that cycle, and STATUS.record_waiting reads 0 from
+       the next
    * - START and ABORT in one write
      - ABORT is taken alone: it ends a running acquisition, and while idle the write does nothing
    * - ABORT while idle

@@ -239,6 +239,9 @@ cases sit in four existing runs.
      - ``core_rst_n`` falling in each of ten core cycles around an ABORT
    * - ``axi_reset``
      - ``axi_aresetn`` falling in each of four ``axi_clk`` cycles from the ABORT's accept edge
+   * - ``pilot``
+     - START while ``est_ready`` takes a waiting record, in the core cycle of the take and one
+       cycle later (``eco/bench_mutants.patch``)
 
 Locked lanes
 ~~~~~~~~~~~~
@@ -352,11 +355,9 @@ polarization Y, lane XQ's done logic, and the estimator's lane-valid flag withou
 A second draw (``--seed 2``, mutants only) caught 25 of 30 over all modules on the patched copy,
 below the bar of 26, and 19 of 20 in control logic. The same draw on release 1.0 caught 24 and 19.
 The one that the patch adds is alignment judged before all four lanes have started, caught by the
-lane that never starts. The other six survive in both releases, lie outside the logic that
-revision 0x02 changes, and are still open: ``est_ready`` left out of the record-waiting flag,
-response data cleared at the start of a pilot read, the AXI clock mux's test input stuck on, the
-FFT datapath clock gate always enabled, bit 28 of window 2's magnitude in the estimator inverted,
-and the loader's write flag set by its reset.
+lane that never starts. The other six survive in both releases and lie outside the logic that
+revision 0x02 changes. One of them is caught now, and the other five cannot be seen at the ports,
+as described under Survivors of the second draw below.
 
 Some checks give the same outcome in both revisions (the software rule, ABORT while idle or while
 a record waits, the priority of a taken ABORT over the other ends, the response rules around a
@@ -385,3 +386,67 @@ change.
      - ``axi_reset``, the rounds around an ABORT
    * - alignment judged before all four lanes have started
      - ``errors``, a lane that never starts
+
+Survivors of the second draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/bench_mutants.patch`` is applied after ``eco/bench.patch`` and adds two acquisitions to the
+end of the ``pilot`` run. Each ends with its record held by ``est_ready`` low, and START is then
+written while the bench raises ``est_ready`` for a single core cycle. The core takes the write in
+the core cycle that begins one ``axi_clk`` cycle after the accept edge, which ends on the third core
+edge after it. With ``est_ready`` high in that cycle the record is taken in the cycle of the take,
+so START must be accepted (an ABORT then ends the acquisition). With ``est_ready`` high one cycle
+later the record still waits, and START must give SLVERR and leave STATUS.done set. The second case
+pins the cycle, because a pulse one cycle early is accepted by both designs. The mutant that leaves
+``est_ready`` out of the record-waiting flag refuses the first START and fails the run:
+
+.. code-block:: text
+
+   BENCH FAIL at 60189.637 ns: START with est_ready on edge 3 after its accept edge gave SLVERR, expected OKAY
+
+With the patch, ``make eco-bench`` passes all 11 runs (24.6 s of run time in all), and the second
+draw catches 26 of 30 over all modules, the bar, and 19 of 20 in control logic.
+
+Note that the interface specification does not list this meeting in its contention table. Read
+literally, its definition of STATUS.record_waiting (``est_valid`` high and the record not yet taken)
+also fits the mutant. The check follows the design as built, in which a record counts as taken in
+the cycle in which ``est_ready`` is high, and the specification should state that outcome.
+
+The other five change no port in any legal input sequence, or only one whose value the
+specification leaves free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test can see it
+   * - response data cleared at the start of a pilot read
+     - The zero is written in the cycle in which the core takes the transfer, and a read overwrites
+       it with the pilot word one cycle later, together with the response toggle, so every read
+       response is unchanged. The zero survives only a pilot write, which leaves the response data
+       alone, or a core reset before the read completes. It can reach RDATA only at the end of a
+       pilot write, while RVALID is low, where the interface specification gives RDATA no value.
+   * - the AXI clock mux's test input stuck on
+     - In functional mode the mux then gives ``axi_clk`` OR ``core_clk``. Because ``axi_clk`` is
+       ``core_clk`` divided by 2 with aligned edges, the OR rises exactly where ``axi_clk`` rises
+       and only its falling edge moves, by half a core cycle. No flop of the AXI domain uses the
+       falling edge. In ``scan_mode`` the select is high and both designs give ``core_clk``.
+   * - the FFT datapath clock gate always enabled
+     - The gate only saves power. While the engine is idle its datapath registers load values that
+       nothing reads: bank enables and writes, and the valid flags towards peak search, come from
+       the ungated step logic, every pass refills the pipeline from a bank before its first write,
+       and peak search takes the outputs only while their valid flag is high.
+   * - bit 28 of window 2's magnitude in the estimator inverted
+     - The mutant inverts the register's output for its own hold path too, so the bit flips in
+       every cycle after window 2's rank-0 entry is written. The estimator reads it only on
+       compute, which came 2,822 core cycles after that write in each of 16 acquisitions of the
+       workload's cases that we measured. The schedule depends on no data, and the engine's peak
+       store writes always go ahead of AXI reads, so no input moves it. After an even number of
+       flips the bit is back at its true value, 0, because every m is below 2^21. A copy of the
+       RTL with the bit inverted only where the estimator reads it fails the ``workload`` run on
+       the ``echoes`` case.
+   * - the loader's write flag set by its reset
+     - The loader then writes one word of bank 0 while the core reset, or the flush that an ABORT
+       gives, is asserted and in the cycle after it. The engine is idle in those cycles, and every
+       window begins with the loader writing all 64 words of bank 0 before the first forward stage
+       reads it, so the stray word is overwritten before it is read.

@@ -67,7 +67,8 @@ def main():
         lines.append(f"   note: {note}")
     figures = frozen.get("figures", {})
     if figures:
-        lines.append("   figures: " + " ".join(f"{key}={value}" for key, value in sorted(figures.items())))
+        values = {key: value["value"] if isinstance(value, dict) else value for key, value in figures.items()}
+        lines.append("   figures: " + " ".join(f"{key}={value}" for key, value in sorted(values.items())))
     print("\n".join(lines))
     return 0
 
