@@ -139,6 +139,26 @@ the table explain the runs that decided something.
      - 0
      - 10,000
      - 63,638
+   * - 13
+     - a1aa2d6 to 544a36d
+     - revision 0x02: functional ECO on run 12's database, sign-off without the function checks
+     - +35.7
+     - 0
+     - +22.1 / +5.5; shift +25.9 / +5.5
+     - no global route (incremental routing of 75 nets)
+     - 0
+     - 10,001
+     - 63,643
+   * - 14
+     - d8010d6
+     - revision 0x02: sign-off with ``--record`` on run 13's layout, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +22.1 / +5.5; shift +25.9 / +5.5
+     - as run 13
+     - 0
+     - 10,001
+     - 63,643
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
@@ -147,7 +167,8 @@ extraction and one-corner sessions give slightly different figures from the flow
 Runs 8 to 10 took the balanced scan chains (``scan_chains``) and the hold repairs by endpoint
 class (``hold_classes``) through the whole flow, each in a build folder of its own. Run 11 is the
 whole flow and sign-off at the commit that holds both, and run 12 repeats it under the release
-bars (``run11_release``). Overflow is the global router's figure after its repair, with free tracks
+bars (``run11_release``). Runs 13 to 15 take revision 0x02 as a functional ECO on run 12's routed
+database (``eco1``). Overflow is the global router's figure after its repair, with free tracks
 at every edge.
 
 .. toctree::
@@ -161,3 +182,4 @@ at every edge.
    hold_classes
    scan_chains
    run11_release
+   eco1
