@@ -159,6 +159,17 @@ the table explain the runs that decided something.
      - 0
      - 10,001
      - 63,643
+   * - 15
+     - 7596fce
+     - ``make release`` from an empty build folder, both revisions, SIGNOFF PASS under the release
+       bars for each
+     - +35.9 (1.0), +35.7 (0x02)
+     - 0
+     - +22.1 / +5.5; shift +25.9 / +5.5
+     - 13 tracks on 13 edges, none short (1.0)
+     - 0
+     - 10,000 / 10,001
+     - 63,638 / 63,643
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example

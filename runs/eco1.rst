@@ -114,6 +114,26 @@ targets. The project's own equivalence step proved the final netlist equal to th
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 
+Run 15 is ``make release`` from an empty build folder at commit 7596fce, the release commit of
+release 1.1. It rebuilt release 1.0 (its final DEF had the recorded checksum), signed it off, ran
+its own checks and ``check-own-bad``, then made the ECO and signed it off. Both configurations gave
+SIGNOFF PASS under the release bars: release 1.0 with 29 checks passed, revision 0x02 with 30
+(frozen 7 of 7, goals 7 of 7, record 18 of 18 against run 14's rows). Every own check passed on both
+layouts, the own equivalence step gave EQUIVALENT, the view comparison passed, and each own check
+rejected its bad input. The ECO's final DEF equals run 14's byte for byte, so the figures below
+hold for both runs. The verdict lines of revision 0x02 in run 15:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 267 s
+    PASS  bench        19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rumilly_pta_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.0 against revision 0x02, from the two sign-off reports:
 
 .. include:: eco1_figures.rst
