@@ -359,7 +359,7 @@ layer of the block again.
 
 ``make eco-views`` writes the views of revision 0x02 into ``build/rumilly_pta_eco1/views/``, with the
 same names as release 1.0's. ``make eco-compare-views`` compares them with release 1.0's. In run 13
-it found the following.
+and again in the release run 15 it found the following.
 
 .. list-table::
    :header-rows: 1
