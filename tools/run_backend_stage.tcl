@@ -7,6 +7,7 @@ set stage_checks {
     global_route {placement clocked timed}
     route        {placement routed route_violations clocked timed}
     eco          {placement routed route_violations clocked timed}
+    power_recovery {placement routed route_violations clocked timed}
     finish       {placement routed route_violations power_grid clocked timed}
     views        {}
 }

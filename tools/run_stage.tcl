@@ -7,6 +7,7 @@ set stage_checks {
     floorplan    {clocked}
     pdn          {power_grid}
     scan_swap    {power_grid}
+    spares       {power_grid}
     global_place {clocked}
     scan_stitch  {clocked timed}
     place        {placement clocked timed power_grid}
