@@ -4,14 +4,25 @@ DESIGN := rumilly_pta
 BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
+# A layout variant (FLOW_VARIANT) has settings of its own in flow/variants/NAME.tcl, and may add
+# stages between these, which flow/variants/NAME.mk names with the stage that each one reads.
+FLOW_VARIANT ?=
+GLOBAL_PLACE_INPUT := scan_swap
+FINISH_INPUT := eco
+VARIANT_LAYOUT_STAGES :=
+VARIANT_BACKEND_STAGES :=
+ifneq ($(FLOW_VARIANT),)
+include flow/variants/$(FLOW_VARIANT).mk
+endif
+
+SETTINGS := flow/settings.tcl $(if $(FLOW_VARIANT),flow/variants/$(FLOW_VARIANT).tcl)
+LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD)) FLOW_VARIANT=$(FLOW_VARIANT)
+
 include tools/tools.mk
 include backend.mk
 include signoff.mk
 
-SETTINGS := flow/settings.tcl
-LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD))
-
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place check-floorplan check-final check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -50,7 +61,8 @@ endef
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn.odb))
-$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb))
+$(foreach stage,$(VARIANT_LAYOUT_STAGES),$(eval $(call layout_stage,$(stage),$(BUILD)/$(VARIANT_INPUT_$(stage)).odb)))
+$(eval $(call layout_stage,global_place,$(BUILD)/$(GLOBAL_PLACE_INPUT).odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch.odb))
 
@@ -61,6 +73,9 @@ check_def = $(LAYOUT_ENV) CHECK_DEF=$(1) $(RUN_LAYOUT) scripts/check_floorplan.t
 check-floorplan: $(BUILD)/place.odb
 	@$(call check_def,$(BUILD)/floorplan.def,$(BUILD)/logs/check_floorplan.log)
 	@$(call check_def,$(BUILD)/place.def,$(BUILD)/logs/check_place.log)
+
+check-final: $(BUILD)/final.def
+	@$(call check_def,$(BUILD)/final.def,$(BUILD)/logs/check_final.log)
 
 # The same check must reject a layout whose macros, pins and M7 metal break the plan, and one
 # whose scan chains break the scan rules for those two reasons alone.
@@ -110,5 +125,6 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 
 # what every landing must pass
-ci: model-test function eco-function place check-floorplan check-floorplan-bad equivalence early
+ci: model-test function eco-function place check-floorplan check-floorplan-bad equivalence early respin-ci
 include eco.mk
+include respin.mk

@@ -28,7 +28,8 @@ $(eval $(call backend_stage,cts,cts,$(BUILD)/place.odb flow/scan_order.tcl))
 $(eval $(call backend_stage,global_route,global_route,$(BUILD)/cts.odb))
 $(eval $(call backend_stage,route,route,$(BUILD)/global_route.odb))
 $(eval $(call backend_stage,eco,eco,$(BUILD)/route.odb))
-$(eval $(call backend_stage,finish,final,$(BUILD)/eco.odb))
+$(foreach stage,$(VARIANT_BACKEND_STAGES),$(eval $(call backend_stage,$(stage),$(stage),$(BUILD)/$(VARIANT_INPUT_$(stage)).odb)))
+$(eval $(call backend_stage,finish,final,$(BUILD)/$(FINISH_INPUT).odb))
 
 # The finish stage writes the DEF and netlist beside its database.
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -121,16 +122,20 @@ layout_image: $(BUILD)/layout.png
 
 # Hold buffers and hold misses by endpoint class, on one database at each corner and mode: on the
 # clock tree stage's checkpoint before repair by default, or HOLD_DB with HOLD_SPEF ({corner} in
-# the name stands for SS or FF).
+# the name stands for SS or FF). HOLD_LIMITS bounds the buffers by class ({class limit ...}).
 HOLD_DB ?= $(BUILD)/cts_trees.odb
 HOLD_SPEF ?= estimate
+HOLD_MODES ?= func shift
+HOLD_CORNERS ?= SS FF
+HOLD_LIMITS ?=
 
 .PHONY: hold-classes
 hold-classes:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@for mode in func shift; do for corner in SS FF; do \
+	@failed=0; for mode in $(HOLD_MODES); do for corner in $(HOLD_CORNERS); do \
 	    log=$(BUILD)/logs/hold_classes_$$(basename $(HOLD_DB) .odb)_$${mode}_$$corner.log; \
-	    $(LAYOUT_ENV) HOLD_DB=$(HOLD_DB) SPEF='$(HOLD_SPEF)' CORNER=$$corner MODE=$$mode \
-	        $(RUN_LAYOUT) scripts/hold_classes.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
-	    grep -E "^(\||hold_classes)" $$log; \
-	done; done
+	    $(LAYOUT_ENV) HOLD_DB=$(HOLD_DB) SPEF='$(HOLD_SPEF)' CORNER=$$corner MODE=$$mode HOLD_LIMITS='$(HOLD_LIMITS)' \
+	        $(RUN_LAYOUT) scripts/hold_classes.tcl > $$log 2>&1; status=$$?; \
+	    grep -E "^(\||hold_classes|pass|FAIL)" $$log; \
+	    test $$status = 0 || failed=1; \
+	done; done; test $$failed = 0

@@ -22,6 +22,10 @@ set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_ps_per_um 0.1
 set tap_reach 100
 set tap_stub_reach 40
+# Delay cells to bring an early SRAM clock pin to its time: none in release 1.0's trees.
+set tap_pad_cell ""
+set tap_pad_tolerance 3
+set tap_pads_max 6
 
 # An SRAM input holds for 50 ps, and with the 8 ps of uncertainty and the ECO's margin it needs its
 # data 66 ps after the clock. A register on the same edge gives about 28 ps of clock-to-Q at FF, so
@@ -56,6 +60,12 @@ set reroute_rounds 3
 set eco_setup_margin 5
 set eco_hold_margin 8
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# power recovery after routing (flow/power_recovery.tcl), in a variant that has the stage: the share
+# of paths with slack that give it up, and the setup slack kept, 2% of the period for the metal
+# ECOs and about 10 ps for the difference between the flow's timing and sign-off's
+set power_recovery_percent 100
+set power_setup_margin 28
 
 # finish
 # one set of fillers for each flavor, since a gap takes the implant of the cells beside it
@@ -226,4 +236,9 @@ proc route_and_repair {report} {
         detailed_route -output_drc $report -droute_end_iter $route_iterations \
             -bottom_routing_layer $bottom -top_routing_layer $top_routing_layer -verbose 1
     }
+}
+
+# A layout variant's values over these too (see flow/settings.tcl).
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join $root_dir flow variants $::env(FLOW_VARIANT).tcl]
 }

@@ -19,7 +19,7 @@ foreach lib $macro_libs {
     read_liberty -corner slow $lib
     read_liberty -corner fast $lib
 }
-read_db $build_dir/eco.odb
+read_db [stage_input finish eco]
 set ::clock_tree_built 1
 set_mode func
 read_sdc $func_sdc

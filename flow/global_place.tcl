@@ -9,7 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $build_dir/scan_swap.odb
+read_db [stage_input global_place scan_swap]
 read_sdc $func_sdc
 
 source $platform_dir/setRC.tcl

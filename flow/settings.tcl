@@ -94,6 +94,18 @@ set scan_balance 0.10
 set scan_row_pitch 5.4
 set scan_lockup_cells {rise DLLx1_ASAP7_75t_L fall DHLx1_ASAP7_75t_L}
 
+# spare cells: none unless a layout variant asks for islands of them (flow/spares.tcl)
+set spare_cells {}
+
+# Each stage reads the checkpoint of the stage before it; a variant may put a stage of its own in
+# between by naming it here, as stage_inputs {stage {stage before it}}.
+set stage_inputs {}
+proc stage_input {stage default} {
+    global stage_inputs build_dir
+    if {[dict exists $stage_inputs $stage]} { set default [dict get $stage_inputs $stage] }
+    return $build_dir/$default.odb
+}
+
 # object queries shared by the stages and the check
 
 # Input ports in the fan-in of an instance pin, through any cell, a few levels back.
@@ -269,4 +281,9 @@ proc is_first_stage {inst domain_of} {
         set nets $next
     }
     return 0
+}
+
+# A layout variant, named by FLOW_VARIANT, sets its own values over these from flow/variants/.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join $root_dir flow variants $::env(FLOW_VARIANT).tcl]
 }
