@@ -250,7 +250,7 @@ proc hang_on_tree {iterm name target clock nets} {
 # the wanted time, as timed with each in turn, and whose early arrival at the pin is no earlier
 # than the given bound.
 proc schedule_clock_pin {iterm name target earliest stub_reach clock nets} {
-    global block tap_buffer tap_reach dbu
+    global block tap_buffer tap_reach dbu tap_pad_cell tap_pad_tolerance
     set leaf [odb::dbInst_create $block [find_master $tap_buffer] $name]
     set leaf_net [odb::dbNet_create $block ${name}_out]
     $leaf_net setSigType CLOCK
@@ -298,6 +298,12 @@ proc schedule_clock_pin {iterm name target earliest stub_reach clock nets} {
             set reached [expr {($early + $late) / 2}]
             set early_fault [expr {$early < $earliest}]
             set error [expr {abs($reached - $target)}]
+            # With delay cells to come, a pin that arrives early can still be brought to its time
+            # and bound, and one that arrives late cannot: the nearest arrival from below wins.
+            if {$tap_pad_cell ne ""} {
+                set early_fault [expr {$reached > $target + $tap_pad_tolerance}]
+                puts [format "cts:   %s on %s (%s) from %.1f ps: %.1f early, %.1f late" $name [$net getName] $way $arrival $early $late]
+            }
             if {$best eq "" || $early_fault < [lindex $best 0] || ($early_fault == [lindex $best 0] && $error < [lindex $best 1])} {
                 set best [list $early_fault $error $reached $net $way]
             }
@@ -317,8 +323,48 @@ proc schedule_clock_pin {iterm name target earliest stub_reach clock nets} {
         $leaf_input connect $feed_net
         $feed setLocation {*}[center [[$net getFirstOutput] getInst]]
     }
+    set padded [pad_clock_pin $iterm $name $leaf $target $earliest $clock]
+    if {$padded ne ""} { set reached $padded }
     puts [format "cts: %s/%s through %s on %s (%s), %s at %.1f ps against %.1f ps wanted" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] $name [$net getName] $way $clock $reached $target]
+}
+
+# Delay cells just ahead of the leaf buffer while the pin arrives more than tap_pad_tolerance ps
+# before its wanted time, or its early arrival before the given bound, and another would not
+# overshoot the time by more than it makes up; none where tap_pad_cell is empty (release 1.0's
+# trees). Returns the arrival reached (midway between early and late), or the empty string.
+proc pad_clock_pin {iterm name leaf target earliest clock} {
+    global block tap_pad_cell tap_pad_tolerance tap_pads_max
+    if {$tap_pad_cell eq ""} { return "" }
+    lassign [dict get [pin_arrivals [pin_of $iterm] slow] [list $clock rise rise]] early late
+    set reached [expr {($early + $late) / 2}]
+    for {set n 0} {$n < $tap_pads_max && ($reached < $target - $tap_pad_tolerance || $early < $earliest)} {incr n} {
+        set input [$leaf findITerm A]
+        set net [$input getNet]
+        set pad [odb::dbInst_create $block [find_master $tap_pad_cell] ${name}_pad_$n]
+        set output [odb::dbNet_create $block ${name}_pad_${n}_out]
+        $output setSigType CLOCK
+        [$pad findITerm A] connect $net
+        $input disconnect
+        $input connect $output
+        [$pad findITerm Y] connect $output
+        $pad setLocation {*}[center $leaf]
+        $pad setPlacementStatus PLACED
+        estimate_parasitics -placement
+        lassign [dict get [pin_arrivals [pin_of $iterm] slow] [list $clock rise rise]] now_early now_late
+        set now [expr {($now_early + $now_late) / 2}]
+        if {$early >= $earliest && $now - $target > $target - $reached} {
+            $input disconnect
+            $input connect $net
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
+            break
+        }
+        set reached $now
+        set early $now_early
+    }
+    return $reached
 }
 
 estimate_parasitics -placement
