@@ -260,8 +260,31 @@ foreach entry $rows {
 }
 puts "hold_classes: [llength [dict keys $misses *count*]] classes below $margin ps, tables in $base.csv and .rst"
 
+# Limits on hold buffers, HOLD_LIMITS = {class limit ...}, where a class may hold * and "all" counts
+# every hold buffer
+set failed 0
+if {[info exists ::env(HOLD_LIMITS)]} {
+    foreach {pattern limit} $::env(HOLD_LIMITS) {
+        set count 0
+        set matched 0
+        foreach class $classes {
+            if {$pattern ne "all" && ![string match $pattern $class]} continue
+            incr count [dict get $buffer_classes [list $class buffers]]
+            incr matched
+        }
+        if {$pattern eq "all"} { set count [llength $hold_buffers] }
+        set what [expr {$pattern eq "all" ? "hold buffers in all" : "hold buffers on $pattern ($matched classes)"}]
+        if {$count <= $limit} {
+            puts "pass  $count $what, limit $limit"
+        } else {
+            puts "FAIL  $count $what, limit $limit"
+            incr failed
+        }
+    }
+}
+
 } error]} {
     puts "FAIL  hold_classes could not run: $error"
     exit 2
 }
-exit 0
+exit [expr {$failed ? 1 : 0}]
