@@ -1,6 +1,7 @@
 # Sign-off: the sign-off command on the final layout, then the project's own checks of what it does
 # not measure, each on the final layout or netlist, and each seen to reject its bad input. Release
-# 1.0 is signed off first, then revision 0x02, the functional ECO on its database (eco.mk).
+# 1.0 is signed off first, then revision 0x02, the functional ECO on its database (eco.mk), then
+# release 1.2, the full-layer respin of revision 0x02 (respin.mk).
 
 # The release run applies the release bars, under which nothing may stay open, and compares its
 # figures with runs/signoff.csv. The command renews that file only in a run of its own
@@ -12,6 +13,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory respin-signoff || status=1; \
 	exit $$status
 
 signoff-released: gds views
@@ -111,12 +113,13 @@ own-reset:
 
 # Each own script must reject its bad input, with the failure that the input was made for:
 # NAME COMMAND COUNT PATTERN, where COUNT lines of the output match PATTERN.
+BAD_LOGS ?= $(BUILD)/logs
 define expect_failure
-	@if $(2) > $(BUILD)/logs/bad_$(1).log 2>&1; then \
-	    echo "FAIL  $(1) passed its bad input, see $(BUILD)/logs/bad_$(1).log"; exit 1; fi
-	@if [ $$(grep -c -E '$(4)' $(BUILD)/logs/bad_$(1).log) = $(3) ]; then \
-	    echo "pass  $(1) rejects its bad input:"; grep -E '$(4)' $(BUILD)/logs/bad_$(1).log; \
-	else echo "FAIL  $(1) failed, but not as its bad input should make it, see $(BUILD)/logs/bad_$(1).log"; exit 1; fi
+	@if $(2) > $(BAD_LOGS)/bad_$(1).log 2>&1; then \
+	    echo "FAIL  $(1) passed its bad input, see $(BAD_LOGS)/bad_$(1).log"; exit 1; fi
+	@if [ $$(grep -c -E '$(4)' $(BAD_LOGS)/bad_$(1).log) = $(3) ]; then \
+	    echo "pass  $(1) rejects its bad input:"; grep -E '$(4)' $(BAD_LOGS)/bad_$(1).log; \
+	else echo "FAIL  $(1) failed, but not as its bad input should make it, see $(BAD_LOGS)/bad_$(1).log"; exit 1; fi
 endef
 
 OWN_BAD = tests/cases/own_checks

@@ -1,0 +1,1 @@
+afc462176375fb37f0ce0194fcf0948b9f469eb0c82ee59a7cb0cebb18faeac8
