@@ -12,7 +12,7 @@ ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(shell find tests
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LAYOUT_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_START_DB=$(abspath $(BUILD)/final.odb) ECO_EDITS=$(abspath $(ECO_BUILD)/eco_edits.tcl)
 
-.PHONY: eco-unit eco-released eco-check-floorplan eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
+.PHONY: eco-rebuilt eco-unit eco-released eco-check-floorplan eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
 
 # The GDS and views are made by a second make on the ECO's folder, which must not see these rules.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
@@ -75,6 +75,13 @@ $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 
 eco: $(ECO_BUILD)/final.def
 
+# Release 1.1 as signed off: the flow's later changes must give its final DEF again.
+REBUILT_ECO_SHA := eco/release_1.1_final_def.sha256
+eco-rebuilt: $(ECO_BUILD)/final.def
+	@echo "$$(cat $(REBUILT_ECO_SHA))  $(ECO_BUILD)/final.def" | sha256sum --check --quiet \
+	    || { echo "eco: $(ECO_BUILD)/final.def is not release 1.1's, whose SHA-256 is $$(cat $(REBUILT_ECO_SHA))"; exit 1; }
+	@echo "eco: $(ECO_BUILD)/final.def is release 1.1's ($$(cut -c1-12 $(REBUILT_ECO_SHA)))"
+
 # GDS and views of the ECO by the rules of release 1.0, on its folder; the database is taken as made
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.v
 
@@ -121,6 +128,7 @@ ECO_OWN = OWN_SPEF='build/signoff/$(ECO)/parasitics/{corner}.spef' RESET_RTL=$(E
 
 eco-signoff: eco-views
 	@status=0; \
+	$(MAKE) --no-print-directory eco-rebuilt || status=1; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_MAKE) signoff-own $(ECO_OWN) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \

@@ -130,7 +130,9 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=0.5,
                         help="table values that move less than this count as equal")
     parser.add_argument("--show", type=int, default=5)
+    parser.add_argument("--arcs-csv", help="write every arc with its largest change here")
     options = parser.parse_args()
+    arc_rows = []
     before = pathlib.Path(options.before)
     after = pathlib.Path(options.after)
     failed = False
@@ -187,7 +189,10 @@ def main():
         pin_changes = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
         changes = []
         reshaped = []
+        for key in missing + added:
+            arc_rows.append((model,) + tuple(key[:3]) + ("gone" if key in missing else "new", ""))
         for key in sorted(set(old_arcs) & set(new_arcs)):
+            arc_largest = 0.0
             for table in sorted(set(old_arcs[key]) | set(new_arcs[key])):
                 old_values = old_arcs[key].get(table)
                 new_values = new_arcs[key].get(table)
@@ -201,8 +206,10 @@ def main():
                 else:
                     pairs = list(zip(old_values, new_values))
                 largest = max((abs(a - b) * scale for a, b in pairs), default=0.0)
+                arc_largest = max(arc_largest, largest)
                 if largest >= options.tolerance_ps:
                     changes.append((largest, key, table))
+            arc_rows.append((model,) + tuple(key[:3]) + ("both", f"{arc_largest:.2f}"))
         changes.sort(reverse=True)
         verdict = "FAIL" if missing or added or pin_changes else "pass"
         failed |= verdict == "FAIL"
@@ -219,6 +226,12 @@ def main():
             print(f"        grid {key[0]} from {key[1]} ({key[2]}) {key[-1]}: compared at its ends")
         for largest, key, table in changes[:options.show]:
             print(f"        {largest:6.2f} ps  {key[0]} from {key[1]} ({key[2]}) {table}")
+    if options.arcs_csv:
+        with open(options.arcs_csv, "w") as handle:
+            handle.write("model,pin,related_pin,kind,present,largest_change_ps\n")
+            for row in arc_rows:
+                handle.write(",".join(f'"{field}"' if "," in str(field) else str(field) for field in row) + "\n")
+        print(f"note  {len(arc_rows)} arcs with their largest change in {options.arcs_csv}")
     return 1 if failed else 0
 
 
