@@ -41,14 +41,37 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# A SPEF of another netlist leaves most drivers bare; a few unloaded outputs always are.
-with_output_to_variable annotation { report_parasitic_annotation }
+# A SPEF of another netlist leaves most drivers bare; a few unloaded outputs always are, and those
+# (the spare cells' outputs among them) are not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} { error "parasitic annotation not reported" }
+set unloaded 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] == 0} {
+        incr unloaded
+    }
+}
+set bare [expr {$bare - $unloaded}]
 set nets [llength [get_nets *]]
 if {$bare > 0.01 * $nets} { error "$bare of $nets nets' drivers have no parasitics from $parasitics" }
 puts "note  $corner corner, layout $layout_def, parasitics [join $parasitics {, }], $bare of $nets nets' drivers without them"
 
 proc sta_name {inst} { string map {\\ {}} [$inst getName] }
+
+# A register clock pin held by a tie cell, as on the spare flops, which no clock reaches.
+proc tied_clock_pin {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return 0 }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_property $driver instance] ref_name]]} { return 1 }
+    }
+    return 0
+}
 
 proc the_clock {pin} {
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]

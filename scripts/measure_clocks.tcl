@@ -27,9 +27,12 @@ set tree_binds [expr {$corner eq "SS"}]
 
 # sinks of every clock, by the clock that reaches them in this mode
 set sinks {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
+    if {[tied_clock_pin $pin]} { incr tied; continue }
     dict lappend sinks [the_clock $pin] $pin
 }
+if {$tied} { puts "note  $tied register clock pins held by tie cells (spare flops) are no clock's sinks" }
 if {![dict exists $sinks core_clk]} { error "core_clk reaches no register" }
 
 set rows {}
