@@ -63,12 +63,14 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Power recovery: every path's setup slack beyond the kept margin goes to smaller cells and to LVT
-# in place of SLVT; the spares, the lane capture chains and the clock tree are do-not-touch or not
-# data path, and stay. Hold is then mended to the ECO round's margin in both modes, since smaller
-# cells can shorten a path too, and setup is checked against the margin again.
+# Power recovery: setup slack goes to smaller cells and to LVT in place of SLVT down to a low
+# margin, since the recovery takes back every change of a pass that ends under its margin, and
+# setup repair then brings the few paths that went under back to the kept margin. The spares, the
+# lane capture chains and the clock tree are do-not-touch or not data path, and stay. Hold is then
+# mended to the ECO round's margin in both modes, since smaller cells can shorten a path too.
 global_route -start_incremental
-repair_timing -recover_power $power_recovery_percent -setup_margin $power_setup_margin
+repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
+repair_timing -setup -setup_margin $power_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 set_mode shift
 repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
@@ -96,7 +98,10 @@ set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $entries $name] && [dict get $entries $name] eq [net_entry $net]} continue
+    # Repair can also take a net's wires when it tries a change and then takes it back.
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set unwired [expr {$pins > 1 && [$net getWire] eq "NULL"}]
+    if {[dict exists $entries $name] && [dict get $entries $name] eq [net_entry $net] && !$unwired} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr changed
 }
