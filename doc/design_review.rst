@@ -154,3 +154,78 @@ cycle. The specification was then fixed as below, and the RTL change stayed as p
      - minor
      - Their revision 0x02 expectations are a testbench patch in ``eco/``, beside the RTL patch.
      - ``make eco-bench``, ``make eco-unit``
+
+Release 1.2
+-----------
+
+The plan of the full-layer respin (the design plan, section "Release 1.2: full-layer respin of
+revision 0x02") was reviewed before its layout run by a reader with no part in it, who had the
+requirements, the plan and a trial layout of the respin built by the flow as it then stood. The
+reader worked the islands' reach to the control and AXI registers and to release 1.1's cones, the
+spare flops in shift mode and in the scan and floorplan checks, the tie cells in the structure and
+LVS checks, the SRAM clock advance against the SRAM inputs' setup at SS and outputs' hold at FF in
+both modes, each power lever against the breakdown, and the cell area in the same outline. The
+findings and what was done are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The trial layout with power recovery read 83.90 mW against release 1.1's 84.12 mW. The hold
+       buffers gave 0.21 mW and the other levers nothing measurable: only 0.12 mW of the 1.41 mW
+       of leakage is in standard cells (the rest is the SRAMs'), ``x2`` and ``x3`` flops load the
+       clock like ``x1``, and the flow had no step for smaller clock leaves. The 82.0 mW target
+       cannot be met by the layout alone.
+     - serious
+     - The target stays. The plan gives the measured figures beside its estimates and names the
+       lever that would reach it, clock gating of the rarely written registers (the peak lists,
+       4,096 registers with about 5 mW at their clock pins), which is an RTL change outside a
+       respin of the same RTL. The layout attempts and their figures are in the run record.
+     - goal ``power_mw`` of the respin's sign-off, breakdown of release 1.1 against the respin
+   * - The spare gates' 644 open outputs left 707 of 67,811 drivers without parasitics, over the 1%
+       at which the final timing session stops, and the spare flops' clock pins have no clock, so
+       the own clock and lane checks could not run on the respin.
+     - serious
+     - The annotation count takes only drivers of nets with a load, and register clock pins held by
+       a tie cell are passed over with a note. Any other register without a clock still stops the
+       check.
+     - own clock and lane checks of the respin; bad layout with a register clock on a logic net
+   * - In the trial the worst hold slack at FF was 4.3 ps, on a scan input between an ungated and a
+       gated leaf, against the goal of 5.5 ps, with the routed rounds repairing to 8 ps.
+     - serious
+     - The respin's routed rounds keep 10 ps of hold margin, since sign-off reads up to 4 ps worse
+       on such scan paths.
+     - goal ``hold_slack_ns`` of the respin's sign-off
+   * - Release 1.1's change, allocated to the islands within 20 um of its three registers, was short
+       of four NOR3 and two AO32. It fitted only when the cones were taken four levels deep, which
+       spread them over 93 x 50 um, and the ``s_axi_rdata[9]`` change alone needs four AO32 with two
+       islands within 20 um of its register.
+     - serious
+     - Each island holds two AO32 and two NOR3 (18 cells), and the check allocates the change end by
+       end, to the islands within 20 um of each register and of its cone two levels deep.
+     - spare check with the change allocated end by end; bad case that fits only when the islands
+       are pooled
+   * - A NOR2 was allowed to stand in for a NOR3, which it cannot replace where all three inputs
+       differ.
+     - minor
+     - The stand-in is dropped; a NOR3 can still be a NOR2, an inverter and a NOR2.
+     - spare check
+   * - In the trial the SRAM clocks reached 14.7 to 30.1 ps of advance at the banks, late against
+       every wanted time, and two pins ended 72.3 and 75.4 ps before the latest register, over the
+       tree stage's bound of 70 ps. The own skew check read 75.4 ps of its 80 ps.
+     - minor
+     - The respin's bound is 67 ps, since routing and repair moved the ends 7 ps further apart than
+       the tree stage saw. The plan states that the bound, not the 40 ps aim, sets the advance, and
+       the run record gives every SRAM clock's arrival against its registers.
+     - own clock check at SS; SRAM clock table of the run record; hold classes (no buffer on the
+       bank write data in the trial)
+   * - The tie cells of each island drive 27 and 7 pins and the spare outputs are open; the plan and
+       the sign-off configuration said nothing of the structure, equivalence and LVS checks on them.
+     - minor
+     - The plan states what those checks see of the spares. The structure, equivalence, crossings,
+       LVS and electrical checks ran on a trial layout before the layout run.
+     - sign-off structure, equiv, crossings, lvs and electrical checks of the respin

@@ -566,3 +566,375 @@ length of each chain do not change.
 No chain ends on a synchronizer's first stage. The reset synchronizers' asynchronous stages stay
 outside the chains, and in ``scan_mode`` the raw reset bypasses them. Clock gates take ``scan_en``
 on their test input.
+
+Release 1.2: full-layer respin of revision 0x02
+-----------------------------------------------
+
+Release 1.2 lays out revision 0x02's function (the RTL with the ABORT change of the interface
+specification's Revisions section) again on all layers, as the next full-layer revision after the
+functional ECO of release 1.1. It keeps release 1.0's outline, pins, pin order, macro placement and
+power grid, so that it drops into the chip in release 1.1's place, and it adds three things that
+release 1.1 could not: spare-cell islands for later metal-only changes, the SRAM clocks at their
+planned advance, and power recovered at its causes. Its layout is the variant ``respin`` of the
+flow (its settings and two stages of its own); every figure of release 1.1 below is from its
+sign-off in run 15 unless named otherwise.
+
+.. list-table:: targets of release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - workload power
+     - 84.12 mW
+     - at most 82.0 mW (2.1 mW, 7% of the 30.1 mW outside the SRAMs)
+   * - standard-cell area, spares included
+     - 10,000.6 um2
+     - at most 10,000 um2
+   * - hold buffers, all and on the FFT bank write data
+     - 1,225 and 1,001
+     - at most 500 and at most 200
+   * - setup slack at SS, func
+     - +35.7 ps
+     - at least +18.8 ps (2% of the period, kept for the metal ECOs that the spares serve)
+   * - hold slack, worst of func and shift at FF
+     - +5.5 ps
+     - at least +5.5 ps
+   * - spare cells
+     - none
+     - about 1% of placed cells in islands; every point of the rows within 20 um of an island
+   * - every target of the specification (skew, insertion, lane spread and window margins at SS
+       and FF, SLVT share, IR drop, throughput, outline)
+     - met
+     - met
+
+Power of release 1.1 at the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command gives the power of the workload run at TT with the bench's activity, and a
+table of every instance's internal, switching and leakage power. ``scripts/power_breakdown.py``
+sorts that table into the parts below (run 15, revision 0x02). The clock network's switching
+power is the switching power of the cells that drive clock nets, so it holds the clock wires and
+every register's clock pin capacitance. A register's internal power is almost all spent at its
+clock pin, since in the workload most registers' data change rarely: registers whose output never
+toggles spend 1.2 uW each, and that figure times the number of registers is the row of register
+clock pins. The rest of the logic goes to the module of the first register, SRAM or port it feeds.
+
+.. list-table:: power of release 1.1 at the workload, run 15 (mW)
+   :header-rows: 1
+
+   * - part
+     - cells
+     - power
+     - share outside the SRAMs
+   * - SRAMs (the sign-off command's macro figure)
+     - 10
+     - 54.04
+     -
+   * - register clock pins (internal power, estimated as above)
+     - 11,443 registers
+     - 14.20
+     - 47.2%
+   * - clock nets: wire and clock pin capacitance
+     -
+     - 4.10
+     - 13.6%
+   * - clock tree cells, internal power
+     - 709
+     - 2.55
+     - 8.5%
+   * - logic of the two FFT engines
+     - 19,540
+     - 3.52
+     - 11.7%
+   * - logic of the two peak searches
+     - 18,856
+     - 1.57
+     - 5.2%
+   * - timing and slew repair buffers
+     - 3,405
+     - 1.49
+     - 4.9%
+   * - registers, the rest (data, outputs, leakage)
+     -
+     - 1.21
+     - 4.0%
+   * - logic that feeds only ports
+     - 1,893
+     - 0.52
+     - 1.7%
+   * - lane data match buffers
+     - 693
+     - 0.34
+     - 1.1%
+   * - hold buffers
+     - 1,225
+     - 0.24
+     - 0.8%
+   * - port buffers
+     - 349
+     - 0.13
+     - 0.4%
+   * - the rest of the logic (twiddle ROM, capture, AXI, control, estimator and others)
+     - 5,308
+     - 0.21
+     - 0.7%
+   * - clock gates (the FFT engines' datapath gates)
+     - 2
+     - 0.005
+     - 0.0%
+   * - all
+     -
+     - 84.12
+     - 30.08 mW outside the SRAMs
+
+The clock takes 20.85 mW of the 30.08: 14.20 at the registers' clock pins, 4.10 in its nets and
+2.55 in its buffers. Leakage is 1.41 mW in all, at TT. The two datapath clock gates pass the clock
+61% of the workload's time; no other register is gated in the RTL.
+
+Each lever of the layout, with its estimate against this breakdown and what a trial layout of the
+respin (built before the layout run, with the first three levers in place) measured:
+
+.. list-table:: power recovery levers
+   :header-rows: 1
+
+   * - lever
+     - part it acts on
+     - estimate
+     - trial
+   * - the SRAM clocks at their advance, so that hold repair pads only what misses (below)
+     - hold buffers, 0.24 mW
+     - 0.12 to 0.16 mW, with 1,225 buffers cut to 500 or fewer
+     - 0.21 mW, 360 buffers
+   * - downsizing and Vt by slack after routing, down to the kept setup margin
+     - repair buffers, engine and search logic and the rest, 7.8 mW, and the standard cells'
+       leakage, 0.12 mW of the 1.41 mW (the rest is the SRAMs')
+     - 0.4 to 0.7 mW
+     - none: logic and buffers rose by 0.12 mW
+   * - smaller clock buffers and larger sink clusters
+     - clock tree cells, 2.55 mW, and clock nets, 4.10 mW
+     - 0.3 to 0.5 mW
+     - 0.09 mW (the tree as before)
+   * - registers sized above x1 taken back to x1
+     - 797 registers above x1; only the 290 ``x4`` load the clock more (0.65 fF against 0.49)
+     - under 0.05 mW
+     - not tried
+   * - clock gates placed at their register groups
+     - the two datapath gates and their gated trees
+     - under 0.05 mW: both gates already sit at their groups
+     - not tried
+   * - spare cells, inputs tied, outputs open
+     - adds leakage only
+     - +0.01 mW
+     - +0.001 mW
+
+A layout alone cannot reach 82.0 mW. Its levers act on about 8 mW of logic and buffers and 6.6 mW
+of clock network, of which the trial recovered 0.2 mW, and the rest of the power outside the SRAMs
+is the registers' clock pins (14.2 mW), which no placement, tree or sizing changes. The target
+stays. What would reach it is clock gating of registers that are rarely written, which is a change
+of the RTL: the peak searches' lists alone are 4,096 registers that change a few times per window
+and spend about 5 mW at their clock pins and 1 mW in their clock nets.
+
+Spare-cell islands
+~~~~~~~~~~~~~~~~~~
+
+An island holds 18 cells, all LVT at x1 drive, in two adjacent rows about 4.3 um long:
+
+.. list-table:: content of an island
+   :header-rows: 1
+
+   * - kind
+     - count
+     - use
+   * - ``INVx1``
+     - 2
+     - inversion, or a polarity fix in a rebuilt function
+   * - ``NAND2x1``
+     - 2
+     - two-input AND/OR functions, an inverter with one input high
+   * - ``NOR2x1``
+     - 1
+     - two-input OR/AND functions, an inverter with one input low
+   * - ``NAND3x1``
+     - 1
+     - three-input AND terms
+   * - ``NOR3x1``
+     - 2
+     - three-input OR terms, which the AXI read mux's or-and cones need most
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or and or-and terms, or a two-input gate with a pair tied off
+   * - ``AO32x1``
+     - 2
+     - the design's most frequent complex gate (7,205 of them), as in the AXI read mux
+   * - ``XOR2x1``
+     - 1
+     - parity, compare and count changes
+   * - ``BUFx2``
+     - 1
+     - a repeater or a hold delay
+   * - ``DFFHQNx1``
+     - 2
+     - a new state bit or a pipeline stage
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - hold every input of the island
+
+Every input of an island's gates is tied: the NAND inputs to its ``TIEHIx1``, every other input,
+the flops' data and clock pins included, to its ``TIELOx1``. Outputs stay open. The flops are plain
+``DFFHQNx1``: the scan swap has already run when the islands are made and the stitch takes only
+scan flops, so they join no chain, and with their clock tied low they are no sink of any tree. The
+instances are named ``spare_<island>_<kind>_<n>`` (for example ``spare_17_NAND2x1_1``) and their
+tie nets ``spare_<island>_tie_lo`` and ``spare_<island>_tie_hi``, with islands numbered from the
+south-west corner row by row, so that a metal ECO finds them by a query on the name. They are
+placed and fixed before global placement, so the placer, the fill and the detailed placer go round
+them. Every gate and tie cell and both tie nets are marked do-not-touch, so that resizing, hold
+repair and the tree builder leave them (the layout tool warns that it leaves the tie cells' large
+fanout alone, as it should); the flops are not, since the tree builder stops on a do-not-touch
+flop, and with their clock on a tie net no step touches them. The spares need no entry in the
+sign-off configuration: their outputs drive nothing, so they are neither constant outputs nor
+unread inputs of the structure check, LVS sees a tie cell and its loads as any other net, and the
+equivalence step proves the netlist without them. The own timing checks pass over the spare flops'
+tied clock pins and the spare gates' unloaded outputs.
+
+The islands stand on a grid of 25 x 25 um over the core (5 columns by 10 lines). A grid point
+that falls on a macro, its halo, a lane's capture strip with its buffers, or the room in front of a
+macro's pins moves to the nearest free place within 8 um, or is dropped. Then an island is added
+at the point of the rows left farthest from every island, until none is farther than 18 um (the
+20 um reach less 2 um for the island's own extent and the check's sampling). On release 1.0's
+floorplan that gives 46 islands (38 from the grid, 8 added along the west edge beside the capture
+strips and in the bank column's pin room), 828 cells: 1.3% of about 64,000 placed cells, and
+105 um2 of area. A first layout with one AO32 and one NOR3 an island (736 cells) could not take
+release 1.1's change end by end (below), and the second of each costs 13 um2.
+
+Release 1.1's change, 16 cells in the cones of ``u_control.acquisition_end`` and
+``u_registers.u_slave.s_axi_rdata[8]`` and ``[9]``, in spare kinds:
+
+.. list-table:: release 1.1's change from spares
+   :header-rows: 1
+
+   * - cell of the change
+     - count
+     - made from
+   * - ``INVx1``
+     - 2
+     - ``INVx1``
+   * - ``OR2x2``
+     - 1
+     - ``NOR2x1`` and ``INVx1``
+   * - ``AND3x1``
+     - 1
+     - ``NAND3x1`` and ``INVx1``
+   * - ``OR5x1``
+     - 1
+     - ``NOR3x1``, ``NOR2x1`` and ``NAND2x1``
+   * - ``OA21x2``
+     - 1
+     - ``OAI22x1`` (one pair joined) and ``INVx1``
+   * - ``OA211x2``
+     - 1
+     - ``OAI22x1`` (one pair joined), ``INVx1`` and ``NOR2x1``
+   * - ``AO32x1``
+     - 5
+     - ``AO32x1``
+   * - ``AO221x1``
+     - 1
+     - ``AOI22x1``, ``INVx1`` and ``NAND2x1``
+   * - ``OA332x1``, ``OA331x1``
+     - 1 each
+     - three ``NOR3x1`` and a ``NOR2x1``; three ``NOR3x1`` and an ``INVx1``
+   * - ``AO33x2``
+     - 1
+     - two ``NAND3x1`` and a ``NAND2x1``
+
+That is 33 spare gates: 8 inverters, 3 NAND2, 4 NOR2, 3 NAND3, 7 NOR3, 1 AOI22, 2 OAI22 and 5 AO32.
+A NOR3 can be a NOR2, an inverter and a NOR2 (a NOR2 alone cannot, where its three inputs differ);
+a NOR2 can be an OAI22 with one pair tied high or a NOR3 with one input low; an inverter can be a
+NAND2 with one input high, a NOR2 or a NAND3; a NAND2 can be a NAND3 or an AOI22 with one pair low.
+The change is made end by end, since a spare far from the register that it serves costs a long
+wire on a path of its own: each end takes the islands within 20 um of its register or of its cone
+two levels deep (the cells that the change replaces). The ends need 14 gates
+(``acquisition_end``), 10 with six NOR3 (``s_axi_rdata[8]``) and 9 with four AO32
+(``s_axi_rdata[9]``), and a register has two to four islands within 20 um, so an island carries
+two AO32 and two NOR3. The respin's own check finds the three ends in the respin's layout, takes the
+islands in reach of each, and allocates the change to them kind by kind with the stand-ins above,
+the most constrained end first.
+
+SRAM clock schedule
+~~~~~~~~~~~~~~~~~~~
+
+Every SRAM input holds for 50 ps in its typical-only view. With 8 ps of hold uncertainty, the
+margin of the ECO round and about 28 ps of clock-to-output from a register at FF, each SRAM clock
+is planned 40 ps at SS ahead of the mean arrival of its clock's registers (38 ps rounded up), and
+never more than 70 ps before the latest register, since the SRAM clock pins count in
+``core_clk``'s skew limit of 80 ps.
+
+.. list-table:: planned and reached SRAM clock arrival, mean of early and late at SS, ps
+   :header-rows: 1
+
+   * - SRAM clock pin
+     - clock
+     - planned advance
+     - release 1.0 at the tree stage (wanted, reached)
+   * - FFT banks, four
+     - ``core_clk``
+     - 40
+     - 190.4; 219.2 to 229.1 (29 to 39 ps short)
+   * - capture buffers' read clocks, four
+     - ``core_clk``
+     - 40
+     - 190.4; 215.6 to 222.9 (25 to 33 ps short)
+   * - pilot store and peak store
+     - ``core_clk``
+     - 40
+     - 190.4; 212.6 and 209.6 (22 and 19 ps short)
+   * - capture buffers' write clocks, four
+     - ``lclk_*``
+     - 40
+     - 82 to 98; 110.1 to 117.5 (19 to 28 ps short)
+
+Release 1.0's tree fell short because of how each pin was hung. A pin took a ``BUFx12f`` beside it
+and a second one at the driver of a tree net, and only nets whose driver lay within 100 um of the
+pin and whose own arrival was early enough were tried. The nets early enough lie two levels below
+the root, at the core's centre, 60 to 110 um from the banks on the east edge, and each
+``BUFx12f`` stage on such a way costs about 22 ps at SS, so feed, wire and leaf added 45 to 80 ps
+to the tap's arrival: the earliest net in reach still landed late.
+
+This time every net of the tree may be the tap, however far its driver. The pin takes the net that
+brings it nearest its time from below, and then ``BUFx2`` delay cells ahead of its leaf buffer (at
+most six) until it is within 3 ps of its time and its early arrival is no earlier than 67 ps before
+the latest register, 3 ps inside release 1.0's bound, since in the trials routing and repair moved
+the earliest SRAM clock and the latest register 7 ps further apart than the tree stage saw. Repeaters along the way were tried and dropped, since each costs as much as it
+saves on a wire of 100 um. The bound binds before the 40 ps aim does: a pin on a long way arrives
+early 12 to 16 ps ahead of its mean at SS, because the derates act on every stage, and a delay cell
+moves it by about 20 ps, so the banks stand 15 to 30 ps ahead of the registers' mean (the trial's
+final layout), against 4 to 17 ps in release 1.1. That is enough for the banks' write data: in the
+trial no hold buffer was left on them, and their inputs kept 7 to 14 ps of hold at FF.
+The capture buffers' write clocks hang directly on their lane tree's root net, which already
+arrives later than the planned time, so they stay at about 110 ps: the lane clock trees are
+shallow, and their data come from the capture flops of the same tree.
+
+The cost: every SRAM input's setup at SS loses the advance gained, 10 to 25 ps, against 200 ps
+(banks), 163 ps (pilot store), 263 ps (peak store) and 593 ps (capture buffers) of slack in run 15.
+The SRAM outputs launch that much earlier, which gives the read paths the same amount and takes it
+from their hold at FF, which had 164 to 185 ps in func mode. Shift mode clocks every SRAM through
+the same trees, so the advance and its costs are the same there. The own skew check, which gives no
+common-path credit, read 67.5 ps in run 15 with the peak store's clock the earliest, and 77.3 ps in
+the trial with a bank's clock the earliest. The bound of 67 ps at the tree stage leaves 13 ps of the
+80 ps limit for routing and repair to move the trees.
+
+Cell area in the same outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 used 10,000.6 um2 of standard cells in the 31,329 um2 core (59.2% with the macros).
+The trial layout, counted as the sign-off command counts it, used 9,949.7 um2: 9,827.6 of logic and
+repair cells, 30.2 of hold buffers (360, against 101 um2 for 1,225 in release 1.1) and 91.9 of
+spares with one AO32 and one NOR3 an island. The second AO32 and NOR3 of every island add 12.8 um2,
+so the respin should land near 9,963 um2, inside the 10,000 um2 target by less than 1%. The
+placement density stays at 0.60, and the trial routed with no violation.
+
+Hold buffers are counted by ``make hold-classes`` on the final database at each corner and mode,
+by endpoint class; the respin's sign-off checks their number against 500 in all and 200 on the
+FFT bank write data. The routed repair rounds keep 10 ps of hold margin, where release 1.0 kept 8:
+sign-off reads hold at FF up to 4 ps worse than the flow on scan paths between an ungated and a
+gated leaf, and the trial ended at 4.3 ps there with 8.
