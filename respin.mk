@@ -84,18 +84,23 @@ respin-spares: respin
 	grep -E "^(pass|FAIL|check_spares)" $(RESPIN_BUILD)/logs/check_spares.log; test $$status = 0
 
 # The respin's own checks must each reject their bad input: an island cut out, a spare output
-# wired into the logic, a spare flop on a clock tree, and release 1.1's layout against the hold
-# buffer limits.
+# wired into the logic, a spare flop on a clock tree, a changed register moved away from the islands
+# that its change needs (which pooled islands would still serve), release 1.1's layout against the hold buffer
+# limits, and a register without a clock, which the clock check must not pass over as it does the
+# spare flops.
 respin-check-own-bad: BAD_LOGS = $(RESPIN_BUILD)/logs
 respin-check-own-bad: respin
 	@mkdir -p $(RESPIN_BUILD)/logs $(RESPIN_BUILD)/bad
-	@for case in cut_island wired_output clocked_flop; do \
+	@for case in cut_island wired_output clocked_flop pooled_only; do \
 	    python3 $(OWN_BAD)/spares_$$case.py $(RESPIN_BUILD)/final.def > $(RESPIN_BUILD)/bad/spares_$$case.def || exit 1; done
 	$(call expect_failure,spares_cut_island,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_cut_island.def,2,^FAIL  (content|reach):)
 	$(call expect_failure,spares_wired_output,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_wired_output.def,2,^FAIL  (outputs|shared nets):)
 	$(call expect_failure,spares_clocked_flop,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_clocked_flop.def,3,^FAIL  (inputs|shared nets|clock nets):)
+	$(call expect_failure,spares_pooled_only,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_pooled_only.def,1,^FAIL  release 1.1 change at u_registers.u_slave.s_axi_rdata\[9\]:)
 	$(call expect_failure,hold_limits,$(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) FLOW_VARIANT=respin hold-classes HOLD_DB=$(abspath $(ECO_BUILD))/final.odb HOLD_MODES=func HOLD_CORNERS=FF HOLD_SPEF=$(ECO_BUILD)/final.spef HOLD_LIMITS='$(RESPIN_HOLD_LIMITS)',2,^FAIL  [0-9]+ hold buffers)
-	@rm -f $(RESPIN_BUILD)/bad/spares_*.def
+	@python3 $(OWN_BAD)/unclocked_register.py $(RESPIN_BUILD)/final.def > $(RESPIN_BUILD)/bad/unclocked_register.def
+	$(call expect_failure,unclocked_register,CORNER=SS LAYOUT_DEF=$(RESPIN_BUILD)/bad/unclocked_register.def SPEF=build/signoff/$(RESPIN)/parasitics/SS.spef $(RUN_LAYOUT) scripts/measure_clocks.tcl,1,^FAIL  measure_clocks could not run: u_control.unit_flush.*has 0 clocks)
+	@rm -f $(RESPIN_BUILD)/bad/*.def
 
 # hold buffers by endpoint class on the final database, against the respin's limits
 RESPIN_HOLD_LIMITS := all 500 {fakeram7_64x256 write data} 200

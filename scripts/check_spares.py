@@ -17,12 +17,27 @@ REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 GATES = ("INVx1", "NAND2x1", "NOR2x1", "NAND3x1", "NOR3x1", "AOI22x1", "OAI22x1", "AO32x1")
 
-# What stands in for a kind that has run out, best first
+# What stands in for a kind that has run out, best first. A NOR2 alone is no NOR3: the change's
+# NOR3s have three different inputs, so the stand-in ORs two of them and NORs that with the third.
 STAND_INS = {
-    "NOR3x1": [("NOR2x1",), ("NOR2x1", "INVx1", "NOR2x1")],
+    "NOR3x1": [("NOR2x1", "INVx1", "NOR2x1")],
     "NOR2x1": [("OAI22x1",), ("NOR3x1",)],
     "NAND2x1": [("NAND3x1",), ("AOI22x1",)],
     "INVx1": [("NAND2x1",), ("NOR2x1",), ("NAND3x1",)],
+}
+
+# Release 1.1's change in spare kinds, split by the register that each added cell feeds through
+# the other added cells:
+#   acquisition_end  OA21x2, AO221x1, OA211x2, AND3x1, OR5x1, INVx1
+#   s_axi_rdata[8]   AO32x1, INVx1, OA331x1, OA332x1
+#   s_axi_rdata[9]   AO32x1 4, AO33x2, OR2x2
+CHANGE = {
+    "u_control.acquisition_end$_DFF_P_":
+        {"INVx1": 5, "NAND2x1": 2, "NOR2x1": 2, "NAND3x1": 1, "NOR3x1": 1, "AOI22x1": 1, "OAI22x1": 2},
+    "u_registers.u_slave.s_axi_rdata[8]$_DFFE_PP_":
+        {"INVx1": 2, "NOR2x1": 1, "NOR3x1": 6, "AO32x1": 1},
+    "u_registers.u_slave.s_axi_rdata[9]$_DFFE_PP_":
+        {"INVx1": 1, "NAND2x1": 1, "NOR2x1": 1, "NAND3x1": 2, "AO32x1": 4},
 }
 
 failures = 0
@@ -192,10 +207,7 @@ def main():
     parser.add_argument("--tied-high", required=True)
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--share-range", required=True)
-    parser.add_argument("--registers", default="u_control.acquisition_end$_DFF_P_,"
-                        "u_registers.u_slave.s_axi_rdata[8]$_DFFE_PP_,u_registers.u_slave.s_axi_rdata[9]$_DFFE_PP_")
-    parser.add_argument("--demand", default="INVx1:8,NAND2x1:3,NOR2x1:4,NAND3x1:3,NOR3x1:7,AOI22x1:1,OAI22x1:2,AO32x1:5")
-    parser.add_argument("--cone-levels", type=int, default=4)
+    parser.add_argument("--cone-levels", type=int, default=2)
     parser.add_argument("--step", type=float, default=1.0)
     args = parser.parse_args()
 
@@ -393,21 +405,17 @@ def run(args):
             if p in ("SI", "SE") or (c == "PIN" and p.startswith("scan_"))]
     check(not scan, "scan nets: no net on a spare reaches an SI or SE pin or a scan port", scan)
 
-    # release 1.1's change from the islands in reach of its cones
+    # release 1.1's change, end by end, from the islands in reach of each end's cone
     by_loose_name = {loose(name): name for name in components}
-    cone_boxes = []
-    cone_cells = set()
-    for register in re.split(r"[\s,]+", args.registers.strip()):
-        name = by_loose_name.get(loose(register))
-        if name is None:
-            raise CannotRun(f"no register {register}")
-        cone_boxes.append(box_of(components[name], masters))
-        frontier = [net_of.get((name, "D"))]
+
+    def cone_of(register):
+        cells = set()
+        frontier = [net_of.get((register, "D"))]
         for _ in range(args.cone_levels):
             following = []
             for net in filter(None, frontier):
                 for cell, pin in nets[net]["pins"]:
-                    if cell == "PIN" or cell in cone_cells:
+                    if cell == "PIN" or cell in cells:
                         continue
                     master = masters[components[cell]["master"]]
                     if master["pins"].get(pin, {}).get("direction") != "OUTPUT":
@@ -415,58 +423,71 @@ def run(args):
                     if master["block"] or REGISTER.match(components[cell]["master"]) \
                             or components[cell]["master"].startswith("TIE"):
                         continue
-                    cone_cells.add(cell)
+                    cells.add(cell)
                     following += [net_of.get((cell, p)) for p in pins_of(cell, "INPUT")]
             frontier = following
-    cone_boxes += [box_of(components[cell], masters) for cell in cone_cells]
-    spread = [min(b[0] for b in cone_boxes), min(b[1] for b in cone_boxes),
-              max(b[2] for b in cone_boxes), max(b[3] for b in cone_boxes)]
-    note(f"cones: {len(cone_cells)} cells within {args.cone_levels} levels of the registers' D pins, "
-         f"spread over ({spread[0]:.1f}, {spread[1]:.1f}) to ({spread[2]:.1f}, {spread[3]:.1f}) um")
+        return cells
 
-    in_reach = []
-    for number, box in boxes.items():
-        distance = min(box_distance(box, cone) for cone in cone_boxes)
-        if distance <= args.reach:
-            in_reach.append((distance, number))
-    in_reach.sort()
+    ends = []
+    for register, demand in CHANGE.items():
+        name = by_loose_name.get(loose(register))
+        if name is None:
+            raise CannotRun(f"no register {register}")
+        cone = cone_of(name)
+        reference = [box_of(components[name], masters)] + [box_of(components[cell], masters) for cell in cone]
+        reachable = sorted((min(box_distance(box, other) for other in reference), number)
+                           for number, box in boxes.items())
+        reachable = [(distance, number) for distance, number in reachable if distance <= args.reach]
+        ends.append({"name": register.split("$")[0], "demand": Counter(demand), "cone": cone,
+                     "reachable": reachable})
+
+    for end in ends:
+        note(f"change at {end['name']}: {sum(end['demand'].values())} gates ("
+             + ", ".join(f"{kind} {count}" for kind, count in end["demand"].items()) + ")")
 
     supply = {number: Counter(kind_of(spares[name]["master"]) for name in islands[number]
-                              if kind_of(spares[name]["master"]) in GATES) for _, number in in_reach}
-    given = {number: [] for _, number in in_reach}
+                              if kind_of(spares[name]["master"]) in GATES) for number in islands}
 
-    def take(kinds, purpose):
+    def take(kinds, purpose, reachable, given):
         need = Counter(kinds)
-        if any(sum(supply[n][kind] for n in supply) < count for kind, count in need.items()):
+        if any(sum(supply[number][kind] for _, number in reachable) < count for kind, count in need.items()):
             return False
         for kind, count in need.items():
-            for _, number in in_reach:
+            for _, number in reachable:
                 while count and supply[number][kind]:
                     supply[number][kind] -= 1
                     count -= 1
                     given[number].append(kind if kind == purpose else f"{kind} for {purpose}")
         return True
 
-    demand = counts(args.demand)
-    short = Counter()
-    for kind, count in demand.items():
-        for _ in range(count):
-            if not take([kind], kind):
-                short[kind] += 1
-    for kind in ("NOR3x1", "NOR2x1", "NAND2x1", "INVx1"):
-        for choice in STAND_INS.get(kind, []):
-            while short[kind] and take(choice, kind):
-                short[kind] -= 1
-    short = +short
+    # An island given to one end is gone for the others, so the end with the fewest islands in
+    # reach goes first, and of those the one that needs the most gates.
+    ends.sort(key=lambda end: (len(end["reachable"]), -sum(end["demand"].values())))
+    for end in ends:
+        reachable = end["reachable"]
+        given = {number: [] for _, number in reachable}
+        short = Counter()
+        for kind, count in end["demand"].items():
+            for _ in range(count):
+                if not take([kind], kind, reachable, given):
+                    short[kind] += 1
+        for kind in ("NOR3x1", "NOR2x1", "NAND2x1", "INVx1"):
+            for choice in STAND_INS.get(kind, []):
+                while short[kind] and take(choice, kind, reachable, given):
+                    short[kind] -= 1
+        short = +short
 
-    for distance, number in in_reach:
-        gave = Counter(given[number])
-        note(f"island {number}, {distance:.1f} um from the cones, gave "
-             + (", ".join(f"{item} {count}" for item, count in gave.items()) or "nothing"))
-    wanted = ", ".join(f"{kind} {count}" for kind, count in demand.items())
-    check(not short, f"release 1.1 change: {sum(demand.values())} gates ({wanted}) from the "
-          f"{len(in_reach)} islands within {args.reach:g} um of {len(cone_cells)} cone cells and their registers",
-          [f"{kind} {count} short" for kind, count in short.items()])
+        islands_text = f"{len(reachable)} island{'' if len(reachable) == 1 else 's'} within {args.reach:g} um"
+        note(f"{end['name']}: {len(end['cone'])} cone cells within {args.cone_levels} levels of its D pin, "
+             f"{islands_text}")
+        for distance, number in reachable:
+            gave = Counter(given[number])
+            note(f"  island {number}, {distance:.1f} um, gave "
+                 + (", ".join(f"{item} {count}" for item, count in gave.items()) or "nothing"))
+        wanted = ", ".join(f"{kind} {count}" for kind, count in end["demand"].items())
+        check(not short, f"release 1.1 change at {end['name']}: {sum(end['demand'].values())} gates ({wanted}) "
+              f"from the {islands_text} of the register and its cone, less what the ends before it took",
+              [f"{kind} {count} short" for kind, count in short.items()])
 
     print(f"check_spares: {failures} of {checks} checks failed" if failures else
           f"check_spares: all {checks} checks pass")
