@@ -52,6 +52,8 @@ respin-gds: respin
 
 respin-views: respin
 	@$(RESPIN_MAKE) views LAYOUT_RUN='$(LAYOUT_RUN)'
+	@python3 scripts/spare_table.py $(RESPIN_BUILD)/final.def --run '$(LAYOUT_RUN)' \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef > $(RESPIN_BUILD)/views/spare_islands.rst
 
 views: respin-views
 

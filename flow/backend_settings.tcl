@@ -66,7 +66,7 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # restored after it, 2% of the period for the metal ECOs and about 10 ps for the difference between
 # the flow's timing and sign-off's
 set power_recovery_percent 100
-set power_recovery_margin 5
+set power_recovery_margin 28
 set power_setup_margin 28
 
 # finish

@@ -63,9 +63,10 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Power recovery: setup slack goes to smaller cells and to LVT in place of SLVT down to a low
-# margin, since the recovery takes back every change of a pass that ends under its margin, and
-# setup repair then brings the few paths that went under back to the kept margin. The spares, the
+# Power recovery: setup slack goes to smaller cells and to LVT in place of SLVT, and setup repair
+# then brings the paths that went under the kept margin back to it. With its own margin under the
+# design's slack the recovery took back each of its passes in the trials; at or above it, it kept
+# them. The spares, the
 # lane capture chains and the clock tree are do-not-touch or not data path, and stay. Hold is then
 # mended to the ECO round's margin in both modes, since smaller cells can shorten a path too.
 global_route -start_incremental

@@ -149,6 +149,8 @@ def main():
             continue
         if cell.startswith(('FILLER', 'TAPCELL', 'DECAP')):
             add('fill and taps', 1, internal, switching, leakage)
+        elif name.startswith('spare_'):
+            add('spare cells', 1, internal, switching, leakage)
         elif cell.startswith('ICG'):
             add('clock gates', 1, internal, switching, leakage)
         elif CLOCK_CELL.search(name) or re.search(r'clock_mux', name):
@@ -170,8 +172,6 @@ def main():
             add('timing and slew repair buffers', 1, internal, switching, leakage)
         elif re.match(r'(input|output)\d+$', name) or name.startswith('scan_out_buffer'):
             add('port buffers', 1, internal, switching, leakage)
-        elif name.startswith('spare_'):
-            add('spare cells', 1, internal, switching, leakage)
         else:
             unit = modules.get(name)
             if unit is None:
