@@ -14,8 +14,9 @@ ECO_LAYOUT_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_START_DB=$(abspath $(BUIL
 
 .PHONY: eco-rebuilt eco-unit eco-released eco-check-floorplan eco-compare-views eco-function eco-source eco-synth eco-edits eco eco-gds eco-views eco-bench eco-equivalence eco-signoff
 
-# The GDS and views are made by a second make on the ECO's folder, which must not see these rules.
-ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+# The GDS and views are made by a second make on the ECO's folder, which must not see these rules,
+# and neither must the respin's.
+ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
 
 # the patched copy, and a design description that points at it
 $(ECO_BUILD)/stamps/source: $(ECO_COPIED) $(ECO_PATCHES) design.json FORCE

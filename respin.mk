@@ -15,8 +15,9 @@ RESPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) FLOW_VARIANT=$(
     respin-views respin-equivalence respin-check-final respin-spares respin-hold respin-compare-views \
     respin-function respin-signoff respin-check-own-bad
 
-# The layout's own make, on the respin's folder, must not see these rules.
-ifneq ($(abspath $(BUILD)),$(abspath $(RESPIN_BUILD)))
+# Only the top make, on release 1.0's folder, sees these rules: the makes that lay out the other
+# revisions on their own folders must not.
+ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
 
 $(RESPIN_BUILD)/stamps/source: $(ECO_COPIED) $(ECO_PATCHES) design.json FORCE
 	$(stamp)
