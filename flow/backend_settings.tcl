@@ -61,12 +61,10 @@ set eco_setup_margin 5
 set eco_hold_margin 8
 set extraction_rules $platform_dir/rcx_patterns.rules
 
-# power recovery after routing (flow/power_recovery.tcl), in a variant that has the stage: the share
-# of paths with slack that give it up, the slack that the recovery itself keeps, and the setup slack
-# restored after it, 2% of the period for the metal ECOs and about 10 ps for the difference between
-# the flow's timing and sign-off's
-set power_recovery_percent 100
-set power_recovery_margin 28
+# power recovery after routing (flow/power_recovery.tcl), in a variant that has the stage: the setup
+# slack above which a cell goes a size down or to LVT, and the setup slack kept, 2% of the period
+# for the metal ECOs and about 10 ps for the difference between the flow's timing and sign-off's
+set power_recovery_slack 60
 set power_setup_margin 28
 
 # finish

@@ -63,14 +63,117 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Power recovery: setup slack goes to smaller cells and to LVT in place of SLVT, and setup repair
-# then brings the paths that went under the kept margin back to it. With its own margin under the
-# design's slack the recovery took back each of its passes in the trials; at or above it, it kept
-# them. The spares, the
-# lane capture chains and the clock tree are do-not-touch or not data path, and stay. Hold is then
-# mended to the ECO round's margin in both modes, since smaller cells can shorten a path too.
+# Cells a size smaller, or LVT in place of SLVT, wherever the worst path through a cell keeps more
+# setup slack than the recovery threshold at the slow corner. Registers, the clock network, ties,
+# the spares and the lane capture chains stay as they are. A cell that ends on a path under the
+# kept margin goes back to its old master.
+proc cell_family {master} {
+    if {[regexp {^(.*?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(L|SL)$} $master -> family drive fraction fast flavor]} {
+        return [list $family $flavor]
+    }
+    return {}
+}
+
+proc allowed_master {name} {
+    foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} { return 0 }
+    }
+    return 1
+}
+
+# masters of each family and flavor, smallest first
+set families {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        set key [cell_family $name]
+        if {![llength $key] || ![allowed_master $name]} continue
+        dict lappend families $key [list [expr {[$master getWidth] * [$master getHeight]}] $name $master]
+    }
+}
+dict for {key members} $families { dict set families $key [lsort -integer -index 0 $members] }
+
+proc pin_names {master} { lsort [lmap mterm [$master getMTerms] { $mterm getName }] }
+
+# the next cell down: the LVT twin of an SLVT cell, else the LVT cell of the next smaller area
+proc smaller_master {master} {
+    global families
+    lassign [cell_family [$master getName]] family flavor
+    set pins [pin_names $master]
+    if {$flavor eq "SL"} {
+        set twin [string map {_ASAP7_75t_SL _ASAP7_75t_L} [$master getName]]
+        foreach member [expr {[dict exists $families [list $family L]] ? [dict get $families [list $family L]] : {}}] {
+            if {[lindex $member 1] eq $twin && [pin_names [lindex $member 2]] eq $pins} { return [lindex $member 2] }
+        }
+        return ""
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set best ""
+    foreach member [expr {[dict exists $families [list $family L]] ? [dict get $families [list $family L]] : {}}] {
+        lassign $member member_area name candidate
+        if {$member_area >= $area || [pin_names $candidate] ne $pins} continue
+        set best $candidate
+    }
+    return $best
+}
+
+proc recoverable {inst} {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] ni {PLACED}} { return 0 }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILLER|TAPCELL)} [$master getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
+    }
+    return 1
+}
+
+proc output_slack {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} { return "" }
+        return [get_property $pin slack_max]
+    }
+    return ""
+}
+
 global_route -start_incremental
-repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
+set swapped {}
+foreach inst [$block getInsts] {
+    if {![recoverable $inst]} continue
+    set slack [output_slack $inst]
+    if {$slack eq "" || $slack eq "INF" || $slack < $power_recovery_slack} continue
+    set smaller [smaller_master [$inst getMaster]]
+    if {$smaller eq ""} continue
+    dict set swapped [$inst getName] [$inst getMaster]
+    $inst swapMaster $smaller
+}
+puts "power_recovery: [dict size $swapped] cells a size down or to LVT, where their slack exceeded $power_recovery_slack ps"
+
+# back where a path went under the kept margin, worst paths first
+for {set round 0} {$round < 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $power_setup_margin -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set restored 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property [get_property $point pin] instance]]
+            foreach candidate [list $name [regsub -all {([\[\]])} $name {\\\1}]] {
+                if {![dict exists $swapped $candidate]} continue
+                [$block findInst $candidate] swapMaster [dict get $swapped $candidate]
+                dict unset swapped $candidate
+                incr restored
+            }
+        }
+    }
+    puts "power_recovery: round $round took $restored cells back"
+    if {!$restored} break
+}
+puts "power_recovery: [dict size $swapped] cells kept smaller"
+report_worst_slack -max
+
+# The few paths still under the kept margin go back to it, and hold is mended to the ECO round's
+# margin in both modes, since smaller cells can shorten a path too.
 repair_timing -setup -setup_margin $power_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 set_mode shift
