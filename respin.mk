@@ -88,7 +88,8 @@ respin-spares: respin
 
 # The respin's own checks must each reject their bad input: an island cut out, a spare output
 # wired into the logic, a spare flop on a clock tree, a changed register moved away from the islands
-# that its change needs (which pooled islands would still serve), release 1.1's layout against the hold buffer
+# that its change needs (which pooled islands would still serve), views with a pin moved and an arc
+# dropped against release 1.1's, release 1.1's layout against the hold buffer
 # limits, and a register without a clock, which the clock check must not pass over as it does the
 # spare flops.
 respin-check-own-bad: BAD_LOGS = $(RESPIN_BUILD)/logs
@@ -101,6 +102,11 @@ respin-check-own-bad: respin
 	$(call expect_failure,spares_clocked_flop,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_clocked_flop.def,3,^FAIL  (inputs|shared nets|clock nets):)
 	$(call expect_failure,spares_pooled_only,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_pooled_only.def,1,^FAIL  release 1.1 change at u_registers.u_slave.s_axi_rdata\[9\]:)
 	$(call expect_failure,hold_limits,$(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) FLOW_VARIANT=respin hold-classes HOLD_DB=$(abspath $(ECO_BUILD))/final.odb HOLD_MODES=func HOLD_CORNERS=FF HOLD_SPEF=$(ECO_BUILD)/final.spef HOLD_LIMITS='$(RESPIN_HOLD_LIMITS)',2,^FAIL  [0-9]+ hold buffers)
+	@rm -rf $(RESPIN_BUILD)/bad/views_compare && mkdir -p $(RESPIN_BUILD)/bad/views_compare
+	@cp $(addprefix $(RESPIN_BUILD)/views/$(DESIGN)_,slow.lib fast.lib shift_slow.lib shift_fast.lib) $(RESPIN_BUILD)/bad/views_compare/
+	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(RESPIN_BUILD)/views/$(DESIGN).lef > $(RESPIN_BUILD)/bad/views_compare/$(DESIGN).lef
+	@awk -f $(OWN_BAD)/dropped_arc.awk $(RESPIN_BUILD)/views/$(DESIGN)_slow.lib > $(RESPIN_BUILD)/bad/views_compare/$(DESIGN)_slow.lib
+	$(call expect_failure,compare_views_new_layout,python3 scripts/compare_views.py --new-layout $(ECO_BUILD)/views $(RESPIN_BUILD)/bad/views_compare,2,^FAIL  (LEF differs: 1 shapes gone, 1 new|$(DESIGN)_slow.lib: 970 arcs against 969, 1 gone))
 	@python3 $(OWN_BAD)/unclocked_register.py $(RESPIN_BUILD)/final.def > $(RESPIN_BUILD)/bad/unclocked_register.def
 	$(call expect_failure,unclocked_register,CORNER=SS LAYOUT_DEF=$(RESPIN_BUILD)/bad/unclocked_register.def SPEF=build/signoff/$(RESPIN)/parasitics/SS.spef $(RUN_LAYOUT) scripts/measure_clocks.tcl,1,^FAIL  measure_clocks could not run: u_control.unit_flush.*has 0 clocks)
 	@rm -f $(RESPIN_BUILD)/bad/*.def
@@ -114,7 +120,7 @@ respin-hold: respin
 # the respin's views against release 1.1's: the LEF's size and pins, every Liberty arc
 respin-compare-views: respin-views eco-views
 	@mkdir -p $(RESPIN_BUILD)/reports
-	@python3 scripts/compare_views.py $(ECO_BUILD)/views $(RESPIN_BUILD)/views --arcs-csv $(RESPIN_BUILD)/reports/arc_changes.csv \
+	@python3 scripts/compare_views.py --new-layout $(ECO_BUILD)/views $(RESPIN_BUILD)/views --arcs-csv $(RESPIN_BUILD)/reports/arc_changes.csv \
 	    > $(RESPIN_BUILD)/reports/compare_views.txt; status=$$?; cat $(RESPIN_BUILD)/reports/compare_views.txt; test $$status = 0
 
 # Sign-off of release 1.2: the command on its own configuration, then the own checks on its layout,

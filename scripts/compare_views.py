@@ -131,6 +131,8 @@ def main():
                         help="table values that move less than this count as equal")
     parser.add_argument("--show", type=int, default=5)
     parser.add_argument("--arcs-csv", help="write every arc with its largest change here")
+    parser.add_argument("--new-layout", action="store_true",
+                        help="a new layout of the same block: pin capacitances may change and are listed")
     options = parser.parse_args()
     arc_rows = []
     before = pathlib.Path(options.before)
@@ -187,6 +189,13 @@ def main():
         missing = sorted(set(old_arcs) - set(new_arcs))
         added = sorted(set(new_arcs) - set(old_arcs))
         pin_changes = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
+        load_changes = []
+        if options.new_layout:
+            def direction(pin, pins):
+                return (pins.get(pin) or {}).get("direction")
+            load_changes = [pin for pin in pin_changes
+                            if pin in old_pins and pin in new_pins and direction(pin, old_pins) == direction(pin, new_pins)]
+            pin_changes = [pin for pin in pin_changes if pin not in load_changes]
         changes = []
         reshaped = []
         for key in missing + added:
@@ -216,6 +225,16 @@ def main():
         print(f"{verdict}  {name}: {len(old_arcs)} arcs against {len(new_arcs)}, {len(missing)} gone, "
               f"{len(added)} new, {len(pin_changes)} pins changed, {len(changes)} tables moved by "
               f"{options.tolerance_ps} ps or more, {len(reshaped)} on another index grid")
+        if load_changes:
+            print(f"note  {name}: {len(load_changes)} pins with another capacitance, the largest change first")
+            def capacitance(pin, pins):
+                try:
+                    return float(pins[pin].get("capacitance", "nan"))
+                except (TypeError, ValueError):
+                    return float("nan")
+            ranked = sorted(load_changes, key=lambda pin: -abs(capacitance(pin, new_pins) - capacitance(pin, old_pins)))
+            for pin in ranked[:options.show]:
+                print(f"        load {pin}: {capacitance(pin, old_pins)} -> {capacitance(pin, new_pins)}")
         for key in missing[:options.show]:
             print(f"        gone {key}")
         for key in added[:options.show]:
