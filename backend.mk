@@ -128,13 +128,14 @@ HOLD_SPEF ?= estimate
 HOLD_MODES ?= func shift
 HOLD_CORNERS ?= SS FF
 HOLD_LIMITS ?=
+HOLD_REPORTS ?= $(BUILD)/reports
 
 .PHONY: hold-classes
 hold-classes:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@failed=0; for mode in $(HOLD_MODES); do for corner in $(HOLD_CORNERS); do \
 	    log=$(BUILD)/logs/hold_classes_$$(basename $(HOLD_DB) .odb)_$${mode}_$$corner.log; \
-	    $(LAYOUT_ENV) HOLD_DB=$(HOLD_DB) SPEF='$(HOLD_SPEF)' CORNER=$$corner MODE=$$mode HOLD_LIMITS='$(HOLD_LIMITS)' \
+	    $(LAYOUT_ENV) HOLD_DB=$(HOLD_DB) SPEF='$(HOLD_SPEF)' CORNER=$$corner MODE=$$mode HOLD_LIMITS='$(HOLD_LIMITS)' REPORT_DIR=$(HOLD_REPORTS) \
 	        $(RUN_LAYOUT) scripts/hold_classes.tcl > $$log 2>&1; status=$$?; \
 	    grep -E "^(\||hold_classes|pass|FAIL)" $$log; \
 	    test $$status = 0 || failed=1; \

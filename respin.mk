@@ -101,7 +101,7 @@ respin-check-own-bad: respin
 	$(call expect_failure,spares_wired_output,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_wired_output.def,2,^FAIL  (outputs|shared nets):)
 	$(call expect_failure,spares_clocked_flop,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_clocked_flop.def,3,^FAIL  (inputs|shared nets|clock nets):)
 	$(call expect_failure,spares_pooled_only,$(SPARE_CHECK) --def $(RESPIN_BUILD)/bad/spares_pooled_only.def,1,^FAIL  release 1.1 change at u_registers.u_slave.s_axi_rdata\[9\]:)
-	$(call expect_failure,hold_limits,$(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) FLOW_VARIANT=respin hold-classes HOLD_DB=$(abspath $(ECO_BUILD))/final.odb HOLD_MODES=func HOLD_CORNERS=FF HOLD_SPEF=$(ECO_BUILD)/final.spef HOLD_LIMITS='$(RESPIN_HOLD_LIMITS)',2,^FAIL  [0-9]+ hold buffers)
+	$(call expect_failure,hold_limits,$(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) FLOW_VARIANT=respin hold-classes HOLD_DB=$(abspath $(ECO_BUILD))/final.odb HOLD_MODES=func HOLD_CORNERS=FF HOLD_SPEF=$(ECO_BUILD)/final.spef HOLD_LIMITS='$(RESPIN_HOLD_LIMITS)' HOLD_REPORTS=$(abspath $(RESPIN_BUILD))/bad,2,^FAIL  [0-9]+ hold buffers)
 	@rm -rf $(RESPIN_BUILD)/bad/views_compare && mkdir -p $(RESPIN_BUILD)/bad/views_compare
 	@cp $(addprefix $(RESPIN_BUILD)/views/$(DESIGN)_,slow.lib fast.lib shift_slow.lib shift_fast.lib) $(RESPIN_BUILD)/bad/views_compare/
 	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(RESPIN_BUILD)/views/$(DESIGN).lef > $(RESPIN_BUILD)/bad/views_compare/$(DESIGN).lef
