@@ -31,3 +31,19 @@ rumilly_pta_eco1,setup_slack_ns,0.035747
 rumilly_pta_eco1,synth_cells,57252
 rumilly_pta_eco1,timed_endpoints,49020
 rumilly_pta_eco1,wire_length_um,455165
+rumilly_pta_respin,acquisition_cycles_at_two_butterflies,11244
+rumilly_pta_respin,bench_acquisition_cycles,11244
+rumilly_pta_respin,bench_butterflies,2
+rumilly_pta_respin,cell_area_um2,10014.8
+rumilly_pta_respin,core_area_um2,31329.3
+rumilly_pta_respin,die_area_um2,32145
+rumilly_pta_respin,excepted_endpoints,140
+rumilly_pta_respin,exceptions,12
+rumilly_pta_respin,hold_slack_ns,0.007329
+rumilly_pta_respin,max_delays_ns,0.94
+rumilly_pta_respin,period_ns,0.94118
+rumilly_pta_respin,power_mw,83.9633
+rumilly_pta_respin,setup_slack_ns,0.024842
+rumilly_pta_respin,synth_cells,57252
+rumilly_pta_respin,timed_endpoints,49020
+rumilly_pta_respin,wire_length_um,457452
