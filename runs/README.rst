@@ -170,6 +170,27 @@ the table explain the runs that decided something.
      - 0
      - 10,000 / 10,001
      - 63,638 / 63,643
+   * - 16
+     - 5fd6545 to 7c3952e
+     - release 1.2: seven trials of the respin, synthesis to GDS, sign-off in part (``runs/respin.rst``)
+     - +24.8 to +33.8
+     - 0
+     - +4.3 to +8.3 at FF
+     - not compared
+     - 0 where checked
+     - 10,015 to 10,029 where measured
+     - about 63,900
+   * - 17
+     - 7c3952e (flow), 1e30f08 (record)
+     - release 1.2: the respin from synthesis to GDS, sign-off with ``--record``, SIGNOFF OPEN with
+       the power and cell area goals pending
+     - +24.8
+     - 0
+     - +29.2 / +7.3; shift +24.0 / +7.3
+     - 5 tracks on 5 edges, none short
+     - 0
+     - 10,015
+     - 63,873
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
@@ -194,3 +215,4 @@ at every edge.
    scan_chains
    run11_release
    eco1
+   respin
