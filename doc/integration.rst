@@ -390,6 +390,83 @@ The block's timing figures of revision 0x02 are in the run record "Run 13: revis
 functional ECO on release 1.0". Setup, hold, skew, insertion, lane margins, IR drop and power are
 within a few tenths of a picosecond, a millivolt or a milliwatt of release 1.0's.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of revision 0x02 on every layer, made for a chip that takes its next
+function change as a metal-only ECO. It is a drop-in for release 1.1: the outline, every pin with
+its layer, shape and order, the supply pins and the macros stand where release 1.0 put them (the
+sign-off command's frozen check against release 1.0's final DEF), and the function is revision
+0x02's, so software reads ID[15:8] = 0x02 from both layouts and sees the same registers and
+interrupt. Everything above holds for release 1.2 unless this section says otherwise.
+
+``make respin-views`` writes its views into ``build/rumilly_pta_respin/views/`` with the same names
+as release 1.1's, and ``make respin-compare-views`` compares them with release 1.1's. In run
+17 it found the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.1
+   * - GDS
+     - every layer: a new placement and routing of the same netlist function, with 46 spare
+       islands
+   * - LEF
+     - size and all 349 pins (the 347 signal pins and both supplies) equal shape by shape; the
+       obstructions, which follow the cells and wiring, differ on every layer they cover
+   * - Liberty
+     - the same 970 arcs in each functional model and 944 in each shift model, with the same pin
+       names and directions. Every pin's capacitance and most tables moved, as in any new layout:
+       the largest input load changes are ``scan_en`` (9.2 to 18.1 fF at SS, for its wider buffer
+       tree), ``scan_mode`` (12.4 to 2.4 fF), ``axi_aresetn`` (2.5 to 6.2 fF), ``est_ready`` (5.6 to
+       2.3 fF) and ``core_rst_n`` (6.4 to 3.6 fF). ``reports/arc_changes.csv`` of the respin's build
+       folder lists every arc with its largest change
+   * - netlist, SPEF
+     - a new netlist of the same function (proved equal to the patched RTL without the spares), and
+       its parasitics
+   * - SDC
+     - the same constraints; the reference registers and their arrivals are those of the new layout
+   * - lane margin table
+     - new figures for every capture flop; every lane keeps its window at SS and FF
+   * - spare islands
+     - a new view, ``spare_islands.rst``, the table below
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 46 islands of 18 spare cells each, 828 cells in all, every point of the
+standard-cell rows within 20 um of one. An island has ``INVx1`` x2, ``NAND2x1`` x2, ``NOR2x1``,
+``NAND3x1``, ``NOR3x1`` x2, ``AOI22x1``, ``OAI22x1``, ``AO32x1`` x2, ``XOR2x1``, ``BUFx2`` and
+``DFFHQNx1`` x2, all LVT, with a ``TIELOx1`` and a ``TIEHIx1`` that hold every input: the NAND
+inputs high, every other input low, the flops' data and clock included. Outputs are open. The
+cells are named ``spare_<island>_<kind>_<n>`` and the tie nets ``spare_<island>_tie_lo`` and
+``_tie_hi``, so that an ECO script finds them by name; islands are numbered from the south-west
+corner, row by row. They are fixed, marked do-not-touch (the flops aside, which no step reaches),
+and on no scan chain or clock tree. A metal ECO that uses a spare cuts its input pins from the tie
+nets, wires them and its output, and keeps the unused pins tied. The spare flops have no scan path
+and take the clock from whatever net the ECO gives them; a flop so used must be added to the
+chip's timing and, if it must be tested, to its test plan.
+
+The table below, generated from the final layout (``views/spare_islands.rst``), gives each island's
+box and content.
+
+.. include:: spare_islands.rst
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the specification's and unchanged, and the block meets every one of them in
+both layouts. The slack at the ports moved, since the registers, buffers and trees behind them were
+placed and built anew. The table below gives, for each group of ports and each check, the least
+slack in each layout and the largest change of any one port, from the view checks' port slack
+tables of each mode at each corner. A chip that closed its top-level timing on release 1.1's views
+must time release 1.2's again: the AXI outputs lost up to 145 ps of setup slack at SS (they keep
+more than 300 ps), and ``irq`` and the record port's hold changed by up to 92 ps, all with margin
+left.
+
+.. include:: respin_port_slacks.rst
+
 Estimates and what was not checked
 ----------------------------------
 

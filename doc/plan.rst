@@ -907,9 +907,10 @@ the latest register, 3 ps inside release 1.0's bound, since in the trials routin
 the earliest SRAM clock and the latest register 7 ps further apart than the tree stage saw. Repeaters along the way were tried and dropped, since each costs as much as it
 saves on a wire of 100 um. The bound binds before the 40 ps aim does: a pin on a long way arrives
 early 12 to 16 ps ahead of its mean at SS, because the derates act on every stage, and a delay cell
-moves it by about 20 ps, so the banks stand 15 to 30 ps ahead of the registers' mean (the trial's
-final layout), against 4 to 17 ps in release 1.1. That is enough for the banks' write data: in the
-trial no hold buffer was left on them, and their inputs kept 7 to 14 ps of hold at FF.
+moves it by about 20 ps, so the banks stand 22 to 24 ps ahead of the registers' mean in the final
+layout of run 17, and the pilot and peak stores 30 and 25 ps, against 4 to 17 ps and 23 to 25 ps in
+release 1.1. That is enough for the banks' write data: run 17 left 6 of its 480 hold buffers on
+them, against 1,001 in release 1.1.
 The capture buffers' write clocks hang directly on their lane tree's root net, which already
 arrives later than the planned time, so they stay at about 110 ps: the lane clock trees are
 shallow, and their data come from the capture flops of the same tree.
@@ -919,8 +920,8 @@ The cost: every SRAM input's setup at SS loses the advance gained, 10 to 25 ps, 
 The SRAM outputs launch that much earlier, which gives the read paths the same amount and takes it
 from their hold at FF, which had 164 to 185 ps in func mode. Shift mode clocks every SRAM through
 the same trees, so the advance and its costs are the same there. The own skew check, which gives no
-common-path credit, read 67.5 ps in run 15 with the peak store's clock the earliest, and 77.3 ps in
-the trial with a bank's clock the earliest. The bound of 67 ps at the tree stage leaves 13 ps of the
+common-path credit, read 67.5 ps in run 15 with the peak store's clock the earliest, and 76.7 ps in
+run 17 with the pilot store's clock the earliest. The bound of 67 ps at the tree stage leaves 13 ps of the
 80 ps limit for routing and repair to move the trees.
 
 Cell area in the same outline
@@ -931,7 +932,9 @@ The trial layout, counted as the sign-off command counts it, used 9,949.7 um2: 9
 repair cells, 30.2 of hold buffers (360, against 101 um2 for 1,225 in release 1.1) and 91.9 of
 spares with one AO32 and one NOR3 an island. The second AO32 and NOR3 of every island add 12.8 um2,
 so the respin should land near 9,963 um2, inside the 10,000 um2 target by less than 1%. The
-placement density stays at 0.60, and the trial routed with no violation.
+placement density stays at 0.60, and the trial routed with no violation. The layout run (run 17)
+came out at 10,015 um2, since its hold repair and placement differed from the trial's; the run
+record gives the attempts at the difference.
 
 Hold buffers are counted by ``make hold-classes`` on the final database at each corner and mode,
 by endpoint class; the respin's sign-off checks their number against 500 in all and 200 on the

@@ -450,3 +450,17 @@ specification leaves free.
        gives, is asserted and in the cycle after it. The engine is idle in those cycles, and every
        window begins with the loader writing all 64 words of bank 0 before the first forward stage
        reads it, so the stray word is overwritten before it is read.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of revision 0x02, so it is judged by the same testbench, cases and
+function as release 1.1: its sign-off configuration takes the patched copy that the respin's build
+folder holds, and the sign-off command runs the bench, coverage and mutants on it again. The
+project's own checks run on its layout as on the other two: clocks and lane margins at SS and FF,
+the SLVT share, scan shift through all 16 chains, four-state reset on the patched RTL, the
+synthesized netlist and the final netlist, and the abstract. Its final netlist, with the spare cells
+taken out of a copy (``scripts/drop_spares.py``), is proved equal to the patched RTL. The spares'
+own check and the hold buffer limits each reject a bad input, as the other own checks do
+(``make respin-check-own-bad``).
