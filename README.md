@@ -8,110 +8,126 @@ and posts a 64-bit timing estimate to timing recovery. Software loads the pilot 
 the peaks over AXI4-Lite. It is one flat level, `rumilly_pta`, in ASAP7 at 1.0625 GHz
 (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![placed and routed layout of revision 0x02: SRAM macros and clock wires](doc/layout.png)
+![placed and routed layout of release 1.2: SRAM macros and clock wires](doc/layout.png)
 
-Two revisions are delivered. Release 1.0 (revision 0x01, ID[15:8] = 0x01) is commit 6cb672e.
-Release 1.1 (revision 0x02) is commit 7596fce: an ABORT that ends a running acquisition also sets
-IRQ_STATUS[0], and ID[15:8] reads 0x02. It was taken as a functional ECO on release 1.0's routed
-database (`eco/`, `flow/function_eco.tcl`, `runs/eco1.rst`): 16 cells added and 11 removed in filler
-gaps beside their cones, every other cell where it was, 98 nets rerouted on M2 to M7. `make`
-rebuilds release 1.0's database first, checks it against the checksum of its final DEF, and then
-makes the ECO.
+Three releases are delivered, each with its own layout and sign-off configuration:
 
-The figures below are release 1.1's, from run 14 in `runs/`: the ECO's layout of run 13 at commit
-d8010d6, signed off with `--record` (SIGNOFF PASS, 29 checks passed, 5 not applicable), with the
-project's own checks on the same layout. Run 15 is `make release` at commit 7596fce from an empty
-build folder, for both revisions: SIGNOFF PASS under the release bars for release 1.0 (29 checks
-passed) and for revision 0x02 (30 passed, the record check 18 of 18), every own check passing on
-both layouts, and each own check rejecting its bad input. It rebuilt release 1.0's final DEF byte
-for byte and the ECO's final DEF equal to run 14's. Release 1.0's own figures, from run 11, differ
-only where `runs/eco1.rst` lists them (setup slack at SS +35.9 ps, 63,638 placed cells). SRAM path
-figures rest on typical-only views with a 10% derate and are estimates.
+| release | revision | layout | commit | sign-off |
+|---|---|---|---|---|
+| 1.0 | 0x01 | the first layout | 6cb672e (`release-1.0`) | run 12: SIGNOFF PASS under the release bars |
+| 1.1 | 0x02 | a functional ECO on release 1.0's routed database (`eco/`, `runs/eco1.rst`) | 7596fce (`release-1.1`) | run 15: SIGNOFF PASS under the release bars |
+| 1.2 | 0x02 | a full-layer respin with spare-cell islands (`flow/variants/respin.*`, `runs/respin.rst`) | ff03f74 (`release-1.2`) | run 17: SIGNOFF OPEN, two goals pending |
 
-| target | limit | measured (release 1.1) | measured by |
+Revision 0x02 differs from 0x01 at the registers only: an ABORT that ends a running acquisition
+also sets IRQ_STATUS[0], and ID[15:8] reads 0x02. Release 1.2 is a drop-in for release 1.1, with
+the same outline, pins and function. It adds 46 islands of 18 spare cells for metal-only changes,
+moves the SRAM clocks ahead of their registers so that the bank write data need no hold buffers, and
+recovers power by slack after routing. `make` rebuilds release 1.0, checks its final DEF against its
+recorded SHA-256, makes release 1.1's ECO on it and checks that DEF too, and lays out the respin.
+
+The figures below are release 1.2's, from run 17 in `runs/`: the respin's layout at commit 7c3952e,
+signed off with `--record` at commit 1e30f08, with the project's own checks on the same layout.
+Every check of the sign-off command passed except the goals on workload power and cell area, which
+stand in `signoff/pending` with their figures, so its verdict is SIGNOFF OPEN, not SIGNOFF PASS.
+Releases 1.0 and 1.1 keep their figures from runs 11, 14 and 15; their layouts were rebuilt byte for
+byte at the final flow, and their own checks passed again on them. SRAM path figures rest on
+typical-only views with a 10% derate and are estimates.
+
+Release 1.2's targets, against release 1.1 (run 14/15):
+
+| figure | release 1.1 | target | release 1.2 (run 17) | |
+|---|---|---|---|---|
+| workload power | 84.12 mW | at most 82.0 mW | 83.96 mW | missed, pending |
+| standard-cell area, spares included | 10,000.6 um2 | at most 10,000 um2 | 10,015 um2 | missed by 0.15%, pending |
+| hold buffers, all / on the FFT bank write data | 1,225 / 1,001 | at most 500 / 200 | 480 / 6 | met |
+| setup slack at SS, func | +35.7 ps | at least +18.8 ps | +24.8 ps | met |
+| hold slack, worst of func and shift at FF | +5.5 ps | at least +5.5 ps | +7.3 ps | met |
+| spare cells | none | about 1% of placed cells, every point within 20 um of an island | 828 cells in 46 islands, 1.3% of placed cells; worst point 17.4 um from an island | met |
+
+| target | limit | measured (release 1.2, run 17) | measured by |
 |---|---|---|---|
-| core_clk period, setup slack at SS / FF | 941.18 ps, slack >= 0 | +35.7 / +97.7 ps | sign-off |
-| hold slack, func at SS / FF | >= 0 | +22.1 / +5.5 ps | sign-off |
-| setup / hold slack, shift at SS and FF | >= 0 | +706.2 / +5.5 ps (worst) | sign-off |
-| core_clk skew at SS | 80 ps | 41.5 ps (67.5 with no common-path credit) | sign-off (own script) |
-| core_clk insertion at SS | 350 ps | 230.2 ps mean, 258.2 ps latest sink | sign-off, own script |
-| lane clock insertion at SS | 350 ps | 156.2 to 166.2 ps | own script |
-| lane data-against-clock spread, SS / FF | 40 ps | 12.4 / 7.1 ps (worst lane) | own script |
-| lane window margin, every capture flop, SS / FF | >= 0 | setup 65.4 / 97.7 ps, hold 73.8 / 103.2 ps | own script (hand-off table) |
-| SLVT share of cells | 35% | 9.8% | own script |
-| static IR drop per rail | 3% | 0.82% (5.8 mV) | sign-off |
+| core_clk period, setup slack at SS / FF | 941.18 ps, slack >= 0 | +24.8 / +103.3 ps | sign-off |
+| hold slack, func at SS / FF | >= 0 | +29.2 / +7.3 ps | sign-off |
+| setup / hold slack, shift at SS and FF | >= 0 | +536.2 / +7.3 ps (worst) | sign-off |
+| core_clk skew at SS | 80 ps | 78.3 ps (76.7 with no common-path credit) | sign-off (own script) |
+| core_clk insertion at SS | 350 ps | 257.4 ps mean, 286.8 ps latest sink | sign-off, own script |
+| lane clock insertion at SS | 350 ps | 155.2 to 159.0 ps | own script |
+| lane data-against-clock spread, SS / FF | 40 ps | 12.8 / 5.0 ps (worst lane) | own script |
+| lane window margin, every capture flop, SS / FF | >= 0 | setup 77.7 / 103.4 ps, hold 73.8 / 102.9 ps | own script (hand-off table) |
+| SLVT share of cells | 35% | 4.6% | own script |
+| static IR drop per rail | 3% | 0.61% (4.3 mV) | sign-off |
 | capture done to record posted | 13,000 cycles at 2 butterflies | 11,244 cycles, every run | bench, sign-off goal |
 | starting utilization | 54% | 54.0% at the floorplan, 58.8% placed | own script, sign-off |
-| die area | 32,150 um2 | 32,145 um2 (127.33 x 252.45 um) | sign-off goal |
-| cells | 100,000 ceiling; about 50,000 estimated | 57,252 synthesized, 63,643 placed | sign-off, own script |
+| die area | 32,150 um2 | 32,145 um2 (127.33 x 252.45 um), release 1.0's outline (frozen) | sign-off goal, frozen |
+| cells | 100,000 ceiling; about 50,000 estimated | 57,252 synthesized, 63,873 placed (828 spares) | sign-off, own script |
 | DRC, LVS, routing, antenna | no violation | 0, 0, 0; the kit has no antenna rules | sign-off |
 | coverage, lines / branches | 90% | 99.6% / 99.5% | sign-off |
 | mutants caught, all / control | 85% / 70% | 96.7% / 90% | sign-off |
 | scan shift through all 16 chains | every bit | all pass; longest chain 715 flops, 5 lock-up latches | own script |
 | control outputs known after reset, four-state | every output | all 7, on patched RTL, synthesized and final netlists | own script |
-| power of the workload run | none | 84.1 mW (54.0 mW in the SRAMs) | sign-off |
-| ECO: frozen ports, pins, pin order, outline, clock tree, placement | no change but the 11 removed cells | pass | sign-off frozen |
-| ECO: cells added / removed / resized / moved | 16 / 11 / 0 / 0, from the patched cones | 16 / 11 / 0 / 0 | sign-off goals |
-| ECO: nets rerouted | 172 | 98 | sign-off goal |
-| ECO: final netlist against the patched RTL | equal | EQUIVALENT | sign-off, own equivalence step |
-
+| final netlist against the patched RTL | equal | EQUIVALENT, spares left out of a copy | sign-off, own equivalence step |
+| frozen ports, pins, pin order, outline against release 1.0 | unchanged | pass | sign-off frozen |
 
 ## Status
 
-Release 1.1 is signed off. `make release` from an empty build folder at commit 7596fce (run 15)
-gave SIGNOFF PASS under the release bars with nothing open for both configurations, and every own
-check passed on both layouts. Run 14 recorded revision 0x02's figures in `runs/signoff.csv` beside
-release 1.0's from run 11. The commits after 7596fce change only documents and run records.
+Release 1.2 is built and signed off with two goals open: the workload power is 83.96 mW against
+82.0 mW, and the cell area 10,015 um2 against 10,000 um2. Each was missed after three different
+attempts, which `runs/respin.rst` records with their figures. The power outside the SRAMs is half
+spent at the registers' clock pins, which only clock gating in the RTL would cut; the RTL of
+revision 0x02 is locked, so that is listed rather than done. Every other target of the
+specification and of release 1.2 is met. Releases 1.0 and 1.1 are signed off as before.
 
 RTL freeze: the RTL of release 1.0 is frozen and locked, with the macros' models; revision 0x02's
-RTL and testbench changes are patches in `eco/` that `make eco-source` applies to a copy in the
-build folder. Release 1.0's flow scripts and constraints are unchanged, and its final DEF is
-rebuilt byte for byte (SHA-256 99c32a1b...).
+RTL and testbench changes are patches in `eco/` that the ECO and the respin apply to copies in their
+build folders. The respin's settings and stages are its own (`flow/variants/respin.*`,
+`flow/spares.tcl`, `flow/power_recovery.tcl`); the shared scripts take defaults that rebuild release
+1.0's final DEF (SHA-256 99c32a1b...) and release 1.1's (afc46217...) byte for byte, which `make`
+checks.
 
 Closed: the specification, reference model, RTL and testbench at full size; constraints for both
 modes; the flow from synthesis to GDS with scan, clock trees, ECO and hand-off views; CI; every
-target of the specification at SS and FF, in both revisions. Release 1.1: the change's cases
-worked through the specification before the patch and the findings fixed in it
-(`doc/interface.rst`, `doc/design_review.rst`); a testbench patch that checks every case, seen
-failing on release 1.0's RTL (`doc/verification.rst`); the ECO stage and its own sign-off
-configuration `signoff/rumilly_pta_eco1.toml` with a frozen table and goals derived before the
-layout run; the views of both revisions and their comparison (`doc/integration.rst`, section
-Revision 0x02). `signoff/pending` has no rows.
+target of the specification at SS and FF, in all three layouts. Release 1.1: the change's cases in
+the specification, the testbench patch, the ECO and its sign-off. Release 1.2: the plan with its
+power breakdown, spare islands, SRAM clock schedule and cell area, reviewed before the layout run
+(`doc/plan.rst`, `doc/design_review.rst`); the spare islands and their own check; the SRAM clock
+schedule; the power recovery stage; its sign-off configuration with goals; its views and their
+comparison with release 1.1's (`doc/integration.rst`, section Release 1.2).
 
 Open, and written down rather than met:
 
+- Release 1.2's workload power, 83.96 mW against 82.0 mW, and cell area, 10,015 um2 against
+  10,000 um2 (`signoff/pending`). `make release`, which applies the release bars, therefore cannot
+  pass for the respin, and it was not run for release 1.2; nor was `make signoff` run whole. Run 17
+  signed off the respin with all its own checks; releases 1.0 and 1.1 were rebuilt byte for byte at
+  the final flow and their own checks and bad inputs passed again, but the sign-off command was not
+  run on them again after run 15.
+- The SRAM clocks stand 15 to 30 ps ahead of their registers' mean, short of the plan's 40 ps,
+  because the 80 ps skew limit binds first; the own skew check reads 76.7 ps.
+- The spares can take release 1.1's change by count within 20 um of each changed register; no
+  metal-only ECO was routed with them.
 - Three mutants survive the default draw, each equivalent by a written argument, not a proof
-  (`doc/verification.rst`). A second draw (`--seed 2`) on revision 0x02 caught 26 of 30, at the
-  bar; four of its survivors are argued equivalent or unseen at the ports, also without proof.
-  Bench checks on internal signals run only in the project's own bench runs.
-- The ECO's cones were matched by simulation on random patterns; their correctness rests on the
-  equivalence proofs of the final netlist.
-- The placed cell count, 63,643, is 27% over the specification's estimate of about 50,000; two
-  butterflies are the supported count nearest to it (see `runs/sizing.rst`).
+  (`doc/verification.rst`); a second draw on revision 0x02 caught 26 of 30, at the bar.
+- The placed cell count, 63,873, is 28% over the specification's estimate of about 50,000.
 - The kit ships no layout, no usable model and only typical timing for the SRAMs: they are black
   boxes in DRC and LVS, have the project's own models, and their paths are estimates.
 - ASAP7 has no LVS deck; the sign-off command traces metal and vias to the cells' pins and
   extracts no devices. Its DRC runs on 68 of the die's 338 windows a draw.
-- Hold keeps 5.5 ps at FF in both modes, at an SRAM address input, the thinnest margin of the
-  block; it rests on the SRAM's typical-only view.
-- The FFT banks' write data still take 1,001 hold buffers, because the bank clocks land 20 to
-  40 ps short of the advance aimed at.
-- CI runs the ECO configuration's lock, design and bench checks on the patched copy, but not its
-  coverage, mutants, layout or sign-off; `make signoff` runs those outside CI.
-
+- CI runs the flow of the ECO and the respin only in part (the ECO's function checks; the respin to
+  placement with its floorplan check and early sign-off); `make signoff` runs the rest.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, sign-off function checks (lock, design, bench, mutants), the same checks but mutants on revision 0x02's patched copy, synthesis to placement, floorplan check and its bad case, equivalence of the placed netlist with the RTL, early sign-off of the placed design |
+| `make ci` | the landing checks: model self-test, sign-off function checks (lock, design, bench, mutants), the same checks but mutants on revision 0x02's patched copy, synthesis to placement, floorplan check and its bad case, equivalence of the placed netlist with the RTL, early sign-off of the placed design; the respin's flow to placement with its floorplan check and early sign-off |
 | `make place`, `make route`, `make gds` | the flow stage by stage, each from the checkpoint before it in `build/rumilly_pta/` |
-| `make signoff` | release 1.0's whole flow from a clean checkout to GDS, then revision 0x02's ECO on it, each with the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | release 1.0's whole flow from a clean checkout to GDS, then revision 0x02's ECO on it, then the respin, each with the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release` | the same under the release bars, where nothing may be open |
 | `make eco`, `make eco-signoff` | revision 0x02 alone: the patched copy, its synthesis, the ECO stage, and its sign-off and own checks |
+| `make respin`, `make respin-signoff` | release 1.2 alone: the patched copy, its synthesis and layout with spare islands and power recovery to GDS, and its sign-off with the own checks, the spare and hold buffer checks, equivalence, the view comparison with release 1.1 and the bad inputs |
 | `make eco-bench`, `make eco-unit` | the patched testbench and control unit bench on the patched RTL |
-| `make views` | the hand-off views of both revisions (`build/rumilly_pta/views/`, `build/rumilly_pta_eco1/views/`): GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and corner, the lane margin table, and their checks against the block |
-| `make hold-classes` | hold buffers and hold misses by endpoint class |
+| `make views` | the hand-off views of all three layouts (`build/rumilly_pta/views/`, `build/rumilly_pta_eco1/views/`, `build/rumilly_pta_respin/views/`, the last with the table of spare islands): GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and corner, the lane margin table, and their checks against the block |
+| `make hold-classes`, `make respin-hold` | hold buffers and hold misses by endpoint class; the respin's against its limits |
 | `make unit`, `make bench` | the unit benches, and the top-level bench in Verilator |
 | `make model-test` | the reference model's self-checks |
 
