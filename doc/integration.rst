@@ -467,6 +467,11 @@ left.
 
 .. include:: respin_port_slacks.rst
 
+The scan ports whose checks stand in only one layout's table lie behind a clock gate whose test
+enable is held in shift mode, through which a plain timing session passes no edge (see the table of
+what was not checked below); which ports those are follows the new chains' order. The sign-off
+command and the Liberty models time them in both layouts.
+
 Estimates and what was not checked
 ----------------------------------
 

@@ -1,5 +1,5 @@
 Run 17: release 1.2, the full-layer respin of revision 0x02
-==========================================================
+===========================================================
 
 Release 1.2 lays out revision 0x02's function again on every layer, with spare-cell islands, the
 SRAM clocks moved ahead of their registers, and a power recovery stage after routing. The design

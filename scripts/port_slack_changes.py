@@ -31,11 +31,9 @@ def read(folder, mode, corner):
             for row in csv.DictReader(handle):
                 slacks[(row['port'], row['check'], row['edge'], row['bound'])] = float(row['slack_ps'])
     except (OSError, KeyError, ValueError) as error:
-        print(f"port_slack_changes: cannot read {folder} {mode} {corner}: {error}")
-        sys.exit(1)
+        sys.exit(f"port_slack_changes: cannot read {folder} {mode} {corner}: {error}")
     if not slacks:
-        print(f"port_slack_changes: no port slack in {folder} {mode} {corner}")
-        sys.exit(1)
+        sys.exit(f"port_slack_changes: no port slack in {folder} {mode} {corner}")
     return slacks
 
 
@@ -46,15 +44,19 @@ print("   :header-rows: 1")
 print()
 for head in ('ports', 'check', 'mode, corner', 'least slack before (ps)', 'least slack after (ps)', 'largest change of a port (ps)'):
     print(f"   * - {head}" if head == 'ports' else f"     - {head}")
+unmatched = collections.defaultdict(list)
 for mode in ('func', 'shift'):
     for corner in ('SS', 'FF'):
         before = read(options.before, mode, corner)
         after = read(options.after, mode, corner)
-        if set(before) != set(after):
-            print(f"port_slack_changes: the two layouts time other port checks in {mode} at {corner}")
-            sys.exit(1)
+        common = set(before) & set(after)
+        if not common:
+            sys.exit(f"port_slack_changes: the two layouts share no port check in {mode} at {corner}")
+        for side, keys in (('only before', set(before) - common), ('only after', set(after) - common)):
+            for key in keys:
+                unmatched[(mode, corner, side)].append(key)
         groups = collections.defaultdict(list)
-        for key in before:
+        for key in common:
             groups[(group(key[0]), key[1])].append(key)
         for (name, check), keys in sorted(groups.items()):
             least_before = min(before[key] for key in keys)
@@ -64,3 +66,8 @@ for mode in ('func', 'shift'):
             for value in (check, f"{mode}, {corner}", f"{least_before:.1f}", f"{least_after:.1f}", f"{change:+.1f}"):
                 print(f"     - {value}")
 print()
+for (mode, corner, side), keys in sorted(unmatched.items()):
+    ports = sorted({key[0] for key in keys})
+    print(f"In {mode} mode at {corner}, {len(keys)} port checks are timed {side.replace('only ', 'only in the layout ')}: "
+          f"{', '.join(ports[:6])}{' and more' if len(ports) > 6 else ''}.")
+    print()
