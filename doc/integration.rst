@@ -467,10 +467,12 @@ left.
 
 .. include:: respin_port_slacks.rst
 
-The scan ports whose checks stand in only one layout's table lie behind a clock gate whose test
-enable is held in shift mode, through which a plain timing session passes no edge (see the table of
-what was not checked below); which ports those are follows the new chains' order. The sign-off
-command and the Liberty models time them in both layouts.
+The scan port checks that stand in only one layout's table are those that the view checks report
+as checks of the model which the block's plain timing session does not make (12 in release 1.1, 20
+in release 1.2, in shift mode); which ports they are follows each layout's chain order. The cause
+was not traced port by port; the shift-mode paths behind clock gates, which such a session does not
+time, are the likely one (see the table of what was not checked below). The Liberty models hold
+these checks in both layouts.
 
 Estimates and what was not checked
 ----------------------------------
