@@ -191,6 +191,17 @@ the table explain the runs that decided something.
      - 0
      - 10,015
      - 63,873
+   * - 18
+     - 454fea0
+     - releases 1.0 and 1.1 rebuilt byte for byte at the final flow, the sign-off command on each:
+       SIGNOFF PASS (29 and 30 checks passed, record 18 of 18 for 1.1), own checks passed
+     - +35.9 / +35.7
+     - 0
+     - +22.1 / +5.5; shift +25.9 / +5.5
+     - as run 15
+     - 0
+     - 10,000 / 10,001
+     - 63,638 / 63,643
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example

@@ -30,7 +30,7 @@ signed off with `--record` at commit 1e30f08, with the project's own checks on t
 Every check of the sign-off command passed except the goals on workload power and cell area, which
 stand in `signoff/pending` with their figures, so its verdict is SIGNOFF OPEN, not SIGNOFF PASS.
 Releases 1.0 and 1.1 keep their figures from runs 11, 14 and 15; their layouts were rebuilt byte for
-byte at the final flow, and their own checks passed again on them. SRAM path figures rest on
+byte at the final flow, and run 18 signed each off again (SIGNOFF PASS) with its own checks. SRAM path figures rest on
 typical-only views with a 10% derate and are estimates.
 
 Release 1.2's targets, against release 1.1 (run 14/15):
@@ -98,9 +98,9 @@ Open, and written down rather than met:
 - Release 1.2's workload power, 83.96 mW against 82.0 mW, and cell area, 10,015 um2 against
   10,000 um2 (`signoff/pending`). `make release`, which applies the release bars, therefore cannot
   pass for the respin, and it was not run for release 1.2; nor was `make signoff` run whole. Run 17
-  signed off the respin with all its own checks; releases 1.0 and 1.1 were rebuilt byte for byte at
-  the final flow and their own checks and bad inputs passed again, but the sign-off command was not
-  run on them again after run 15.
+  signed off the respin with all its own checks. For releases 1.0 and 1.1, rebuilt byte for byte at
+  the final flow, run 18 ran the sign-off command again on each (SIGNOFF PASS, 29 and 30 checks
+  passed, the record check 18 of 18 for 1.1) and their own checks and bad inputs passed again.
 - The SRAM clocks stand 15 to 30 ps ahead of their registers' mean, short of the plan's 40 ps,
   because the 80 ps skew limit binds first; the own skew check reads 76.7 ps.
 - The spares can take release 1.1's change by count within 20 um of each changed register; no
