@@ -123,7 +123,7 @@ Register map
    * - 0x000
      - ID
      - R
-     - [31:16] 0x5054, [15:8] revision (0x01 or 0x02, see Revisions), [7:4] 0, [3:0]
+     - [31:16] 0x5054, [15:8] revision (0x01, 0x02 or 0x03, see Revisions), [7:4] 0, [3:0]
        ``BUTTERFLIES``
    * - 0x004
      - CTRL
@@ -136,8 +136,8 @@ Register map
    * - 0x00C
      - IRQ_STATUS
      - R, W1C
-     - [0] an acquisition ended (record posted or error, and in revision 0x02 also an ABORT that
-       ended a running acquisition)
+     - [0] an acquisition ended (record posted or error, and from revision 0x02 also an ABORT
+       that ended a running acquisition); from revision 0x03 an accepted START clears it
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -212,7 +212,7 @@ Contention and ordering
    * - case
      - outcome
    * - START while busy or while a record waits
-     - SLVERR, nothing changes
+     - SLVERR, nothing changes, IRQ_STATUS included
    * - START taken in the cycle in which ``est_ready`` takes the waiting record
      - accepted: the record counts as taken in that cycle, and STATUS.record_waiting reads 0 from
        the next
@@ -252,9 +252,10 @@ next one starts, so software can read one page while the next acquisition fills 
 Interrupt
 ---------
 
-IRQ_STATUS[0] is set when an acquisition ends. A record or an error sets it in every revision. In
+IRQ_STATUS[0] is set when an acquisition ends. A record or an error sets it in every revision. From
 revision 0x02 an ABORT that ends a running acquisition (the case that sets STATUS.aborted) sets it
-too, so that a driver waiting on ``irq`` after ABORT is woken. ``irq`` is IRQ_STATUS[0] and
+too, so that a driver waiting on ``irq`` after ABORT is woken. From revision 0x03 an accepted START
+clears it, in the core cycle in which the core takes the START. ``irq`` is IRQ_STATUS[0] and
 IRQ_ENABLE[0], registered on ``axi_clk``. For an ABORT, IRQ_STATUS[0] is set by the ``axi_clk`` edge
 at which the ABORT's BVALID rises, and ``irq`` rises one ``axi_clk`` cycle later.
 
@@ -268,8 +269,8 @@ clear whenever an acquisition can end during a clear, and no end is lost.
 Revisions
 ---------
 
-ID[15:8] tells the revisions apart. Both have the same ports, register map and timing. Besides the
-ID, they differ only in what an ABORT does to IRQ_STATUS.
+ID[15:8] tells the revisions apart. All three have the same ports, register map and timing. Besides
+the ID, they differ only in what an ABORT and a START do to IRQ_STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -281,12 +282,18 @@ ID, they differ only in what an ABORT does to IRQ_STATUS.
      - 1.0
      - an ABORT never sets IRQ_STATUS[0]
    * - 0x02
-     - 1.1
+     - 1.1 and 1.2
      - an ABORT that ends a running acquisition sets IRQ_STATUS[0]
+   * - 0x03
+     - 1.3
+     - as 0x02, and an accepted START clears IRQ_STATUS[0]
 
 A driver of revision 0x01 that writes ABORT, then START, and then waits on ``irq`` is woken at once
 on revision 0x02, because START leaves IRQ_STATUS alone. Software for revision 0x02 clears
 IRQ_STATUS[0] after such an ABORT and before the next START, which is the rule of the section above.
+Revision 0x03 clears the bit with the START, so the driver of revision 0x01 waits for the new
+acquisition's end, and software for revision 0x02, whose clear comes before the START, sees no
+difference.
 
 ABORT is taken in every state from START accepted until the estimator is told to compute, and is
 ignored after that and while idle. The cases below are those in which an ABORT can meet another end,
@@ -340,3 +347,50 @@ rows.
        the response; the reset ends any acquisition and clears STATUS and IRQ_STATUS
      - as 0x01, except that an ABORT taken before the reset may set IRQ_STATUS[0], and ``irq`` with
        it, for the cycles until the reset clears it; IRQ_STATUS reads 0 after the reset
+
+In revision 0x03 the core takes a START, like any write, in the core cycle that begins one
+``axi_clk`` cycle after the accept edge, and IRQ_STATUS[0] reads 0 from the next core cycle unless
+an end sets it in that same cycle. The START's BVALID rises at the ``axi_clk`` edge one cycle after
+that, and ``irq`` is low from that edge. The cases below are those in which the START's clear can
+meet an end, another write or a reset. Revisions 0x01 and 0x02 leave IRQ_STATUS alone in every one
+of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - revision 0x03
+   * - START after an ABORT that set IRQ_STATUS[0], with no clear between
+     - the START is accepted and clears the bit; ``irq`` falls and rises again only at the new
+       acquisition's end
+   * - START after a record end whose interrupt is still pending (the record taken, or taken in the
+       cycle of the START's take)
+     - the START is accepted and clears the bit, and the record's end raises no further interrupt
+   * - START while busy or while a record waits
+     - refused with SLVERR: the bit is left as it is
+   * - START and ABORT in one write
+     - taken as ABORT alone, so the bit is not cleared: a running acquisition ends and sets it, and
+       while idle or after compute nothing changes
+   * - an end in the core cycle in which the START is taken (an acquisition that times out, ends
+       misaligned or posts a record taken at once, while the START is on its way)
+     - the end wins: the bit stays set, the START is accepted and the new acquisition runs
+   * - an end one or more core cycles before the START is taken
+     - the START clears the bit that the end set
+   * - IRQ_STATUS write of 1 in the same core cycle as the START
+     - cannot happen: the slave serves one transfer at a time, and the core takes one per
+       ``axi_clk`` cycle
+   * - IRQ_STATUS write of 1 accepted before the START
+     - the write clears the bit if it was set at its accept, and the START then finds it clear;
+       the order of the two clears does not matter
+   * - IRQ_STATUS write of 1 accepted after the START
+     - the write finds the bit clear at its accept unless the new acquisition has ended since, and
+       acts as the section above says
+   * - ``axi_aresetn`` asserted once the core has taken the START
+     - the acquisition starts and the bit is cleared; the response is dropped and ``irq`` is low
+       from the slave's reset
+   * - ``axi_aresetn`` asserted before the core took the START
+     - no request reaches the core: the bit is left as it is
+   * - ``core_rst_n`` asserted around the START
+     - the reset clears IRQ_STATUS, whether or not the START was taken; a START not yet answered
+       completes with SLVERR, and IRQ_STATUS reads 0 after the reset
