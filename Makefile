@@ -128,3 +128,4 @@ function:
 ci: model-test function eco-function place check-floorplan check-floorplan-bad equivalence early respin-ci
 include eco.mk
 include respin.mk
+include eco2.mk

@@ -7,7 +7,7 @@ include tools/eco_tools.mk
 ECO := rumilly_pta_eco1
 ECO_BUILD ?= build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/bench.patch eco/bench_mutants.patch eco/rtl.patch
 ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(shell find tests/unit -type f))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LAYOUT_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_START_DB=$(abspath $(BUILD)/final.odb) ECO_EDITS=$(abspath $(ECO_BUILD)/eco_edits.tcl)
