@@ -1,0 +1,1 @@
+ee920d65b90ce9f4a24570f1043fa3e360d81c4e91d170bd4876d96cf3287e6c
