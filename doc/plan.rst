@@ -941,3 +941,120 @@ by endpoint class; the respin's sign-off checks their number against 500 in all 
 FFT bank write data. The routed repair rounds keep 10 ps of hold margin, where release 1.0 kept 8:
 sign-off reads hold at FF up to 4 ps worse than the flow on scan paths between an ungated and a
 gated leaf, and the trial ended at 4.3 ps there with 8.
+
+Release 1.3: metal-only ECO of revision 0x03
+--------------------------------------------
+
+Release 1.3 changes two things that software sees (the interface specification, section
+Revisions): an accepted START clears IRQ_STATUS[0], with an end in the same core cycle winning, and
+ID[15:8] reads 0x03. We make it on release 1.2's routed database with the spare islands alone, so
+that the base layers stay as they are and only metal and via masks change. No cell is added,
+removed, moved or resized. Release 1.2's final DEF is rebuilt from the repository and must match its
+recorded SHA-256 before the ECO runs.
+
+Changed cones
+~~~~~~~~~~~~~
+
+Synthesis of the 0x03 RTL changes the next state of two registers. The ECO does not copy the new
+synthesis' cones: it edits the layout's own gates, and equivalence of the final netlist with the
+0x03 RTL decides whether the edit is right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - released cone at its D
+     - new function
+     - edit
+   * - ``u_registers.irq_status``
+     - AO32: A1 not reset, A2 ~clear, A3 the bit, B1 not reset, B2 the end
+     - the hold term also needs ~start
+     - A2 takes ~clear AND ~(start OR reset), from a spare AO32 whose A3 is tied high; that net
+       already gates the page registers' enable
+   * - ``u_registers.u_slave.s_axi_rdata[8]``
+     - AO32 whose A3 is an INV of an OA331 that selects bit 8 of the read data by register index;
+       each index decode is ORed with the net that marks a response from the core
+     - index 0 with no core response reads 1
+     - A3 takes the old data OR (index 0 AND no core response): a spare NAND3 of the three
+       inverted index bits gives "not index 0", and a spare OAI22 of that and the core response
+       net against the inverted old data (A2 left on the low tie) gives the new data
+
+The released INV that gave the old read data is left with its output open; its input stays on the
+OA331's output, which now also feeds the OAI22. A first edit of the read data took the index bits
+from the address registers' D nets and left out the core response term: equivalence failed at
+``s_axi_rdata[8]``, because a peak store read at 0x400 also has index 0. Neither change needs a
+register, so no spare flop is used and no clock connection changes.
+
+Spares
+~~~~~~
+
+Each gate takes the free spare of its kind whose largest distance to the cells it connects to is
+least, within the islands' 20 um reach. All three come from island 25, which stands between the
+two changed registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - its inputs and loads
+     - farthest cell
+   * - AND of ~clear and ~(start OR reset)
+     - ``spare_25_AO32x1_0``
+     - the OR4 of ~clear, the INV of ~(start OR reset), the AO32 at IRQ_STATUS's D
+     - 11.5 um
+   * - not index 0
+     - ``spare_25_NAND3x1_0``
+     - the nearest inverted copies of request_address[2], [3] and [4] (INV outputs)
+     - 9.1 um
+   * - new read data
+     - ``spare_25_OAI22x1_0``
+     - the OA331, the NAND3, the response net's INV, the AO32 at s_axi_rdata[8]'s D
+     - 8.4 um
+
+Island 25 keeps its other 15 spares, so 825 of the 828 stay free.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+Twelve nets change their pins: three new ones (the three spares' outputs), seven logic nets that
+gain or lose a pin, and the island's two tie nets. A thirteenth, the old read data, loses its only
+load and is removed with its wires. Release 1.2 routes these nets on M1 to M4: M4 carries one short
+jog each of ~(start OR reset) and the inverted request_address[2], with their V3 cuts; every other
+wire of them is on M1 to M3.
+
+The ECO routes the twelve nets again on M2 and M3 (with V1 to the pins), on a copy of the layout in
+which every other net is special wiring, so the router can neither move nor rip up any other wire.
+Their new wiring is then spliced into the patched DEF. The masks that change are therefore M1 to
+M4 and V1 to V3, M4 and V3 only by the removal of the two jogs. M5 to M9 and V4 to V8, the supply
+grid on them and M7's reserved tracks included, must stay exactly as in release 1.2.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - derivation
+   * - cells added, removed, moved, resized
+     - 0 each
+     - the change is made from spares; the old INV stays in place
+   * - nets rerouted
+     - at most 13
+     - the 12 nets whose pins change and the removed one; no other net is routed
+   * - setup slack at SS
+     - at least +18.8 ps
+     - the margin that release 1.2 kept for metal changes (it signed off at +24.8 ps); each new
+       gate adds one stage to a path into the AXI registers, whose slack before and after is in
+       the run record
+   * - hold slack at FF
+     - at least +5.5 ps
+     - release 1.1's figure; release 1.2 signed off at +7.3 ps, and the new gates add delay to the
+       changed paths only
+
+Power and cell area are release 1.2's: three spares switch where they were tied, and the cells are
+the same. Release 1.3 therefore carries release 1.2's two missed goals (power and cell area) without
+judging them again. The thin core_clk skew margin of release 1.2 (78.3 ps against 80 ps) is kept as
+it is: the frozen clock tree forbids the ECO to touch it.
