@@ -8,7 +8,8 @@ ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_PATCHES := $(ECO_PATCHES) eco/rtl_0x03.patch eco/bench_0x03.patch
 ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 
-.PHONY: eco2-source eco2-synth eco2-function eco2-released eco2 eco2-equivalence
+.PHONY: eco2-source eco2-synth eco2-function eco2-released eco2 eco2-equivalence eco2-gds eco2-views \
+    eco2-check-final eco2-spares eco2-compare-views eco2-layers eco2-port-slacks eco2-check-own-bad eco2-signoff
 
 ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
 
@@ -96,5 +97,93 @@ eco2-equivalence: eco2
 	python3 scripts/drop_spares.py $(ECO2_BUILD)/final.v $(ECO2_BUILD)/final_no_spares.v --keep $(ECO2_BUILD)/metal_eco_spares.txt
 	$(EQUIVALENCE) $(ECO2_BUILD)/equivalence $(ECO2_BUILD)/final_no_spares.v $(ECO2_BUILD)/synth_stages $(ECO2_RTL) \
 	    > $(ECO2_BUILD)/logs/equivalence.log 2>&1; status=$$?; grep -E "Verdict" $(ECO2_BUILD)/logs/equivalence.log; test $$status = 0
+
+
+# GDS and views by the rules of release 1.2 on the ECO's folder; the database is taken as made
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) FLOW_VARIANT=respin RTL_FILES='$(ECO2_RTL)' \
+    -o $(ECO2_BUILD)/final.odb -o $(ECO2_BUILD)/final.def -o $(ECO2_BUILD)/final.v
+
+eco2-gds: eco2
+	@$(ECO2_MAKE) gds
+
+# the views, and the spare table with each spare free or used
+eco2-views: eco2-gds
+	@$(ECO2_MAKE) views LAYOUT_RUN='$(LAYOUT_RUN)'
+	@python3 scripts/spare_table.py $(ECO2_BUILD)/final.def --run '$(LAYOUT_RUN)' --used $(ECO2_BUILD)/metal_eco_spares.txt \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef > $(ECO2_BUILD)/views/spare_islands.rst
+
+views: eco2-views
+
+# floorplan, pin, M7 and scan targets on the ECO's final layout
+eco2-check-final: eco2
+	@$(ECO2_MAKE) check-final
+
+# the spares left, by the respin's check, with the used ones listed
+eco2-spares: eco2
+	@mkdir -p $(ECO2_BUILD)/logs
+	@$(SPARE_CHECK) --def $(ECO2_BUILD)/final.def --used $(ECO2_BUILD)/metal_eco_spares.txt > $(ECO2_BUILD)/logs/check_spares.log 2>&1; status=$$?; \
+	grep -E "^(pass|FAIL|check_spares|note  used)" $(ECO2_BUILD)/logs/check_spares.log; test $$status = 0
+
+# the views against release 1.2's: the LEF shape by shape, every Liberty arc listed
+eco2-compare-views: eco2-views respin-views
+	@mkdir -p $(ECO2_BUILD)/reports
+	@python3 scripts/compare_views.py $(RESPIN_BUILD)/views $(ECO2_BUILD)/views --arcs-csv $(ECO2_BUILD)/reports/arc_changes.csv \
+	    > $(ECO2_BUILD)/reports/compare_views.txt; status=$$?; cat $(ECO2_BUILD)/reports/compare_views.txt; test $$status = 0
+
+# the masks that the ECO changed, layer by layer against release 1.2's final DEF
+eco2-layers: eco2
+	@mkdir -p $(ECO2_BUILD)/reports
+	python3 scripts/def_layer_changes.py $(RESPIN_BUILD)/final.def $(ECO2_BUILD)/final.def > $(ECO2_BUILD)/reports/layer_changes.txt
+	@cat $(ECO2_BUILD)/reports/layer_changes.txt
+
+# the port slacks of the views' checks against release 1.2's
+eco2-port-slacks: eco2-views respin-views
+	@mkdir -p $(ECO2_BUILD)/reports
+	python3 scripts/port_slack_changes.py $(RESPIN_BUILD)/reports/views $(ECO2_BUILD)/reports/views \
+	    --title 'release 1.2 against release 1.3' > $(ECO2_BUILD)/reports/port_slacks.rst
+
+# The ECO's new and changed own checks must each reject a bad input: the spare check with a free
+# spare listed as used and with a free spare's output wired into the logic, the equivalence copy
+# told to keep a spare that is not there, views with a pin moved and an arc dropped against
+# release 1.2's, and release 1.1's DEF where release 1.2's is expected.
+eco2-check-own-bad: BAD_LOGS = $(ECO2_BUILD)/logs
+eco2-check-own-bad: eco2-views
+	@mkdir -p $(ECO2_BUILD)/logs $(ECO2_BUILD)/bad
+	@{ cat $(ECO2_BUILD)/metal_eco_spares.txt; echo spare_25_NOR2x1_0; } > $(ECO2_BUILD)/bad/used_free.txt
+	$(call expect_failure,spares_used_free,$(SPARE_CHECK) --def $(ECO2_BUILD)/final.def --used $(ECO2_BUILD)/bad/used_free.txt,1,^FAIL  used:)
+	@python3 $(OWN_BAD)/spares_wired_output.py $(ECO2_BUILD)/final.def > $(ECO2_BUILD)/bad/spares_wired_output.def
+	$(call expect_failure,spares_wired_output_after_eco,$(SPARE_CHECK) --def $(ECO2_BUILD)/bad/spares_wired_output.def --used $(ECO2_BUILD)/metal_eco_spares.txt,2,^FAIL  (outputs|shared nets):)
+	@{ cat $(ECO2_BUILD)/metal_eco_spares.txt; echo spare_99_AO32x1_0; } > $(ECO2_BUILD)/bad/keep_missing.txt
+	$(call expect_failure,drop_spares_keep,python3 scripts/drop_spares.py $(ECO2_BUILD)/final.v $(ECO2_BUILD)/bad/no_spares.v --keep $(ECO2_BUILD)/bad/keep_missing.txt,1,^drop_spares: the spares to keep are not in the netlist)
+	@rm -rf $(ECO2_BUILD)/bad/views_compare && mkdir -p $(ECO2_BUILD)/bad/views_compare
+	@cp $(addprefix $(ECO2_BUILD)/views/$(DESIGN)_,slow.lib fast.lib shift_slow.lib shift_fast.lib) $(ECO2_BUILD)/bad/views_compare/
+	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(ECO2_BUILD)/views/$(DESIGN).lef > $(ECO2_BUILD)/bad/views_compare/$(DESIGN).lef
+	@awk -f $(OWN_BAD)/dropped_arc.awk $(ECO2_BUILD)/views/$(DESIGN)_slow.lib > $(ECO2_BUILD)/bad/views_compare/$(DESIGN)_slow.lib
+	$(call expect_failure,compare_views_after_eco,python3 scripts/compare_views.py $(RESPIN_BUILD)/views $(ECO2_BUILD)/bad/views_compare,2,^FAIL  )
+	$(call expect_failure,released_1_2,$(MAKE) --no-print-directory eco2-released RESPIN_BUILD=$(ECO_BUILD),1,is not release 1.2's)
+	@rm -f $(ECO2_BUILD)/bad/*.def $(ECO2_BUILD)/bad/*.v
+
+# Sign-off of release 1.3: the command on its own configuration, then the own checks on its layout,
+# netlist, views and patched RTL; the floorplan's utilization is release 1.2's.
+ECO2_OWN = OWN_SPEF='build/signoff/$(ECO2)/parasitics/{corner}.spef' RESET_RTL=$(ECO2_SRC)/rtl \
+    CELL_MIX_DEFS='$(RESPIN_BUILD)/floorplan.def $(ECO2_BUILD)/final.def'
+
+eco2-signoff: eco2-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco2-released || status=1; \
+	signoff run signoff/$(ECO2).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO2_MAKE) signoff-own $(ECO2_OWN) || status=1; \
+	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco2-check-final || status=1; \
+	$(MAKE) --no-print-directory eco2-spares || status=1; \
+	$(MAKE) --no-print-directory eco2-compare-views || status=1; \
+	$(MAKE) --no-print-directory eco2-layers || status=1; \
+	$(MAKE) --no-print-directory eco2-port-slacks || status=1; \
+	$(MAKE) --no-print-directory eco2-check-own-bad || status=1; \
+	exit $$status
+
+# any target of the ECO's own make, while working: make eco2-make-check-final
+eco2-make-%: eco2
+	@$(ECO2_MAKE) $*
 
 endif

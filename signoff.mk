@@ -1,7 +1,8 @@
 # Sign-off: the sign-off command on the final layout, then the project's own checks of what it does
 # not measure, each on the final layout or netlist, and each seen to reject its bad input. Release
 # 1.0 is signed off first, then revision 0x02, the functional ECO on its database (eco.mk), then
-# release 1.2, the full-layer respin of revision 0x02 (respin.mk).
+# release 1.2, the full-layer respin of revision 0x02 (respin.mk), then release 1.3, the metal-only
+# ECO of revision 0x03 on release 1.2 (eco2.mk).
 
 # The release run applies the release bars, under which nothing may stay open, and compares its
 # figures with runs/signoff.csv. The command renews that file only in a run of its own
@@ -14,6 +15,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory respin-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 signoff-released: gds views

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Spare-cell islands of a placed or final DEF: content, placement, reach, ties, trees and chains."""
+"""Spare-cell islands of a placed or final DEF: content, placement, reach, ties, trees and chains.
+
+After a metal ECO, --used names the spares that it wired into the logic: those are listed and
+checked as logic gates, and every other check judges the spares left.
+"""
 
 import argparse
 import math
@@ -209,6 +213,7 @@ def main():
     parser.add_argument("--share-range", required=True)
     parser.add_argument("--cone-levels", type=int, default=2)
     parser.add_argument("--step", type=float, default=1.0)
+    parser.add_argument("--used", help="file of the spares that a metal ECO used, one a line")
     args = parser.parse_args()
 
     try:
@@ -251,6 +256,17 @@ def run(args):
     def spare_island(name):
         match = SPARE_NAME.match(name)
         return match.group(1) if match else None
+
+    used = []
+    if args.used:
+        if not os.path.isfile(args.used):
+            raise CannotRun(f"no list of used spares {args.used}")
+        used = open(args.used).read().split()
+        if not used:
+            raise CannotRun(f"{args.used} names no spare")
+        unknown_used = [name for name in used if name not in spares]
+        if unknown_used:
+            raise CannotRun(f"{args.used} names cells that are no spares: {', '.join(unknown_used[:3])}")
 
     # names, content, masters, share
     misnamed = [name for name, c in spares.items()
@@ -343,7 +359,8 @@ def run(args):
         return [pin for pin, info in pins.items()
                 if info["direction"] == direction and info["use"] not in ("POWER", "GROUND")]
 
-    gates = [name for name in spares if kind_of(spares[name]["master"]) not in ("TIELOx1", "TIEHIx1")]
+    all_gates = [name for name in spares if kind_of(spares[name]["master"]) not in ("TIELOx1", "TIEHIx1")]
+    gates = [name for name in all_gates if name not in used]
     untied = []
     for name in sorted(gates):
         number = spare_island(name)
@@ -383,11 +400,36 @@ def run(args):
                 wired.append(f"{name}/{pin} on {net}")
     check(not wired, "outputs: every spare gate and flop output open", wired)
 
+    # the spares that a metal ECO used, as logic
+    if used:
+        misused = []
+        for name in used:
+            if name not in all_gates:
+                misused.append(f"{name} is a tie cell")
+                continue
+            note(f"used: {name} " + " ".join(f"{pin}={net_of.get((name, pin), '-')}"
+                                            for pin in pins_of(name, "INPUT") + pins_of(name, "OUTPUT")))
+            for pin in pins_of(name, "OUTPUT"):
+                net = net_of.get((name, pin))
+                if not net or len(nets[net]["pins"]) < 2:
+                    misused.append(f"{name}/{pin} drives nothing")
+            for pin in pins_of(name, "INPUT"):
+                net = net_of.get((name, pin))
+                if net is None:
+                    misused.append(f"{name}/{pin} on no net")
+                elif TIE_NET.match(net) and TIE_NET.match(net).group(1) != spare_island(name):
+                    misused.append(f"{name}/{pin} on another island's tie {net}")
+            if all(TIE_NET.match(net_of.get((name, pin), "") or "") for pin in pins_of(name, "INPUT")):
+                misused.append(f"{name} has every input tied")
+        check(not misused, f"used: {len(used)} spares wired into the logic, each output driving a net with "
+              f"a load and each input on a logic net or its own island's tie ({', '.join(used)}); "
+              f"{len(gates)} spare gates and flops left", misused)
+
     # chains and trees
     scan_flops = [f"{name} {c['master']}" for name, c in spares.items() if c["master"].startswith("SDF")]
     check(not scan_flops, "scan flops: no spare is a scan flop", scan_flops)
 
-    spare_nets = sorted({net_of[(name, pin)] for name in spares
+    spare_nets = sorted({net_of[(name, pin)] for name in spares if name not in used
                          for pin in masters[spares[name]["master"]]["pins"] if (name, pin) in net_of})
     shared = []
     for net in spare_nets:
@@ -441,12 +483,16 @@ def run(args):
         ends.append({"name": register.split("$")[0], "demand": Counter(demand), "cone": cone,
                      "reachable": reachable})
 
+    if used:
+        note("release 1.1's change is not judged after a metal ECO, whose netlist carries it in logic; "
+             "what would still fit from the spares left is shown")
     for end in ends:
         note(f"change at {end['name']}: {sum(end['demand'].values())} gates ("
              + ", ".join(f"{kind} {count}" for kind, count in end["demand"].items()) + ")")
 
     supply = {number: Counter(kind_of(spares[name]["master"]) for name in islands[number]
-                              if kind_of(spares[name]["master"]) in GATES) for number in islands}
+                              if kind_of(spares[name]["master"]) in GATES and name not in used)
+              for number in islands}
 
     def take(kinds, purpose, reachable, given):
         need = Counter(kinds)
@@ -485,9 +531,13 @@ def run(args):
             note(f"  island {number}, {distance:.1f} um, gave "
                  + (", ".join(f"{item} {count}" for item, count in gave.items()) or "nothing"))
         wanted = ", ".join(f"{kind} {count}" for kind, count in end["demand"].items())
-        check(not short, f"release 1.1 change at {end['name']}: {sum(end['demand'].values())} gates ({wanted}) "
-              f"from the {islands_text} of the register and its cone, less what the ends before it took",
-              [f"{kind} {count} short" for kind, count in short.items()])
+        text = (f"release 1.1 change at {end['name']}: {sum(end['demand'].values())} gates ({wanted}) "
+                f"from the {islands_text} of the register and its cone, less what the ends before it took")
+        faults = [f"{kind} {count} short" for kind, count in short.items()]
+        if used:
+            note(text + (": " + ", ".join(faults) if faults else ": fits"))
+        else:
+            check(not short, text, faults)
 
     print(f"check_spares: {failures} of {checks} checks failed" if failures else
           f"check_spares: all {checks} checks pass")
