@@ -137,7 +137,7 @@ Register map
      - IRQ_STATUS
      - R, W1C
      - [0] an acquisition ended (record posted or error, and from revision 0x02 also an ABORT
-       that ended a running acquisition); from revision 0x03 an accepted START clears it
+       that ended a running acquisition); from revision 0x03 a START that is not refused clears it
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -254,8 +254,9 @@ Interrupt
 
 IRQ_STATUS[0] is set when an acquisition ends. A record or an error sets it in every revision. From
 revision 0x02 an ABORT that ends a running acquisition (the case that sets STATUS.aborted) sets it
-too, so that a driver waiting on ``irq`` after ABORT is woken. From revision 0x03 an accepted START
-clears it, in the core cycle in which the core takes the START. ``irq`` is IRQ_STATUS[0] and
+too, so that a driver waiting on ``irq`` after ABORT is woken. From revision 0x03 a START that is
+not refused clears it, in the core cycle in which the core takes the START, unless an end sets it in
+that same cycle. ``irq`` is IRQ_STATUS[0] and
 IRQ_ENABLE[0], registered on ``axi_clk``. For an ABORT, IRQ_STATUS[0] is set by the ``axi_clk`` edge
 at which the ABORT's BVALID rises, and ``irq`` rises one ``axi_clk`` cycle later.
 
@@ -264,7 +265,9 @@ write one ``axi_clk`` cycle after that edge and clears the bit one core cycle la
 the bit in the core cycle of the take, or later, leaves it set. While the bit is already set, an end
 in the three core cycles before the take is merged into it and cleared with it, so that end raises
 no interrupt. Software must therefore clear IRQ_STATUS[0] before it writes START. The bit is then
-clear whenever an acquisition can end during a clear, and no end is lost.
+clear whenever an acquisition can end during a clear, and no end is lost. In revision 0x03 the START
+also clears the bit: an end in the core cycles before the START is taken (an acquisition that was
+still running when software wrote the START) is cleared with it, and its interrupt is dropped.
 
 Revisions
 ---------
@@ -286,14 +289,19 @@ the ID, they differ only in what an ABORT and a START do to IRQ_STATUS.
      - an ABORT that ends a running acquisition sets IRQ_STATUS[0]
    * - 0x03
      - 1.3
-     - as 0x02, and an accepted START clears IRQ_STATUS[0]
+     - as 0x02, and a START that is not refused clears IRQ_STATUS[0]
 
 A driver of revision 0x01 that writes ABORT, then START, and then waits on ``irq`` is woken at once
 on revision 0x02, because START leaves IRQ_STATUS alone. Software for revision 0x02 clears
 IRQ_STATUS[0] after such an ABORT and before the next START, which is the rule of the section above.
-Revision 0x03 clears the bit with the START, so the driver of revision 0x01 waits for the new
-acquisition's end, and software for revision 0x02, whose clear comes before the START, sees no
-difference.
+Revision 0x03 clears the bit with the START. The driver of revision 0x01 that waits for ``irq``
+to be high after its START's response therefore waits for the new acquisition's end. Note that
+``irq`` still rises after the ABORT's end and stays high until the START's BVALID, as in revision
+0x02: a driver that takes the interrupt as an edge, or keeps it pending in the interrupt controller,
+must mask it or clear it there between its ABORT and its START's response. Software for revision
+0x02, whose clear comes before the START, sees the same outcomes, except where an acquisition ends
+between its clear and the START's take: revision 0x02 then raises that end's interrupt, and
+revision 0x03 drops it.
 
 ABORT is taken in every state from START accepted until the estimator is told to compute, and is
 ignored after that and while idle. The cases below are those in which an ABORT can meet another end,
@@ -351,7 +359,7 @@ rows.
 In revision 0x03 the core takes a START, like any write, in the core cycle that begins one
 ``axi_clk`` cycle after the accept edge, and IRQ_STATUS[0] reads 0 from the next core cycle unless
 an end sets it in that same cycle. The START's BVALID rises at the ``axi_clk`` edge one cycle after
-that, and ``irq`` is low from that edge. The cases below are those in which the START's clear can
+that, and ``irq`` is low from that edge unless that end kept the bit set. The cases below are those in which the START's clear can
 meet an end, another write or a reset. Revisions 0x01 and 0x02 leave IRQ_STATUS alone in every one
 of them.
 
@@ -364,28 +372,31 @@ of them.
    * - START after an ABORT that set IRQ_STATUS[0], with no clear between
      - the START is accepted and clears the bit; ``irq`` falls and rises again only at the new
        acquisition's end
-   * - START after a record end whose interrupt is still pending (the record taken, or taken in the
-       cycle of the START's take)
+   * - START after a record end whose interrupt is still pending, the end in an earlier core cycle
+       than the START's take (the record taken before, or in the cycle of the take)
      - the START is accepted and clears the bit, and the record's end raises no further interrupt
    * - START while busy or while a record waits
      - refused with SLVERR: the bit is left as it is
    * - START and ABORT in one write
      - taken as ABORT alone, so the bit is not cleared: a running acquisition ends and sets it, and
        while idle or after compute nothing changes
-   * - an end in the core cycle in which the START is taken (an acquisition that times out, ends
-       misaligned or posts a record taken at once, while the START is on its way)
-     - the end wins: the bit stays set, the START is accepted and the new acquisition runs
+   * - an end in the core cycle in which the START is taken (an acquisition that times out or ends
+       misaligned while the START is on its way, or whose record is posted and then taken by
+       ``est_ready`` in the end's own cycle)
+     - the end wins: the bit stays set and ``irq`` stays high, the START is accepted and the new
+       acquisition runs; STATUS then shows busy with bits 2 to 5 clear, and the pending interrupt
+       belongs to the acquisition before
    * - an end one or more core cycles before the START is taken
      - the START clears the bit that the end set
    * - IRQ_STATUS write of 1 in the same core cycle as the START
      - cannot happen: the slave serves one transfer at a time, and the core takes one per
        ``axi_clk`` cycle
    * - IRQ_STATUS write of 1 accepted before the START
-     - the write clears the bit if it was set at its accept, and the START then finds it clear;
-       the order of the two clears does not matter
+     - the write clears the bit if it was set at its accept, and the START clears it again unless
+       an end sets it in the cycle of the START's take; the order of the two clears does not matter
    * - IRQ_STATUS write of 1 accepted after the START
-     - the write finds the bit clear at its accept unless the new acquisition has ended since, and
-       acts as the section above says
+     - the write acts on the bit as it stands at its accept, as the section above says: clear,
+       unless the new acquisition has ended since or an end in the START's take cycle kept it set
    * - ``axi_aresetn`` asserted once the core has taken the START
      - the acquisition starts and the bit is cleared; the response is dropped and ``irq`` is low
        from the slave's reset
