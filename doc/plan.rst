@@ -1005,7 +1005,8 @@ two changed registers.
      - 11.5 um
    * - not index 0
      - ``spare_25_NAND3x1_0``
-     - the nearest inverted copies of request_address[2], [3] and [4] (INV outputs)
+     - the nearest inverted copies of request_address[2], [3] and [4] (INV outputs) and the AO32 at
+       s_axi_rdata[8]'s D, beside which its load, the OAI22, is then taken (1.2 um from it)
      - 9.1 um
    * - new read data
      - ``spare_25_OAI22x1_0``
@@ -1046,13 +1047,14 @@ Goals
      - the 12 nets whose pins change and the removed one; no other net is routed
    * - setup slack at SS
      - at least +18.8 ps
-     - the margin that release 1.2 kept for metal changes (it signed off at +24.8 ps); each new
-       gate adds one stage to a path into the AXI registers, whose slack before and after is in
-       the run record
+     - the floor that release 1.2 kept for metal changes: it signed off at +24.8 ps, so the ECO may
+       spend 6 ps. The new loads also slow the paths through the nets they join (the page
+       registers' enable among them), and IRQ_STATUS's next state now takes the START cone; the
+       slack through every changed net before and after is in the run record
    * - hold slack at FF
      - at least +5.5 ps
-     - release 1.1's figure; release 1.2 signed off at +7.3 ps, and the new gates add delay to the
-       changed paths only
+     - release 1.1's figure; release 1.2 signed off at +7.3 ps, and a new gate or load only adds
+       delay
 
 Power and cell area are release 1.2's: three spares switch where they were tied, and the cells are
 the same. Release 1.3 therefore carries release 1.2's two missed goals (power and cell area) without
