@@ -125,7 +125,7 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 
 # what every landing must pass
-ci: model-test function eco-function place check-floorplan check-floorplan-bad equivalence early respin-ci
+ci: model-test function eco-function eco2-function place check-floorplan check-floorplan-bad equivalence early respin-ci
 include eco.mk
 include respin.mk
 include eco2.mk

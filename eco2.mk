@@ -9,7 +9,7 @@ ECO2_PATCHES := $(ECO_PATCHES) eco/rtl_0x03.patch eco/bench_0x03.patch
 ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 
 .PHONY: eco2-source eco2-synth eco2-function eco2-released eco2 eco2-equivalence eco2-gds eco2-views \
-    eco2-check-final eco2-spares eco2-compare-views eco2-layers eco2-port-slacks eco2-check-own-bad eco2-signoff
+    eco2-check-final eco2-spares eco2-compare-views eco2-layers eco2-port-slacks eco2-check-own-bad eco2-changed-slacks eco2-signoff
 
 ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
 
@@ -142,6 +142,27 @@ eco2-port-slacks: eco2-views respin-views
 	python3 scripts/port_slack_changes.py $(RESPIN_BUILD)/reports/views $(ECO2_BUILD)/reports/views \
 	    --title 'release 1.2 against release 1.3' > $(ECO2_BUILD)/reports/port_slacks.rst
 
+# Worst slack through each changed net, before on release 1.2 and after on release 1.3, with each
+# layout's sign-off parasitics: setup at SS and hold at FF are in the run record.
+eco2-changed-slacks: eco2
+	@mkdir -p $(ECO2_BUILD)/reports
+	@{ cat $(ECO2_BUILD)/metal_eco_changed.txt; grep -v -x -F -f $(ECO2_BUILD)/metal_eco_changed.txt $(ECO2_BUILD)/metal_eco_removed.txt || true; } \
+	    > $(ECO2_BUILD)/reports/changed_nets.txt
+	@for corner in SS FF; do \
+	    for side in before after; do \
+	        if [ $$side = before ]; then build=$(RESPIN_BUILD); name=$(RESPIN); else build=$(ECO2_BUILD); name=$(ECO2); fi; \
+	        BUILD_DIR=$(abspath $(ECO2_BUILD)) FLOW_VARIANT=respin CORNER=$$corner LAYOUT_DEF=$$build/final.def \
+	            SPEF=build/signoff/$$name/parasitics/$$corner.spef NETS=$(ECO2_BUILD)/reports/changed_nets.txt \
+	            SLACKS=$(ECO2_BUILD)/reports/changed_slacks_$${side}_$$corner.csv \
+	            $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/changed_net_slacks.tcl > $(ECO2_BUILD)/logs/changed_slacks_$${side}_$$corner.log 2>&1 \
+	            || { grep -E "^FAIL" $(ECO2_BUILD)/logs/changed_slacks_$${side}_$$corner.log; echo "FAIL  changed_net_slacks $$side $$corner"; exit 1; }; \
+	    done; done
+	@paste -d, $(ECO2_BUILD)/reports/changed_slacks_before_SS.csv $(ECO2_BUILD)/reports/changed_slacks_after_SS.csv \
+	    $(ECO2_BUILD)/reports/changed_slacks_before_FF.csv $(ECO2_BUILD)/reports/changed_slacks_after_FF.csv \
+	    | awk -F, 'NR == 1 { print "net,setup_SS_before,setup_SS_after,hold_FF_before,hold_FF_after"; next } \
+	        { print $$1 "," $$2 "," $$5 "," $$9 "," $$12 }' > $(ECO2_BUILD)/reports/changed_slacks.csv
+	@cat $(ECO2_BUILD)/reports/changed_slacks.csv
+
 # The ECO's new and changed own checks must each reject a bad input: the spare check with a free
 # spare listed as used and with a free spare's output wired into the logic, the equivalence copy
 # told to keep a spare that is not there, views with a pin moved and an arc dropped against
@@ -179,6 +200,7 @@ eco2-signoff: eco2-views
 	$(MAKE) --no-print-directory eco2-compare-views || status=1; \
 	$(MAKE) --no-print-directory eco2-layers || status=1; \
 	$(MAKE) --no-print-directory eco2-port-slacks || status=1; \
+	$(MAKE) --no-print-directory eco2-changed-slacks || status=1; \
 	$(MAKE) --no-print-directory eco2-check-own-bad || status=1; \
 	exit $$status
 

@@ -68,6 +68,7 @@ proc free_spare {inst} {
     return 1
 }
 set used_spares {}
+set removed_nets {}
 # The free spare of a kind nearest to the cells that it is to connect to, by the largest of those
 # distances, which must stay within the islands' reach.
 proc take_spare {kind cells} {
@@ -221,6 +222,7 @@ connect $id_or B2 $response_net
 connect $id_or Y $id_data
 connect $data_gate A3 $id_data
 [$old_inverter findITerm Y] disconnect
+lappend removed_nets [$old_data getName]
 odb::dbNet_destroy $old_data
 
 # No cell may be added, removed, moved or resized.
@@ -238,6 +240,9 @@ foreach net [$block getNets] {
 }
 set handle [open $build_dir/metal_eco_changed.txt w]
 puts $handle [join [lsort $changed] \n]
+close $handle
+set handle [open $build_dir/metal_eco_removed.txt w]
+puts $handle [join $removed_nets \n]
 close $handle
 set handle [open $build_dir/metal_eco_spares.txt w]
 puts $handle [join $used_spares \n]
