@@ -229,3 +229,81 @@ findings and what was done are below.
      - The plan states what those checks see of the spares. The structure, equivalence, crossings,
        LVS and electrical checks ran on a trial layout before the layout run.
      - sign-off structure, equiv, crossings, lvs and electrical checks of the respin
+
+Release 1.3
+-----------
+
+The change of revision 0x03 and its metal-only ECO (the interface specification, section
+Revisions, and the design plan, section "Release 1.3: metal-only ECO of revision 0x03") were
+reviewed after a first layout of the ECO and before its sign-off run, by a reader with no part in
+them, who had the requirements, the specification, the plan, the RTL patch, the ECO script and the
+netlists of releases 1.2 and 1.3. The reader worked every START case of the specification through
+the RTL cycle by cycle, derived the two changed next-state functions from the edited gates over
+every register state that the RTL can reach, and recomputed the nets, masks and spare distances
+from the layouts. The findings and what was done are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A revision 0x01 driver that takes ``irq`` as an edge is still woken at once: after an ABORT
+       that ends a running acquisition, ``irq`` rises one ``axi_clk`` cycle after the ABORT's BVALID
+       and stays high until the START's BVALID, at least three ``axi_clk`` cycles.
+     - serious
+     - No START-side change can take back an interrupt already raised. The specification now says
+       that the 0x01 driver is served if it waits for ``irq`` high after its START's response, and
+       that a driver that takes ``irq`` as an edge must mask or clear it between its ABORT and its
+       START's response.
+     - testbench case of START after an ABORT that set the bit
+   * - Two rows of the START table gave opposite outcomes when the record is taken by ``est_ready``
+       in the cycle of the end, and that cycle is the START's take: the RTL keeps the bit set.
+     - minor
+     - The row of a pending record end now covers an end in an earlier cycle than the take; the row
+       of an end in the take cycle names the record taken in the end's own cycle.
+     - testbench cases of the START table
+   * - An end in the take cycle leaves ``irq`` high while STATUS shows a new acquisition running
+       with bits 2 to 5 clear, a stray interrupt for the acquisition before.
+     - minor
+     - Kept: making START win would move a pin of the not-reset net, which runs on M5 to M7, and
+       M7 is not to change. The specification states the outcome and whose interrupt it is.
+     - testbench case of an end in the take cycle
+   * - Software for revision 0x02 sees a difference when an acquisition ends between its clear and
+       the START's take: 0x02 raises that end's interrupt, 0x03 drops it.
+     - minor
+     - The specification states that exception, and the Interrupt section says which ends the
+       START drops.
+     - testbench case of an end before the take
+   * - Sentences from before 0x03 still claimed that no end is lost, that the START finds the bit
+       clear after a clear, and that ``irq`` is low from the START's BVALID in every case.
+     - minor
+     - Each is qualified for revision 0x03.
+     - testbench cases of the START table
+   * - "An accepted START" read as every START, since the specification calls every transfer
+       accepted at its accept edge, refused ones included.
+     - minor
+     - It now reads "a START that is not refused".
+     - testbench case of START refused while busy and while a record waits
+   * - The plan's setup goal forbade the ECO to spend the margin kept for it, the plan claimed that
+       only the changed paths gain delay (the page registers' enable lost 16 ps of setup slack,
+       and IRQ_STATUS's next state now takes the START cone), and the promised table of slacks
+       before and after did not exist.
+     - minor
+     - The plan derives the goal as the 6 ps that the ECO may spend and drops the claim;
+       ``make eco2-changed-slacks`` gives the worst slack through every changed net before and
+       after, in the run record.
+     - goal ``setup_slack_ns`` of release 1.3's sign-off; run record of release 1.3
+   * - The NAND3's distance was measured against the AO32 at the read data register rather than
+       against the OAI22 that it drives (1.2 um away).
+     - minor
+     - The plan says what was measured; the figure, 9.1 um, does not change.
+     - the ECO stage's log of spares taken
+   * - The ECO's make rules named the testbench patch before it was in the repository, so a clean
+       checkout could not build release 1.3.
+     - serious
+     - The testbench patch landed, and CI builds the patched copy and runs its function checks and
+       mutants on every landing.
+     - ``make ci`` (``eco2-function``)

@@ -380,9 +380,10 @@ of them.
    * - START and ABORT in one write
      - taken as ABORT alone, so the bit is not cleared: a running acquisition ends and sets it, and
        while idle or after compute nothing changes
-   * - an end in the core cycle in which the START is taken (an acquisition that times out or ends
-       misaligned while the START is on its way, or whose record is posted and then taken by
-       ``est_ready`` in the end's own cycle)
+   * - an end in the core cycle in which the START is taken (an acquisition that ends misaligned
+       while the START is on its way, or whose record is posted and then taken by ``est_ready`` in
+       the end's own cycle; a timeout cannot meet a take, since it ends 2,049 core cycles after its
+       own START's take, in the other phase of ``axi_clk``)
      - the end wins: the bit stays set and ``irq`` stays high, the START is accepted and the new
        acquisition runs; STATUS then shows busy with bits 2 to 5 clear, and the pending interrupt
        belongs to the acquisition before
