@@ -464,3 +464,35 @@ synthesized netlist and the final netlist, and the abstract. Its final netlist, 
 taken out of a copy (``scripts/drop_spares.py``), is proved equal to the patched RTL. The spares'
 own check and the hold buffer limits each reject a bad input, as the other own checks do
 (``make respin-check-own-bad``).
+
+Release 1.3
+-----------
+
+Revision 0x03's testbench is a patch on revision 0x02's (``eco/bench_0x03.patch``), written from the
+interface specification's table of START cases by someone other than the RTL's author. It expects
+ID 0x03 and checks, cycle by cycle against the START's accept edge, every case of that table:
+START after an ABORT that set the bit (``irq`` falls at the START's BVALID and rises once at the
+new end), after a record end whose interrupt is pending (the record taken in the take cycle and
+one cycle before), refused while busy and while a record waits, with ABORT in one write, an end in
+the take cycle and one and two cycles before it (the strobe shifts of the ``errors`` run place an
+alignment error there), a clear before and after the START, and each reset alone swept across the
+START (``axi_aresetn`` one to four ``axi_clk`` cycles in, ``core_rst_n`` zero to nine core cycles
+in). An RTL-only check (``rumilly_start_clear_check``) holds IRQ_STATUS after every taken START to
+"an end in that cycle" and fails the ``errors`` run unless a START met an end at least seven times.
+Each new check was seen to fail on the revision 0x02 copy, and the end-wins and merge cases, which
+0x02 shares, on a copy of the RTL in which START wins.
+
+The same sign-off checks run on the 0x03 copy as on the others, the mutants included: 96.7% of all
+drawn mutants and 90% of the control mutants are caught, with the same three survivors as revision
+0x02's, none in the changed logic; with the default draw no mutant fell in the changed IRQ_STATUS
+line. CI runs these function checks and mutants on the 0x03 copy at every landing
+(``make eco2-function``). Not checked: an IRQ_STATUS write and a START in one core cycle, which
+cannot happen; START with ABORT after compute while the bit is set; the exact edge at which ``irq``
+falls when the core reset clears the bit; a refused START at the one-cycle-late record take with
+the interrupt pending.
+
+Release 1.3's final netlist, with its unused spares taken out of a copy and the three used ones
+kept (``scripts/drop_spares.py --keep``), is proved equal to the 0x03 RTL. The project's own checks
+run on its layout as on the others, and the spare check judges the 825 spares left and checks the
+three used ones as logic. Each new or changed own check rejects a bad input of its own
+(``make eco2-check-own-bad``).
