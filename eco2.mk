@@ -140,7 +140,7 @@ eco2-layers: eco2
 eco2-port-slacks: eco2-views respin-views
 	@mkdir -p $(ECO2_BUILD)/reports
 	python3 scripts/port_slack_changes.py $(RESPIN_BUILD)/reports/views $(ECO2_BUILD)/reports/views \
-	    --title 'release 1.2 against release 1.3' > $(ECO2_BUILD)/reports/port_slacks.rst
+	    --title "the view checks' port slack tables of release 1.2 and release 1.3" > $(ECO2_BUILD)/reports/port_slacks.rst
 
 # Worst slack through each changed net, before on release 1.2 and after on release 1.3, with each
 # layout's sign-off parasitics: setup at SS and hold at FF are in the run record.

@@ -474,6 +474,90 @@ was not traced port by port; the shift-mode paths behind clock gates, which such
 time, are the likely one (see the table of what was not checked below). The Liberty models hold
 these checks in both layouts.
 
+Release 1.3
+-----------
+
+Release 1.3 is revision 0x03, made from release 1.2 by a metal-only ECO with three of its spare
+cells. It is a drop-in for release 1.2: the cells, fill and taps, the outline, every pin and the
+clock tree are release 1.2's, and so are all masks from M5 up (the sign-off command's frozen check
+against release 1.2's final DEF). Software sees two differences (the interface specification,
+section Revisions): ID[15:8] reads 0x03, and a START that is not refused clears IRQ_STATUS[0], so a
+driver that clears the bit before START, as revision 0x02 asks, works as before, and a driver of
+revision 0x01 that waits for ``irq`` high after its START's response is no longer woken by the
+ABORT before it. Everything above holds for release 1.3 unless this section says otherwise.
+
+Masks
+~~~~~
+
+``make eco2-layers`` compares the two final DEFs layer by layer. In run 19 no cell was added,
+removed, moved or resized, and the wiring of 13 nets changed (12 routed again and one removed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes removed
+     - shapes added
+   * - M1 (via landings)
+     - 31
+     - 33
+   * - V1 (VIA12)
+     - 31
+     - 33
+   * - M2
+     - 65
+     - 173
+   * - V2 (VIA23)
+     - 22
+     - 93
+   * - M3
+     - 28
+     - 57
+   * - V3 (VIA34)
+     - 5
+     - 0
+   * - M4
+     - 3
+     - 0
+   * - M5 to M9, V4 to V8
+     - 0
+     - 0
+
+A chip moving from release 1.2 to release 1.3 therefore needs new masks for M1 to M4 and V1 to
+V3; M4 and V3 change only where two short jogs of rerouted nets were removed. The base layers and
+M5 upwards, M7 with the tracks reserved for the chip's buses included, are unchanged.
+
+Views
+~~~~~
+
+``make eco2-views`` writes the views into ``build/rumilly_pta_eco2/views/`` with the same names, and
+``make eco2-compare-views`` compares them with release 1.2's. In run 19 the LEF's size and all 349
+pins are equal shape by shape; only its obstructions on M2 and M3 follow the new wiring. Each
+Liberty model has the same 970 (functional) or 944 (shift) arcs with the same pins. The largest
+change is the setup constraint of ``est_ready`` (up by 32.2 ps at SS and 17.8 ps at FF): a START
+accepted in the cycle in which ``est_ready`` takes the record now also clears IRQ_STATUS, so
+``est_ready`` reaches that register too. Every other table moved by less than 1 ps. The netlist
+differs from release 1.2's in six cells' connections, and the view ``spare_islands.rst`` now lists
+each island's free and used cells.
+
+Spares
+~~~~~~
+
+The ECO used ``spare_25_AO32x1_0``, ``spare_25_NAND3x1_0`` and ``spare_25_OAI22x1_0``, all in island
+25 between the AXI registers. 825 spares are left: island 25 keeps one AO32 and no NAND3 or
+OAI22, every other island is whole, and every point of the rows is still within 20 um of an island
+(own spare check, run 19). The used spares' other inputs stay on island 25's tie nets, and the released
+inverter that they replace is left in place with its output open.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are met as in release 1.2. Of the port groups, only the record port's setup in
+shift mode at FF moved by more than 1 ps (2.1 ps less slack, with 3.8 ns left). The table gives the
+least slack of each group and check in both layouts and the largest change of any one port.
+
+.. include:: eco2_port_slacks.rst
+
 Estimates and what was not checked
 ----------------------------------
 
