@@ -181,7 +181,7 @@ eco2-check-own-bad: eco2-views
 	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(ECO2_BUILD)/views/$(DESIGN).lef > $(ECO2_BUILD)/bad/views_compare/$(DESIGN).lef
 	@awk -f $(OWN_BAD)/dropped_arc.awk $(ECO2_BUILD)/views/$(DESIGN)_slow.lib > $(ECO2_BUILD)/bad/views_compare/$(DESIGN)_slow.lib
 	$(call expect_failure,compare_views_after_eco,python3 scripts/compare_views.py $(RESPIN_BUILD)/views $(ECO2_BUILD)/bad/views_compare,2,^FAIL  )
-	$(call expect_failure,released_1_2,$(MAKE) --no-print-directory eco2-released RESPIN_BUILD=$(ECO_BUILD),1,is not release 1.2's)
+	$(call expect_failure,released_1_2,$(MAKE) --no-print-directory eco2-released RESPIN_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.def,1,is not release 1\.2)
 	@rm -f $(ECO2_BUILD)/bad/*.def $(ECO2_BUILD)/bad/*.v
 
 # Sign-off of release 1.3: the command on its own configuration, then the own checks on its layout,

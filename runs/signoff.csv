@@ -31,6 +31,22 @@ rumilly_pta_eco1,setup_slack_ns,0.035747
 rumilly_pta_eco1,synth_cells,57252
 rumilly_pta_eco1,timed_endpoints,49020
 rumilly_pta_eco1,wire_length_um,455165
+rumilly_pta_eco2,acquisition_cycles_at_two_butterflies,11244
+rumilly_pta_eco2,bench_acquisition_cycles,11244
+rumilly_pta_eco2,bench_butterflies,2
+rumilly_pta_eco2,cell_area_um2,10014.8
+rumilly_pta_eco2,core_area_um2,31329.3
+rumilly_pta_eco2,die_area_um2,32145
+rumilly_pta_eco2,excepted_endpoints,140
+rumilly_pta_eco2,exceptions,12
+rumilly_pta_eco2,hold_slack_ns,0.007329
+rumilly_pta_eco2,max_delays_ns,0.94
+rumilly_pta_eco2,period_ns,0.94118
+rumilly_pta_eco2,power_mw,83.9639
+rumilly_pta_eco2,setup_slack_ns,0.024842
+rumilly_pta_eco2,synth_cells,58595
+rumilly_pta_eco2,timed_endpoints,49020
+rumilly_pta_eco2,wire_length_um,457540
 rumilly_pta_respin,acquisition_cycles_at_two_butterflies,11244
 rumilly_pta_respin,bench_acquisition_cycles,11244
 rumilly_pta_respin,bench_butterflies,2
