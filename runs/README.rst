@@ -202,6 +202,28 @@ the table explain the runs that decided something.
      - 0
      - 10,000 / 10,001
      - 63,638 / 63,643
+   * - 19
+     - 81e294f (ECO), 2d225f2 (record)
+     - release 1.3: metal-only ECO of revision 0x03 on release 1.2 from three spares, 13 nets
+       rerouted on M1 to M4, sign-off with ``--record``: SIGNOFF PASS, goals 9 of 9
+     - +24.8
+     - 0
+     - +29.2 / +7.3; shift +24.0 / +7.3
+     - none on the 12 routed nets
+     - 0
+     - 10,015
+     - 63,873
+   * - 20
+     - 1f2bc79
+     - ``make signoff`` from an empty build folder, releases 1.0 to 1.2: each final DEF equal to its
+       checksum; SIGNOFF PASS, PASS, OPEN (goals); own checks and 17 bad inputs passed
+     - as runs 15 and 17
+     - 0
+     - as runs 15 and 17
+     - as runs 15 and 17
+     - 0
+     - as runs 15 and 17
+     - as runs 15 and 17
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
@@ -211,7 +233,8 @@ Runs 8 to 10 took the balanced scan chains (``scan_chains``) and the hold repair
 class (``hold_classes``) through the whole flow, each in a build folder of its own. Run 11 is the
 whole flow and sign-off at the commit that holds both, and run 12 repeats it under the release
 bars (``run11_release``). Runs 13 to 15 take revision 0x02 as a functional ECO on run 12's routed
-database (``eco1``). Overflow is the global router's figure after its repair, with free tracks
+database (``eco1``). Runs 19 to 21 take revision 0x03 as a metal-only ECO on release 1.2 and
+rebuild every release from an empty folder (``eco2``). Overflow is the global router's figure after its repair, with free tracks
 at every edge.
 
 .. toctree::
@@ -227,3 +250,4 @@ at every edge.
    run11_release
    eco1
    respin
+   eco2
