@@ -261,7 +261,10 @@ Run 21
 Run 21 is ``make release`` from an empty build folder in a clone at commit 9590110: every layout
 from synthesis, and the sign-off of releases 1.0, 1.1, 1.2 and 1.3 in that order, with the release
 bars on every configuration with nothing pending (1.0, 1.1 and 1.3) and release 1.2 judged without
-them. Its result is in the run table.
+them. Its four layouts were each equal byte for byte to their recorded checksums: release 1.0's
+(99c32a1b...), 1.1's (afc46217...), 1.2's (ee920d65...) and release 1.3's, which run 19 made
+(4476f87b..., now in ``eco/release_1.3_final_def.sha256``). Its sign-off verdicts are in the run
+table.
 
 Not checked
 -----------

@@ -1,0 +1,1 @@
+4476f87b1aa3179139e9a1c1561ee0af43dc3062a4642e7db8faa25004d19429
