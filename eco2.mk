@@ -92,7 +92,7 @@ eco2: $(ECO2_BUILD)/final.def
 
 # The ECO's netlist against the 0x03 RTL; the spares that it left unused leave a copy first, as the
 # respin's all do, and those it used stay as logic.
-eco2-equivalence: eco2
+eco2-equivalence: eco2 $(ECO2_BUILD)/synth.v
 	@mkdir -p $(ECO2_BUILD)/logs
 	python3 scripts/drop_spares.py $(ECO2_BUILD)/final.v $(ECO2_BUILD)/final_no_spares.v --keep $(ECO2_BUILD)/metal_eco_spares.txt
 	$(EQUIVALENCE) $(ECO2_BUILD)/equivalence $(ECO2_BUILD)/final_no_spares.v $(ECO2_BUILD)/synth_stages $(ECO2_RTL) \
@@ -189,7 +189,7 @@ eco2-check-own-bad: eco2-views
 ECO2_OWN = OWN_SPEF='build/signoff/$(ECO2)/parasitics/{corner}.spef' RESET_RTL=$(ECO2_SRC)/rtl \
     CELL_MIX_DEFS='$(RESPIN_BUILD)/floorplan.def $(ECO2_BUILD)/final.def'
 
-eco2-signoff: eco2-views
+eco2-signoff: eco2-views $(ECO2_BUILD)/synth.v
 	@status=0; \
 	$(MAKE) --no-print-directory eco2-released || status=1; \
 	signoff run signoff/$(ECO2).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -131,7 +131,7 @@ RESPIN_OWN = OWN_SPEF='build/signoff/$(RESPIN)/parasitics/{corner}.spef' RESET_R
 # judges it without them and says so.
 respin-signoff: respin-views
 	@status=0; \
-	$(if $(filter --release,$(SIGNOFF_FLAGS)),echo "respin: release bars not applied, release 1.2 has pending goals (signoff/pending)";) \
+	$(if $(filter --release,$(SIGNOFF_FLAGS)),echo "respin: no release bars for release 1.2 (its goals are pending in signoff/pending)";) \
 	signoff run signoff/$(RESPIN).toml -j $(THREADS) $(filter-out --release,$(SIGNOFF_FLAGS)) || status=1; \
 	$(RESPIN_MAKE) signoff-own $(RESPIN_OWN) || status=1; \
 	$(MAKE) --no-print-directory respin-equivalence || status=1; \
