@@ -224,6 +224,18 @@ the table explain the runs that decided something.
      - 0
      - as runs 15 and 17
      - as runs 15 and 17
+   * - 21
+     - 9590110, 3149a94 (rules)
+     - ``make release`` from an empty build folder, all four releases: every final DEF equal to its
+       checksum; 1.0 and 1.1 SIGNOFF PASS under the release bars; 1.2 and 1.3 stopped on two make
+       rule faults, fixed, and their sign-offs started again in the same folder
+     - as runs 15, 17 and 19
+     - 0
+     - as runs 15, 17 and 19
+     - as runs 15, 17 and 19
+     - 0
+     - as runs 15, 17 and 19
+     - as runs 15, 17 and 19
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example

@@ -263,8 +263,15 @@ from synthesis, and the sign-off of releases 1.0, 1.1, 1.2 and 1.3 in that order
 bars on every configuration with nothing pending (1.0, 1.1 and 1.3) and release 1.2 judged without
 them. Its four layouts were each equal byte for byte to their recorded checksums: release 1.0's
 (99c32a1b...), 1.1's (afc46217...), 1.2's (ee920d65...) and release 1.3's, which run 19 made
-(4476f87b..., now in ``eco/release_1.3_final_def.sha256``). Its sign-off verdicts are in the run
-table.
+(4476f87b..., now in ``eco/release_1.3_final_def.sha256``). Releases 1.0 and 1.1 passed under the
+release bars (SIGNOFF PASS, 28 and 29 checks passed). The run then failed on two faults of the make
+rules, not of the design: the note that a release run prints for release 1.2 held a comma, which
+make took as an argument break, so the shell stopped before release 1.2's sign-off started; and
+release 1.3's sign-off needs its synthesis (``files.synth`` and the equivalence step), which no rule
+built in an empty folder, so every check failed to start (SIGNOFF FAIL with 0 passed, and the own
+checks that read its parasitics failed after it). Both rules were fixed at commit 3149a94, and the
+two sign-offs were started again in the same build folder, release 1.3's under the release bars
+first, then release 1.2's without them. Their verdicts are added to the run table when they end.
 
 Not checked
 -----------
