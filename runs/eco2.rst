@@ -271,7 +271,11 @@ release 1.3's sign-off needs its synthesis (``files.synth`` and the equivalence 
 built in an empty folder, so every check failed to start (SIGNOFF FAIL with 0 passed, and the own
 checks that read its parasitics failed after it). Both rules were fixed at commit 3149a94, and the
 two sign-offs were started again in the same build folder, release 1.3's under the release bars
-first, then release 1.2's without them. Their verdicts are added to the run table when they end.
+first, then release 1.2's without them. Release 1.3 gave SIGNOFF PASS under the release bars (29
+passed), its equivalence step EQUIVALENT, its spare check 16 of 16, and its five bad inputs were
+rejected. Its own table of changed-net slacks could not run there, because it reads release 1.2's
+sign-off parasitics, which ``make signoff`` makes first but this rerun had not yet made; it failed,
+as a check that cannot run must. Release 1.2's sign-off followed.
 
 Not checked
 -----------

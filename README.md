@@ -130,9 +130,10 @@ Open, and written down rather than met:
 - Run 21, `make release` whole from an empty build folder at commit 9590110, rebuilt all four
   layouts byte for byte and passed releases 1.0 and 1.1 under the release bars, then stopped on two
   faults of the make rules (a quoted note for release 1.2, and release 1.3's synthesis, which no
-  rule built in an empty folder). Both were fixed at 3149a94, and the sign-offs of releases 1.3
-  (under the release bars) and 1.2 were started again in the same folder; until their verdicts are
-  in the run table, `make release` has not passed whole for release 1.3.
+  rule built in an empty folder). Both were fixed at 3149a94, and the sign-offs were started again
+  in the same folder: release 1.3 gave SIGNOFF PASS under the release bars with its own checks,
+  except the changed-net slack table, which needs release 1.2's sign-off parasitics that the rerun
+  had not yet made. `make release` has therefore not passed in one piece.
 - The core_clk skew is 78.3 ps at sign-off (76.7 ps by the own check) against the 80 ps limit, in
   releases 1.2 and 1.3: the SRAM clock advance spends the budget. The frozen clock tree kept the
   metal ECO off it.
