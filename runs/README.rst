@@ -229,7 +229,7 @@ the table explain the runs that decided something.
      - ``make release`` from an empty build folder, all four releases: every final DEF equal to its
        checksum; 1.0 and 1.1 SIGNOFF PASS under the release bars; 1.2 and 1.3 stopped on two make
        rule faults, fixed, and their sign-offs started again in the same folder: 1.3 SIGNOFF PASS
-       under the release bars
+       under the release bars, 1.2 SIGNOFF OPEN (goals), own checks passed
      - as runs 15, 17 and 19
      - 0
      - as runs 15, 17 and 19

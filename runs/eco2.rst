@@ -275,7 +275,11 @@ first, then release 1.2's without them. Release 1.3 gave SIGNOFF PASS under the 
 passed), its equivalence step EQUIVALENT, its spare check 16 of 16, and its five bad inputs were
 rejected. Its own table of changed-net slacks could not run there, because it reads release 1.2's
 sign-off parasitics, which ``make signoff`` makes first but this rerun had not yet made; it failed,
-as a check that cannot run must. Release 1.2's sign-off followed.
+as a check that cannot run must. Release 1.2's sign-off followed: SIGNOFF OPEN (28 passed, the
+two goals open), with its own checks, spare and hold buffer checks, view comparison and seven bad
+inputs passed. ``make eco2-changed-slacks`` then ran in the same folder and gave run 19's table
+exactly. Every verdict of run 21 thus matches the README; only the order of the last two
+sign-offs and the rerun after the rule fixes differ from one piece of ``make release``.
 
 Not checked
 -----------

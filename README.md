@@ -133,7 +133,9 @@ Open, and written down rather than met:
   rule built in an empty folder). Both were fixed at 3149a94, and the sign-offs were started again
   in the same folder: release 1.3 gave SIGNOFF PASS under the release bars with its own checks,
   except the changed-net slack table, which needs release 1.2's sign-off parasitics that the rerun
-  had not yet made. `make release` has therefore not passed in one piece.
+  had not yet made. Release 1.2 then gave SIGNOFF OPEN with its two goals, as in runs 17 and 20,
+  and the slack table, run after it, equalled run 19's. Every verdict matches this README, but
+  `make release` has not passed in one piece.
 - The core_clk skew is 78.3 ps at sign-off (76.7 ps by the own check) against the 80 ps limit, in
   releases 1.2 and 1.3: the SRAM clock advance spends the budget. The frozen clock tree kept the
   metal ECO off it.
