@@ -142,17 +142,29 @@ eco2-port-slacks: eco2-views respin-views
 	python3 scripts/port_slack_changes.py $(RESPIN_BUILD)/reports/views $(ECO2_BUILD)/reports/views \
 	    --title "the view checks' port slack tables of release 1.2 and release 1.3" > $(ECO2_BUILD)/reports/port_slacks.rst
 
+# Release 1.2's parasitics for the table below, extracted by the sign-off command on their own, so
+# that the table never waits on release 1.2's whole sign-off run
+RESPIN_PARASITICS := build/signoff/$(RESPIN).parasitics
+$(ECO2_BUILD)/stamps/respin_parasitics: $(RESPIN_BUILD)/final.def signoff/$(RESPIN).toml FORCE
+	$(stamp)
+
+$(RESPIN_PARASITICS)/parasitics/SS.spef: $(ECO2_BUILD)/stamps/respin_parasitics | eco2-released
+	@mkdir -p $(ECO2_BUILD)/logs
+	signoff run signoff/$(RESPIN).toml --only parasitics --out $(RESPIN_PARASITICS) > $(ECO2_BUILD)/logs/respin_parasitics.log 2>&1 \
+	    || { tail -5 $(ECO2_BUILD)/logs/respin_parasitics.log; exit 1; }
+	@test -s $(RESPIN_PARASITICS)/parasitics/FF.spef && test -s $@
+
 # Worst slack through each changed net, before on release 1.2 and after on release 1.3, with each
 # layout's sign-off parasitics: setup at SS and hold at FF are in the run record.
-eco2-changed-slacks: eco2
+eco2-changed-slacks: eco2 $(RESPIN_PARASITICS)/parasitics/SS.spef
 	@mkdir -p $(ECO2_BUILD)/reports
 	@{ cat $(ECO2_BUILD)/metal_eco_changed.txt; grep -v -x -F -f $(ECO2_BUILD)/metal_eco_changed.txt $(ECO2_BUILD)/metal_eco_removed.txt || true; } \
 	    > $(ECO2_BUILD)/reports/changed_nets.txt
 	@for corner in SS FF; do \
 	    for side in before after; do \
-	        if [ $$side = before ]; then build=$(RESPIN_BUILD); name=$(RESPIN); else build=$(ECO2_BUILD); name=$(ECO2); fi; \
+	        if [ $$side = before ]; then build=$(RESPIN_BUILD); spef=$(RESPIN_PARASITICS)/parasitics; else build=$(ECO2_BUILD); spef=build/signoff/$(ECO2)/parasitics; fi; \
 	        BUILD_DIR=$(abspath $(ECO2_BUILD)) FLOW_VARIANT=respin CORNER=$$corner LAYOUT_DEF=$$build/final.def \
-	            SPEF=build/signoff/$$name/parasitics/$$corner.spef NETS=$(ECO2_BUILD)/reports/changed_nets.txt \
+	            SPEF=$$spef/$$corner.spef NETS=$(ECO2_BUILD)/reports/changed_nets.txt \
 	            SLACKS=$(ECO2_BUILD)/reports/changed_slacks_$${side}_$$corner.csv \
 	            $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/changed_net_slacks.tcl > $(ECO2_BUILD)/logs/changed_slacks_$${side}_$$corner.log 2>&1 \
 	            || { grep -E "^FAIL" $(ECO2_BUILD)/logs/changed_slacks_$${side}_$$corner.log; echo "FAIL  changed_net_slacks $$side $$corner"; exit 1; }; \
