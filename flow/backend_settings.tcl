@@ -66,6 +66,9 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # for the metal ECOs and about 10 ps for the difference between the flow's timing and sign-off's
 set power_recovery_slack 60
 set power_setup_margin 28
+# Hold buffers come out again in that stage only where a variant gives the hold slack that their
+# paths must keep without them; empty leaves every one in place.
+set hold_recovery_margin ""
 
 # finish
 # one set of fillers for each flavor, since a gap takes the implant of the cells beside it

@@ -172,6 +172,53 @@ for {set round 0} {$round < 20} {incr round} {
 puts "power_recovery: [dict size $swapped] cells kept smaller"
 report_worst_slack -max
 
+# Hold buffers that the earlier rounds put in on estimated wires come out where the hold slack
+# through each, less its own delay at the fast corner, where hold binds, stays above the margin in
+# both modes. Those with the most slack go first, and each is judged again after the
+# removals before it.
+if {$hold_recovery_margin ne ""} {
+    proc hold_room {name} {
+        set input [get_pins -quiet $name/A]
+        set output [get_pins -quiet $name/Y]
+        if {[llength $input] != 1 || [llength $output] != 1} { return "" }
+        set delay 0.0
+        foreach edge {rise fall} {
+            set from [get_property $input arrival_min_$edge]
+            set to [get_property $output arrival_min_$edge]
+            if {$from eq "" || $to eq "" || $from eq "INF" || $to eq "INF" || $from eq "-INF" || $to eq "-INF"} { return "" }
+            set delay [expr {max($delay, $to - $from)}]
+        }
+        set room ""
+        foreach mode {func shift} {
+            set_mode $mode
+            set slack [get_property $output slack_min]
+            if {$slack eq "" || $slack eq "INF"} { set slack 1e9 }
+            set left [expr {$slack - $delay}]
+            if {$room eq "" || $left < $room} { set room $left }
+        }
+        set_mode func
+        return $room
+    }
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} continue
+        set room [hold_room [$inst getName]]
+        if {$room ne "" && $room >= $hold_recovery_margin} { lappend candidates [list $room [$inst getName]] }
+    }
+    set removed 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        set name [lindex $candidate 1]
+        if {[$block findInst $name] eq "NULL"} continue
+        set room [hold_room $name]
+        if {$room eq "" || $room < $hold_recovery_margin} continue
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} continue
+        remove_buffers $cell
+        incr removed
+    }
+    puts "power_recovery: $removed hold buffers out of [llength $candidates] with room, at a margin of $hold_recovery_margin ps"
+}
+
 # The few paths still under the kept margin go back to it, and hold is mended to the ECO round's
 # margin in both modes, since smaller cells can shorten a path too.
 repair_timing -setup -setup_margin $power_setup_margin

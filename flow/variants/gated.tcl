@@ -1,0 +1,17 @@
+# Release 1.4, the full-layer respin of revision 0x03 with clock gates in the RTL: release 1.2's
+# settings, and these over them. The design plan's section on release 1.4 derives each figure.
+
+source [file join [file dirname [info script]] respin.tcl]
+
+# core_clk skew at most 70 ps: the SRAM clocks stand no more than 60 ps ahead of the latest
+# register at the tree stage, and routing and repair moved the two 5 to 7 ps further apart in the
+# trials
+set macro_skew_room 60
+
+# A list entry's gate drives 32 registers; clusters of 16 split it evenly where clusters of 24
+# left one leaf of 8, whose earlier arrival widened the spread of the registers' latencies.
+set clock_sink_cluster_size 16
+
+# Hold buffers that the tree stage put in on estimated wires come out again after routing where
+# their paths keep 10 ps of hold slack without them, the ECO round's margin.
+set hold_recovery_margin 10
