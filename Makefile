@@ -11,11 +11,12 @@ GLOBAL_PLACE_INPUT := scan_swap
 FINISH_INPUT := eco
 VARIANT_LAYOUT_STAGES :=
 VARIANT_BACKEND_STAGES :=
+VARIANT_SETTINGS :=
 ifneq ($(FLOW_VARIANT),)
 include flow/variants/$(FLOW_VARIANT).mk
 endif
 
-SETTINGS := flow/settings.tcl $(if $(FLOW_VARIANT),flow/variants/$(FLOW_VARIANT).tcl)
+SETTINGS := flow/settings.tcl $(VARIANT_SETTINGS) $(if $(FLOW_VARIANT),flow/variants/$(FLOW_VARIANT).tcl)
 LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD)) FLOW_VARIANT=$(FLOW_VARIANT)
 
 include tools/tools.mk
@@ -124,8 +125,32 @@ early: $(BUILD)/place.odb
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 
-# what every landing must pass
-ci: model-test function eco-function eco2-function place check-floorplan check-floorplan-bad equivalence early respin-ci
+# What every landing must pass, in four streams side by side, each in order on folders of its own.
+# Release 1.4's gated copy takes the whole function set, the enable check and its flow to placement.
+# Of the older copies, whose sources are locked, CI runs the bench and release 1.0's flow to
+# placement; the coverage and mutants of revisions 0x01 and 0x03, revision 0x02's copy, release
+# 1.2's flow to placement (whose stages and settings release 1.4's layout takes) and every layout
+# past placement are left to make signoff.
+CI_STREAMS := ci-function ci-gated-function ci-layout ci-gated-layout
+ci:
+	@$(MAKE) --no-print-directory -j $(words $(CI_STREAMS)) $(CI_STREAMS)
+
+.PHONY: ci-function ci-gated-function ci-layout ci-gated-layout released-bench
+released-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).function
+
+ci-function:
+	@$(MAKE) --no-print-directory -j 1 model-test released-bench eco2-bench
+
+ci-gated-function:
+	@$(MAKE) --no-print-directory -j 1 gated-function gated-enables gated-enables-bad
+
+ci-layout:
+	@$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-bad equivalence early
+
+ci-gated-layout:
+	@$(MAKE) --no-print-directory -j 1 gated-ci
 include eco.mk
 include respin.mk
 include eco2.mk
+include gated.mk

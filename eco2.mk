@@ -8,7 +8,7 @@ ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_PATCHES := $(ECO_PATCHES) eco/rtl_0x03.patch eco/bench_0x03.patch
 ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 
-.PHONY: eco2-source eco2-synth eco2-function eco2-released eco2 eco2-equivalence eco2-gds eco2-views \
+.PHONY: eco2-source eco2-synth eco2-function eco2-bench eco2-released eco2-rebuilt eco2 eco2-equivalence eco2-gds eco2-views \
     eco2-check-final eco2-spares eco2-compare-views eco2-layers eco2-port-slacks eco2-check-own-bad eco2-changed-slacks eco2-signoff
 
 ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
@@ -42,9 +42,13 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/stamps/synth
 
 eco2-synth: $(ECO2_BUILD)/synth.v
 
-# sign-off's function checks and mutants on the patched copy, for every landing
+# sign-off's function checks and mutants on the patched copy
 eco2-function: eco2-source
 	signoff run signoff/$(ECO2).toml --only lock,design,bench,mutants -D eco2=$(ECO2_BUILD) --out build/signoff/$(ECO2).function
+
+# its bench alone, for every landing
+eco2-bench: eco2-source
+	signoff run signoff/$(ECO2).toml --only design,bench -D eco2=$(ECO2_BUILD) --out build/signoff/$(ECO2).bench
 
 # The ECO is made for release 1.2's database as signed off: a rebuild must give its final DEF again.
 RESPIN_DEF_SHA := eco/release_1.2_final_def.sha256
@@ -52,6 +56,13 @@ eco2-released: $(RESPIN_BUILD)/final.def
 	@echo "$$(cat $(RESPIN_DEF_SHA))  $(RESPIN_BUILD)/final.def" | sha256sum --check --quiet \
 	    || { echo "eco2: $(RESPIN_BUILD)/final.def is not release 1.2's, whose SHA-256 is $$(cat $(RESPIN_DEF_SHA))"; exit 1; }
 	@echo "eco2: $(RESPIN_BUILD)/final.def is release 1.2's ($$(cut -c1-12 $(RESPIN_DEF_SHA)))"
+
+# A rebuild must give release 1.3's signed-off layout again.
+REBUILT_ECO2_SHA := eco/release_1.3_final_def.sha256
+eco2-rebuilt: $(ECO2_BUILD)/final.def
+	@echo "$$(cat $(REBUILT_ECO2_SHA))  $(ECO2_BUILD)/final.def" | sha256sum --check --quiet \
+	    || { echo "eco2: $(ECO2_BUILD)/final.def is not release 1.3's, whose SHA-256 is $$(cat $(REBUILT_ECO2_SHA))"; exit 1; }
+	@echo "eco2: $(ECO2_BUILD)/final.def is release 1.3's ($$(cut -c1-12 $(REBUILT_ECO2_SHA)))"
 
 # The ECO in four steps: the edits on release 1.2's database, a copy in which every other net is
 # held, the changed nets routed on it, and their wiring spliced back into the patched layout.
@@ -204,6 +215,7 @@ ECO2_OWN = OWN_SPEF='build/signoff/$(ECO2)/parasitics/{corner}.spef' RESET_RTL=$
 eco2-signoff: eco2-views $(ECO2_BUILD)/synth.v
 	@status=0; \
 	$(MAKE) --no-print-directory eco2-released || status=1; \
+	$(MAKE) --no-print-directory eco2-rebuilt || status=1; \
 	signoff run signoff/$(ECO2).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO2_MAKE) signoff-own $(ECO2_OWN) || status=1; \
 	$(MAKE) --no-print-directory eco2-equivalence || status=1; \

@@ -2,7 +2,8 @@
 # not measure, each on the final layout or netlist, and each seen to reject its bad input. Release
 # 1.0 is signed off first, then revision 0x02, the functional ECO on its database (eco.mk), then
 # release 1.2, the full-layer respin of revision 0x02 (respin.mk), then release 1.3, the metal-only
-# ECO of revision 0x03 on release 1.2 (eco2.mk).
+# ECO of revision 0x03 on release 1.2 (eco2.mk), then release 1.4, the full-layer respin of revision
+# 0x03 with clock gating (gated.mk).
 
 # The release run applies the release bars, under which nothing may stay open, and compares its
 # figures with runs/signoff.csv. The command renews that file only in a run of its own
@@ -16,6 +17,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory respin-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory gated-signoff || status=1; \
 	exit $$status
 
 signoff-released: gds views
@@ -35,6 +37,8 @@ OWN_NETLIST ?= $(BUILD)/final.v
 OWN_SPEF ?= build/signoff/$(DESIGN)/parasitics/{corner}.spef
 OWN_REPORTS := $(BUILD)/reports
 OWN_TIMEOUT := timeout 3600
+# core_clk skew bound of the clock check where a release sets one below the specification's
+SKEW_LIMIT ?=
 
 .PHONY: signoff-own own-clocks own-lanes own-cell-mix own-scan own-reset own-abstract check-own-bad
 
@@ -42,7 +46,7 @@ signoff-own: own-clocks own-lanes own-cell-mix own-scan own-reset own-abstract
 
 # timing at one corner, a session each: SCRIPT CORNER SPEF REPORT_DIR
 define own_timing
-$(LAYOUT_ENV) CORNER=$(2) LAYOUT_DEF=$(OWN_LAYOUT) SPEF='$(3)' REPORT_DIR=$(4) \
+$(LAYOUT_ENV) CORNER=$(2) LAYOUT_DEF=$(OWN_LAYOUT) SPEF='$(3)' REPORT_DIR=$(4) SKEW_LIMIT=$(SKEW_LIMIT) \
     $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/$(1).tcl
 endef
 
