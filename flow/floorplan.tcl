@@ -36,9 +36,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $aspect_ratio / $row_height)}]
+if {[llength $core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
+    set core_height [expr {$row_height * round($core_width * $aspect_ratio / $row_height)}]
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 set core_x0 $core_margin

@@ -47,6 +47,9 @@ set site asap7sc7p5t
 set utilization 0.54
 set aspect_ratio 2.0
 set core_margin 1.08
+# A variant that must keep an earlier release's outline gives its core width and height in um;
+# otherwise the cells and the utilization size the core.
+set core_size {}
 set macro_halo 2.16
 set lanes {xi xq yi yq}
 set lane_strip_width 4.32

@@ -69,6 +69,12 @@ check [expr {abs($core_height / $core_width - $plan_aspect_ratio) < 0.02}] \
     [format "core %.1f x %.1f um, height over width %.2f" $core_width $core_height [expr {$core_height / $core_width}]]
 if {$placed} {
     puts [format "note  utilization %.1f%% after placement" [expr {100 * $measured}]]
+} elseif {[llength $core_size]} {
+    # A layout that keeps an earlier release's outline is held to that outline; its utilization
+    # follows from its own cells.
+    lassign $core_size kept_width kept_height
+    check [expr {abs($core_width - $kept_width) < 0.001 && abs($core_height - $kept_height) < 0.001}] \
+        [format "core %.3f x %.3f um, the kept outline's, at %.1f%% utilization at the floorplan" $core_width $core_height [expr {100 * $measured}]]
 } else {
     check [expr {abs($measured - $plan_utilization) < 0.01}] [format "utilization %.1f%% at the floorplan" [expr {100 * $measured}]]
 }

@@ -3,6 +3,10 @@
 
 source [file join [file dirname [info script]] respin.tcl]
 
+# Release 1.4 drops into release 1.3's place, so it keeps the outline that the cells of revision
+# 0x03 gave release 1.0; the gated cells alone would size a core 2.6 um narrower and 4.1 um shorter.
+set core_size {125.172 250.29}
+
 # core_clk skew at most 70 ps: the SRAM clocks stand no more than 60 ps ahead of the latest
 # register at the tree stage, and routing and repair moved the two 5 to 7 ps further apart in the
 # trials
