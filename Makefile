@@ -125,31 +125,29 @@ early: $(BUILD)/place.odb
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 
-# What every landing must pass, in four streams side by side, each in order on folders of its own.
-# Release 1.4's gated copy takes the whole function set, the enable check and its flow to placement.
-# Of the older copies, whose sources are locked, CI runs the bench and release 1.0's flow to
-# placement; the coverage and mutants of revisions 0x01 and 0x03, revision 0x02's copy, release
-# 1.2's flow to placement (whose stages and settings release 1.4's layout takes) and every layout
-# past placement are left to make signoff.
-CI_STREAMS := ci-function ci-gated-function ci-layout ci-gated-layout
+# What every landing must pass, in three streams side by side, each in order on folders of its own;
+# release 1.4's checks stay in one stream, since its function checks and its layout share the gated
+# copy's sources. Release 1.4's gated copy takes the whole function set, the enable check and its
+# flow to placement. Of the older copies, whose sources are locked, CI runs the bench and release
+# 1.0's flow to placement; the coverage and mutants of revisions 0x01 and 0x03, revision 0x02's copy,
+# release 1.2's flow to placement (whose stages and settings release 1.4's layout takes) and every
+# layout past placement are left to make signoff.
+CI_STREAMS := ci-function ci-gated ci-layout
 ci:
 	@$(MAKE) --no-print-directory -j $(words $(CI_STREAMS)) $(CI_STREAMS)
 
-.PHONY: ci-function ci-gated-function ci-layout ci-gated-layout released-bench
+.PHONY: ci-function ci-gated ci-layout released-bench
 released-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).function
 
 ci-function:
 	@$(MAKE) --no-print-directory -j 1 model-test released-bench eco2-bench
 
-ci-gated-function:
-	@$(MAKE) --no-print-directory -j 1 gated-function gated-enables gated-enables-bad
+ci-gated:
+	@$(MAKE) --no-print-directory -j 1 gated-function gated-enables gated-enables-bad gated-ci
 
 ci-layout:
 	@$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-bad equivalence early
-
-ci-gated-layout:
-	@$(MAKE) --no-print-directory -j 1 gated-ci
 include eco.mk
 include respin.mk
 include eco2.mk

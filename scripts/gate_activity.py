@@ -37,7 +37,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--activity", required=True, help="the sign-off power run's activity")
     parser.add_argument("--duties", required=True, help="log of the RTL workload run with each gate's duty")
-    parser.add_argument("--tolerance", type=float, default=0.01, help="largest difference of the two shares")
+    parser.add_argument("--tolerance", type=float, default=0.001, help="largest difference of the two shares, absolute")
+    parser.add_argument("--relative", type=float, default=0.02, help="and relative to the duty")
     parser.add_argument("--table", help="CSV of every gate's figures")
     arguments = parser.parse_args()
 
@@ -65,7 +66,7 @@ def main():
             failures.append(f"{gate}: no enable duty from the RTL workload run")
             continue
         rows.append((gate, duty, share))
-        if abs(share - duty) > arguments.tolerance:
+        if abs(share - duty) > arguments.tolerance + arguments.relative * duty:
             failures.append(f"{gate}: open {share:.4f} of the clock in the power activity against enable duty {duty:.4f}")
     for gate in sorted(set(duties) - set(gates)):
         failures.append(f"{gate}: has a duty but no output in the power activity")
@@ -82,7 +83,7 @@ def main():
         print(f"FAIL  {failure}")
     if not failures:
         print(f"pass  {len(rows)} clock gates open in the power activity as their enables in the RTL workload run, "
-              f"largest difference {worst:.4f} against {arguments.tolerance}")
+              f"largest difference {worst:.5f} against {arguments.tolerance} and {arguments.relative:.0%} of the duty")
     if never:
         print(f"note  {len(never)} gates never open in the workload: {' '.join(never[:8])}{' ...' if len(never) > 8 else ''}")
     print(f"gate_activity: {len(rows)} gates compared, {len(failures)} failures")
