@@ -307,3 +307,90 @@ from the layouts. The findings and what was done are below.
      - The testbench patch landed, and CI builds the patched copy and runs its function checks and
        mutants on every landing.
      - ``make ci`` (``eco2-function``)
+
+Release 1.4
+-----------
+
+The clock gating of release 1.4 (eco/rtl_gated.patch, the enable check of eco/bench_gated.patch and
+the design plan, section "Release 1.4: full-layer respin of revision 0x03 with clock gating") was
+reviewed after the first trial layout and before the layout run, by a reader with no part in it,
+who had the requirements, the interface specification, the plan section, the gated RTL and
+revision 0x03's RTL. The reader ran revision 0x03 beside the gated RTL in one simulation on the
+same inputs, comparing the ports and every gated register group in every core cycle (the bench's
+11 runs and 15 more seeds, 3.4 million cycles, no difference), proved the peak list, record port,
+loader and AXI slave equal to revision 0x03's module by module with a latch model of the gate cell
+(the estimator, control and peak search proofs did not finish), timed the enables on trial 22.1's
+layout and read its sign-off outputs. No design fault was found; the findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The equivalence checker could not relate the gated synthesis to revision 0x03's RTL
+       (INCONCLUSIVE: the 154 gate latches have no partner), so "equal to revision 0x03 register by
+       register" rested on simulation.
+     - serious
+     - The proof is now the sign-off command's rtl check of release 1.4's final netlist against
+       the 0x03 RTL (``make gated-same-0x03``), which takes each gate as an enable: every register's
+       clock, edge and reset and 10,446 of 11,438 next states are proved; 992 next states of the
+       FFT datapath's product registers, which the gating does not touch and which the same check
+       also leaves to random cycles on revision 0x03's own layout, rest on 20,000 random cycles.
+       Those points are undecided, and the item stays open.
+     - ``make gated-same-0x03``; open item in the README and ``signoff/pending``
+   * - With the reset term taken out of the CYCLES or the last record gate's enable, the function
+       bench still passes; only the enable check sees it. The interface specification did not say
+       what CYCLES, RECORD_LO and RECORD_HI read after a core reset.
+     - minor
+     - The specification now gives 0 after a core reset for all three. The locked testbench is not
+       changed; the enable check states the reset term of both gates.
+     - enable check (``make gated-enables``)
+   * - The enable check restates each write condition from the gated design's own signals (the
+       comparison ``above``, ``merge_load``, ``post``, ``finish``), so it cannot see an error that an
+       enable and its register's next state share.
+     - minor
+     - Kept: such an error changes the next state, which the function bench and the comparison with
+       revision 0x03 judge.
+     - ``make gated-same-0x03``, the bench
+   * - The plan said the enables come from registers of the same clock; the core response gate
+       reads the AXI slave's request and phase, and the read data gate the core's response toggle
+       and reset.
+     - minor
+     - The plan names both. They are paths between the two synchronous clocks, timed as such as in
+       revision 0x03, with over 380 ps of setup slack at SS and 92 ps of hold at FF in trial 22.1.
+     - sign-off slack and crossings checks
+   * - The peak list gates' enable is the deepest (the 32-bit comparison), and the gate's clock pin
+       arrives about 85 ps before the launching register: +35.7 ps of setup at SS in the trial, not
+       the 41 ps of the tree stage that the plan quoted.
+     - minor
+     - The plan quotes the sign-off figure and the reason. The sign-off slack check times every
+       gate at both corners in both modes.
+     - sign-off slack check
+   * - The power derivation cited the two old gates' 0.011 mW as the basis for the new gates'
+       0.15 mW, counted 656 registers where the table gives 592, and put all clock net power at the
+       leaves while leaving out the tree cells' saving.
+     - minor
+     - Corrected in the plan; the two simplifications of the nets and the cells are stated, and
+       roughly cancel (8.4 mW estimated, 8.77 mW measured in trial 22.1).
+     - plan, section Power estimate
+   * - ``scripts/gate_activity.py`` allowed 0.01 of absolute difference, which passes a gate counted
+       at twice a small duty.
+     - minor
+     - The bound is now 0.001 plus 2% of the duty; the trial's largest difference was under 0.00005.
+     - ``make gated-activity``, bad input in ``make gated-check-own-bad``
+   * - The plan gave the AXI request holding registers' enable as "a transfer accepted"; it is the
+       slave being idle, in every idle cycle, as revision 0x03 loads them. The plan gave a hold
+       recovery margin of 12 ps where the setting is 10 ps.
+     - minor
+     - Both corrected in the plan.
+     - enable check
+   * - Writes in the cycle an enable closes, reads of a gated group while its gate is off, resets of
+       each domain alone, and scan shift entry and exit (every gate's test enable is ``scan_en``
+       through buffers, and the gate cell cannot glitch when it falls).
+     - none
+     - No change.
+     - the same-cycle comparison with revision 0x03 (not kept in the repository), the enable check,
+       four-state reset and scan shift checks on the final netlist

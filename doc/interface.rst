@@ -146,15 +146,16 @@ Register map
      - CYCLES
      - R
      - [15:0] core cycles of the last completed acquisition, from the cycle in which control sees
-       capture done to the cycle in which ``est_valid`` rises, saturating at 65,535
+       capture done to the cycle in which ``est_valid`` rises, saturating at 65,535; 0 after a
+       core reset
    * - 0x018
      - RECORD_LO
      - R
-     - bits [31:0] of the last record posted
+     - bits [31:0] of the last record posted; 0 after a core reset
    * - 0x01C
      - RECORD_HI
      - R
-     - bits [63:32] of the last record posted
+     - bits [63:32] of the last record posted; 0 after a core reset
    * - 0x400 to 0x7FC
      - PEAK
      - R

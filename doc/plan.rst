@@ -1060,3 +1060,284 @@ Power and cell area are release 1.2's: three spares switch where they were tied,
 the same. Release 1.3 therefore carries release 1.2's two missed goals (power and cell area) without
 judging them again. The thin core_clk skew margin of release 1.2 (78.3 ps against 80 ps) is kept as
 it is: the frozen clock tree forbids the ECO to touch it.
+
+Release 1.4: full-layer respin of revision 0x03 with clock gating
+-----------------------------------------------------------------
+
+Release 1.4 lays out revision 0x03's function again on all layers, with clock gates designed into
+the RTL for the registers that the workload writes rarely. Function, register map, ID (0x03) and
+every port outcome are revision 0x03's, so the block drops into the chip in release 1.3's place
+with the same outline, pins and pin order. The gating is a patch on top of revision 0x03's RTL
+(``eco/rtl_gated.patch``), and the layout is the variant ``gated`` of the flow: release 1.2's
+stages and settings (spare islands, the SRAM clock advance, hold repair and power recovery by
+slack) with the gated clock trees. Release 1.2 missed its power goal because 14.2 mW of the
+30 mW outside the SRAMs is spent at the registers' clock pins, which only RTL gating reaches
+(section Release 1.2 above).
+
+.. list-table:: targets of release 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 19)
+     - release 1.4
+   * - workload power
+     - 83.96 mW
+     - at most 80.0 mW, about 5% less
+   * - standard-cell area, spares included
+     - 10,014.8 um2
+     - at most 10,000 um2
+   * - hold buffers, all and on the FFT bank write data
+     - 480 and 6
+     - at most 500 and at most 200
+   * - setup slack at SS, func
+     - +24.8 ps
+     - at least +18.8 ps
+   * - hold slack, worst of func and shift at FF
+     - +7.3 ps
+     - at least +5.5 ps
+   * - core_clk skew at SS, own check
+     - 76.7 ps
+     - at most 70 ps, insertion at most 350 ps
+   * - every other target of the specification and of release 1.2 (spares, lane spread and window
+       margins, SLVT share, IR drop, throughput)
+     - met
+     - met
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is an instance of ``rumilly_clock_gate`` (the kit's ICG cell) ahead of one register
+group, and its enable is the group's own write condition in revision 0x03: the condition under
+which the group's ``always_ff`` loads anything but its own value, a synchronous reset included. A
+group therefore keeps exactly the next state of revision 0x03 in every cycle, and the recirculating
+multiplexers that held its value go away. Every gate's test enable is ``scan_en``, so every
+register shifts in scan shift, and the chains keep their order by tree.
+
+The duty is the share of core_clk cycles (axi_clk cycles for the AXI slave's groups) in which the
+enable is high, counted by the enable check of the gated testbench in the workload run of the
+bench on the gated RTL.
+
+.. list-table:: gated groups of release 1.4
+   :header-rows: 1
+
+   * - group
+     - gates
+     - registers
+     - enable (write condition)
+     - duty
+   * - peak list keys, one gate per entry
+     - 64
+     - 2,048
+     - clear, or a pop for ranks 0 to 6, or an insert that ranks above the entry with no pop
+     - 0.45%
+   * - peak list values, one gate per entry
+     - 64
+     - 2,048
+     - a pop for ranks 0 to 6, or an insert that ranks above the entry with no pop (a clear
+       leaves values alone, so keys and values have gates of their own)
+     - 0.43%
+   * - FFT engine bank word groups, first and second, per engine
+     - 4
+     - 1,024
+     - the bank read that loads the group (before: behind the datapath gate, open 61%)
+     - 15.2%
+   * - estimator windows, one gate per window
+     - 8
+     - 328
+     - a rank-0 report of that window from either polarization
+     - 0.006%
+   * - estimator lane stage, record body, record sequence
+     - 3
+     - 136
+     - compute; lane_valid; reset or lane_valid
+     - 0.006% to 0.015%
+   * - record port data
+     - 1
+     - 64
+     - a record taken from the estimator
+     - 0.006%
+   * - last record (AXI registers)
+     - 1
+     - 64
+     - core reset or a record posted
+     - 0.015%
+   * - peak search merge registers, per search
+     - 2
+     - 128
+     - a merge load
+     - 0.18%
+   * - FFT loader step, per loader
+     - 2
+     - 16
+     - a loader step
+     - 1.5%
+   * - control counters (cycles, running)
+     - 2
+     - 32
+     - the counters' own update conditions
+     - 0.014% and 0.015%
+   * - AXI core response data
+     - 1
+     - 32
+     - a response posted
+     - 5.4%
+   * - AXI slave request and read data holding registers (axi_clk)
+     - 2
+     - 82
+     - the slave idle (revision 0x03 loads them in every idle cycle); a read response formed
+     - 36.6% and 15.9%
+
+Registers written in most cycles stay on the free clock: the peak search's input pipeline (its
+candidate key and value, written whenever a candidate is valid), the FFT datapath behind its own
+gate, the lane capture registers on the lane clocks, the loader's read address and the
+synchronizers. The same 11,438 registers as in revision 0x03 remain, 9,265 of them behind a gate;
+the design has 156 gates against 2.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Release 1.3's sign-off (run 19) spends 14.21 mW at the registers' clock pins, 1.24 uW for each of
+the 11,443 registers, 4.17 mW in the clock nets and 2.50 mW in the clock tree's cells. A register
+behind a gate that is open a share d of the cycles saves about (1 - d) times 1.24 uW at its pin,
+and about 0.36 uW more (the nets' share of a register, 4.17 mW over 11,443) where the tree below
+the gate stops too; that share overstates the nets' saving, since the tree above the gates keeps
+running, and leaves out the cells' saving below the gates, and the two roughly cancel. The bank
+word groups save the difference between their old gate's 61% and their new 15%. The gates
+themselves run at the full clock.
+
+.. list-table:: power saved by group, estimated from release 1.3's breakdown (mW)
+   :header-rows: 1
+
+   * - group
+     - registers
+     - saving
+   * - peak list keys and values
+     - 4,096
+     - 6.5
+   * - FFT bank word groups
+     - 1,024
+     - 0.8
+   * - estimator, record port, last record
+     - 592
+     - 0.9
+   * - merge, loader, control, AXI response
+     - 208
+     - 0.3
+   * - AXI slave holding registers (at half the core clock)
+     - 82
+     - under 0.05
+   * - 154 new gates at the full clock (an ICGx2 with its small load, about 1 uW)
+     -
+     - -0.15
+   * - all
+     -
+     - about 8.4
+
+About 8.4 mW off release 1.3's 83.96 mW gives about 75.6 mW. The goal of 80.0 mW leaves room for
+two things that the estimate does not count: the hold buffers that the gated trees may need beyond
+release 1.3's 480, and the clock tree's own cells, whose number follows the gated branches. A trial
+layout of the gated RTL (trial 22.1 in the run record, with release 1.2's settings) measured
+75.19 mW at the sign-off command's power check: the registers' power fell from 15.34 to 8.59 mW,
+the clock nets from 4.17 to 2.76 mW and the clock tree cells from 2.50 to 1.86 mW.
+
+The sign-off command computes power on the final netlist with the activity of the workload
+simulated on that netlist, so a gate's output toggles only in the cycles that the simulation
+opens it. ``scripts/gate_activity.py`` shows that this is what the power figure counts: for each
+gate it divides the toggle rate of the gate's output by that of its clock input in the sign-off
+run's activity, and compares that share with the enable duty that the RTL workload run counts. The
+two must agree within 0.01 for every gate, and every gate of the netlist must have both figures. A
+gate counted at its ungated rate, or an enable that the RTL run never raises while the netlist's
+gate toggles, fails it.
+
+Area
+~~~~
+
+Synthesis of the gated RTL gives 51,941 cells against revision 0x03's 57,256, and an estimated
+area of 16,003 um2 against 16,708 um2 (macros included): the hold multiplexers of 9,265 registers
+go, and 154 gates of about 0.3 um2 come. The trial layout measured 9,460 um2 of standard cells with
+the 828 spares, against release 1.3's 10,015 um2.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder takes every gate as a sink of the core_clk tree and builds a subtree below it,
+balanced against the free branches. Global placement draws each gate to the middle of its
+registers, since the gated clock net is one of the nets it weighs: in trial 22.6 a gate stood 1.8 um
+from the middle of its registers at the median and 22 um at most (a loader's, with 8 registers), and
+145 of the 156 gates drove their registers through one buffer level (``scripts/gate_clusters.tcl``).
+A list entry's gate drives 32 registers, which clusters of 16 split evenly; with release 1.2's
+clusters of 24 one leaf of 8 was left, and the registers' latencies spread wider.
+
+Insertion falls, since a gated branch replaces a buffer level with the gate (trial 22.1: mean
+244 ps against 259 ps in release 1.2). The register tree alone spreads about 16 ps in mean latency
+in the trial, against about 11 ps in release 1.2, because the branches behind 156 gates are
+balanced less finely than behind 2. The own skew figure is the latest late register arrival less
+the earliest early sink, the SRAM clock pins included, at SS with derates and no common-path
+credit; the derates alone put about 35 ps between a pin's early and late arrival. Skew at most
+70 ps therefore leaves about 35 ps for the register spread and the SRAM clock advance together.
+
+The SRAM clocks keep their advance over the registers that drive their inputs, since each SRAM
+input asks for 50 ps of hold. The advance is bounded by the skew: no SRAM clock pin may arrive more
+than ``macro_skew_room`` before the latest register at the tree stage, and routing and repair moved
+the two about 5 ps further apart in release 1.2 and in the trial. A smaller room costs hold
+buffers at the SRAM inputs. The trial kept release 1.2's room less 7 ps and measured 72.1 ps of
+skew with 2,157 hold buffers, 992 of them on the FFT bank write data: the bank clocks came out 0 to
+21 ps ahead of their launching registers, against 22 to 24 ps in release 1.2, and the hold repair
+at the tree stage, on estimated wires, padded 326 bank inputs that were short by up to 16 ps.
+
+Four settings follow for the layout run: the room is 60 ps, so that the final skew stays under
+70 ps; sink clusters hold 16 registers; the power recovery stage takes out again every hold buffer
+whose path keeps more than 10 ps of hold slack without it (its own delay at the fast corner
+subtracted), in both modes, so that the routed database's extracted wires decide which buffers
+stay; and the core keeps release 1.3's size, since the gated cells alone would size a smaller one.
+The trials (run record) show that no setting of the room meets both the 70 ps skew and the hold
+buffer limits with this tree: the bank word registers are no longer among the latest of the tree,
+so the SRAM clocks cannot run far enough ahead of them.
+
+Timing at the gates
+~~~~~~~~~~~~~~~~~~~
+
+A gate's enable must meet the clock gating setup and hold checks of the ICG cell at its clock
+pin, which stands ahead of its registers in the tree. The enables are the write conditions, made
+from signals that the revision 0x03 registers already used. The deepest is a peak list entry's,
+through the 32-bit comparison of the new key with the entry's: its gate's clock pin arrives about
+85 ps before the registers that launch the comparison, and the ICG asks for about 60 ps of setup,
+so it is the thinnest (+35.7 ps at SS in trial 22.1's sign-off slack table). Two enables take
+signals of the other synchronous clock: the core response gate reads the AXI slave's request and
+phase (axi_clk), and the read data gate reads the core's response toggle and reset (core_clk). Both
+are timed as synchronous paths, as their registers were in revision 0x03, with over 380 ps of
+setup slack. The sign-off command's slack check times
+every gate's setup and hold at both corners in both modes. No clock gating check is left
+unconstrained, and none has an exception.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - derivation
+   * - workload power
+     - at most 80.0 mW
+     - about 5% under release 1.3's 83.96 mW; the estimate above gives about 75.6 mW, and the rest
+       is kept for hold buffers and tree cells
+   * - standard-cell area with the spares
+     - at most 10,000 um2
+     - release 1.2's goal, which the removed hold multiplexers now reach
+   * - hold buffers
+     - at most 500, at most 200 on the FFT bank write data
+     - release 1.2's limits (own check on the final database)
+   * - setup slack at SS
+     - at least +18.8 ps
+     - 2% of the period, kept for the metal ECOs that the spares serve
+   * - hold slack at FF
+     - at least +5.5 ps
+     - release 1.1's figure
+   * - core_clk skew at SS
+     - at most 70 ps (own check), insertion at most 350 ps
+     - 10 ps under the specification's limit, to restore the margin that release 1.2 left thin
+
+The sign-off configuration ``signoff/rumilly_pta_gated.toml`` carries the first, second, fourth
+and fifth as goals; the hold buffer limits and the skew bound are own checks on the final layout.

@@ -1,0 +1,103 @@
+Runs 22 and 23: release 1.4, revision 0x03 with clock gating
+=============================================================
+
+Release 1.4 is revision 0x03 laid out again on all layers with 154 clock gates added in the RTL
+(``eco/rtl_gated.patch``) and the enable check in the testbench (``eco/bench_gated.patch``). The
+design plan's section "Release 1.4: full-layer respin of revision 0x03 with clock gating" gives the
+groups, the power estimate and the goals; this record gives what the trials and the layout runs
+measured. The gated copy is built in ``build/rumilly_pta_gated/src/`` by ``gated.mk``, and the layout
+is the variant ``gated`` of the flow (``flow/variants/gated.*``). The sign-off configuration is
+``signoff/rumilly_pta_gated.toml``.
+
+Trials
+------
+
+Every trial took the gated RTL at 747ff7f through the whole flow to GDS in a folder of its own
+(``build/gated_tN``), each in 10 to 20 minutes at 8 threads. Skew is the flow's last report at SS on
+extracted wires, which equalled the own clock check to 0.1 ps where both were run (trial 22.1:
+72.2 and 72.1 ps). Hold buffers are counted by ``scripts/hold_classes.tcl`` on the final database
+with wires estimated from placement, except in trial 22.1, where the sign-off parasitics were read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - settings over release 1.2's
+     - core_clk skew
+     - hold buffers, all / bank write data
+     - setup at SS (flow)
+     - result
+   * - 22.1
+     - SRAM clock room 60 ps (67 in release 1.2)
+     - 72.1 ps (own check; sign-off command 66.2)
+     - 2,157 / 992
+     - +22.6 ps
+     - power 75.19 mW and cell area 9,460 um2 at the sign-off command's power and placement
+       checks; the gates' setup at the tree stage 41 ps at least
+   * - 22.2
+     - 22.1 and hold buffer recovery, each buffer's slow-corner delay taken off its slack, 12 ps kept
+     - 72.3 ps
+     - not counted
+     - +22.7 ps
+     - 120 of 2,157 buffers had room; the slow-corner delay (about twice the fast one) left too
+       little, so the step now takes the fast-corner delay, where hold binds
+   * - 22.3
+     - room 56 ps, recovery as in 22.2
+     - 62.8 ps
+     - about 2,230 (2,353 put in, 119 out)
+     - +20.0 ps
+     - a smaller room only moved the SRAM clocks later, and the bank inputs took more buffers
+   * - 22.4
+     - room 60 ps, recovery at the fast-corner delay, 10 ps kept
+     - 72.2 ps
+     - 1,609 / 579
+     - +22.8 ps
+     - 550 buffers out
+   * - 22.5
+     - room 64 ps, recovery as in 22.4
+     - 73.1 ps
+     - 1,359 / 386
+     - +21.0 ps
+     - the best hold figure, with skew over 70 ps
+   * - 22.6
+     - room 60 ps, recovery as in 22.4, clock sink clusters of 16 (24 before)
+     - 66.8 ps
+     - 1,529 / 670
+     - +19.2 ps
+     - skew met; kept for the layout run
+   * - 22.7
+     - 22.6 and a BUFx2 ahead of the clock pin of the six gates whose registers launch into the
+       FFT banks, to bring those registers later than the SRAM clocks
+     - 105.7 ps at the tree stage
+     - not reached
+     - -30.3 ps at the tree stage
+     - the BUFx2 driving an ICGx8 added over 30 ps; stopped at the tree stage
+   * - 22.8
+     - room 63 ps, clusters of 16, recovery as in 22.4
+     - 69.0 ps
+     - 1,489 / 666
+     - +21.6 ps
+     - no better than 22.6
+
+Why the hold buffers stay
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any repair, at the tree stage of trial 22.1, 326 inputs of the FFT banks missed hold by up to
+16 ps (2,550 ps in all), against 2 in release 1.2. One such path, from
+``g_polarization[0].u_engine.first_word[123]`` to its bank, at FF with estimated wires:
+
+.. code-block:: text
+
+   release 1.2:  launch clock 160.4 ps, bank clock 165.2 ps, slack  +2.8 ps
+   trial 22.1:   launch clock 148.2 ps, bank clock 174.0 ps, slack -15.3 ps
+
+In release 1.2 the FFT datapath gate hung on the root net with three buffer levels below it, so the
+bank words were among the latest registers of the tree, and the bank clocks, bounded by the latest
+register and the skew room, ran 22 to 24 ps ahead of them. With 156 gates the tree builder hangs the
+datapath gate on a leaf of the root tree with two levels below it: its registers spread from 266 to
+281 ps at SS (late) against 287 to 292 ps, while the latest register of the whole tree is a peak
+search register at 283 ps. The bank clocks, bounded by that register, then reach the bank word
+registers' time or later. Skew at most 70 ps and the bank inputs' 50 ps of hold cannot both be met
+with a tree whose registers spread this much; every trial that met one missed the other. Other
+classes grew too (scan shift paths 273 buffers, AXI inputs 168, in trial 22.6), since the gated
+branches' spread reaches every path between them.
