@@ -1,0 +1,1 @@
+ba91f3ed1d2bd7304eee6755f74780e2c0e4df9d555aaf86c57d6578a7e7be27
