@@ -17,5 +17,8 @@ set macro_skew_room 60
 set clock_sink_cluster_size 16
 
 # Hold buffers that the tree stage put in on estimated wires come out again after routing where
-# their paths keep 10 ps of hold slack without them, the ECO round's margin.
-set hold_recovery_margin 10
+# their paths keep the routed rounds' margin without them. That margin is 12 ps here, 2 ps over
+# release 1.2's: run 23's reroute after power recovery took the worst path at FF from 10 ps in the
+# flow to 5.1 ps at sign-off, under the 5.5 ps goal.
+set eco_hold_margin 12
+set hold_recovery_margin 12
