@@ -72,21 +72,27 @@ gated-function: gated-source
 gated-enables: gated-source
 	BENCH_DESIGN=$(GATED_SRC)/design.json BENCH_TB=$(GATED_SRC)/tb BENCH_DIR=$(GATED_BUILD)/bench tests/run_bench.sh
 
-# The same bench must fail on a copy whose control counter gate is held open. That gate's registers
-# keep their own write condition, so the copy's function is unchanged and only the enable check
-# can see it; the peak list gates carry their registers' hold, and the function bench fails too.
+# The same bench must fail on copies whose gate opens where revision 0x03 writes nothing: the
+# control counters' gate held open, and the response data gate with the mutant of its enable that
+# the sign-off command's mutants leave alive. Both keep the copy's function, so only the enable check
+# can see them; the peak list gates carry their registers' hold, and the function bench fails too.
 GATED_BAD := $(GATED_BUILD)/bad
+define open_gate_case
+	@rm -rf $(GATED_BAD)/$(1) && mkdir -p $(GATED_BAD) && cp -r $(GATED_SRC) $(GATED_BAD)/$(1)
+	@python3 $(OWN_BAD)/open_gate.py $(GATED_BAD)/$(1)/rtl $(1)
+	@sed -e 's#$(GATED_SRC)/#$(GATED_BAD)/$(1)/#g' $(GATED_SRC)/design.json > $(GATED_BAD)/$(1)/design.json
+	@if BENCH_DESIGN=$(GATED_BAD)/$(1)/design.json BENCH_TB=$(GATED_BAD)/$(1)/tb BENCH_DIR=$(GATED_BAD)/bench_$(1) BENCH_ONLY=workload \
+	    tests/run_bench.sh > $(GATED_BUILD)/logs/bad_enables_$(1).log 2>&1; then \
+	    echo "FAIL  enables_$(1) passed its bad input, see $(GATED_BUILD)/logs/bad_enables_$(1).log"; exit 1; fi
+	@if grep -q "$(2) open while" $(GATED_BAD)/bench_$(1)/verilator/logs/run0.log; then \
+	    echo "pass  enables_$(1) rejects its bad input:"; grep -m1 "$(2) open while" $(GATED_BAD)/bench_$(1)/verilator/logs/run0.log; \
+	else echo "FAIL  enables_$(1) failed, but not as its bad input should make it"; exit 1; fi
+endef
+
 gated-enables-bad: gated-source
 	@mkdir -p $(GATED_BUILD)/logs
-	@rm -rf $(GATED_BAD)/src && mkdir -p $(GATED_BAD) && cp -r $(GATED_SRC) $(GATED_BAD)/src
-	@python3 $(OWN_BAD)/open_gate.py $(GATED_BAD)/src/rtl running
-	@sed -e 's#$(GATED_SRC)/#$(GATED_BAD)/src/#g' $(GATED_SRC)/design.json > $(GATED_BAD)/src/design.json
-	@if BENCH_DESIGN=$(GATED_BAD)/src/design.json BENCH_TB=$(GATED_BAD)/src/tb BENCH_DIR=$(GATED_BAD)/bench BENCH_ONLY=workload \
-	    tests/run_bench.sh > $(GATED_BUILD)/logs/bad_enables_open_gate.log 2>&1; then \
-	    echo "FAIL  enables_open_gate passed its bad input, see $(GATED_BUILD)/logs/bad_enables_open_gate.log"; exit 1; fi
-	@if grep -q "u_control.u_running_gate open while" $(GATED_BAD)/bench/verilator/logs/run0.log; then \
-	    echo "pass  enables_open_gate rejects its bad input:"; grep -m1 "u_running_gate open while" $(GATED_BAD)/bench/verilator/logs/run0.log; \
-	else echo "FAIL  enables_open_gate failed, but not as its bad input should make it"; exit 1; fi
+	$(call open_gate_case,running,u_control.u_running_gate)
+	$(call open_gate_case,response,u_registers.u_response_gate)
 
 # The gated design against revision 0x03, register by register: the sign-off command's rtl check
 # of release 1.4's final netlist against the 0x03 RTL, each clock gate taken as an enable

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds one clock gate of the gated RTL open: open_gate.py RTL_DIR [key|value|running|cycles]"""
+"""Holds one clock gate of the gated RTL open: open_gate.py RTL_DIR [key|value|running|cycles|response]"""
 import pathlib
 import sys
 
@@ -17,6 +17,10 @@ EDITS = {
     "cycles": ("rumilly_acq_ctrl.sv",
                ".enable      (cycles_write),",
                ".enable      (1'b1),"),
+    # the mutant of the response gate's enable that the function bench leaves alive
+    "response": ("rumilly_axi_regs.sv",
+                 "take && !(pilot_space && !busy)",
+                 "1'b1 && !(pilot_space && !busy)"),
 }
 
 
