@@ -330,8 +330,8 @@ layout and read its sign-off outputs. No design fault was found; the findings ar
      - severity
      - fix, or reason for none
      - covered by
-   * - The equivalence checker could not relate the gated synthesis to revision 0x03's RTL
-       (INCONCLUSIVE: the 154 gate latches have no partner), so "equal to revision 0x03 register by
+   * - The equivalence checker gave no verdict on the gated synthesis against revision 0x03's RTL
+       (it found no partner for the 154 gate latches), so "equal to revision 0x03 register by
        register" rested on simulation.
      - serious
      - The proof is now the sign-off command's rtl check of release 1.4's final netlist against

@@ -485,8 +485,8 @@ Each new check was seen to fail on the revision 0x02 copy, and the end-wins and 
 The same sign-off checks run on the 0x03 copy as on the others, the mutants included: 96.7% of all
 drawn mutants and 90% of the control mutants are caught, with the same three survivors as revision
 0x02's, none in the changed logic; with the default draw no mutant fell in the changed IRQ_STATUS
-line. CI runs these function checks and mutants on the 0x03 copy at every landing
-(``make eco2-function``). Not checked: an IRQ_STATUS write and a START in one core cycle, which
+line. CI ran these function checks and mutants on the 0x03 copy at every landing until release 1.4;
+it now runs the bench alone there (``make eco2-bench``), and ``make signoff`` the rest. Not checked: an IRQ_STATUS write and a START in one core cycle, which
 cannot happen; START with ABORT after compute while the bit is set; the exact edge at which ``irq``
 falls when the core reset clears the bit; a refused START at the one-cycle-late record take with
 the interrupt pending.
@@ -496,3 +496,44 @@ kept (``scripts/drop_spares.py --keep``), is proved equal to the 0x03 RTL. The p
 run on its layout as on the others, and the spare check judges the 825 spares left and checks the
 three used ones as logic. Each new or changed own check rejects a bad input of its own
 (``make eco2-check-own-bad``).
+
+Release 1.4
+-----------
+
+Release 1.4 is revision 0x03 with clock gates, so the locked testbench with the patches of
+revisions 0x02 and 0x03 is its reference and runs unchanged on the gated copy. In a CI run at
+commit 2108414 (a clone, empty build folder and HOME) the sign-off function checks on the gated copy
+passed: the bench 19 of 19, lines 99.6% (1,050 of 1,054), branches 99.5% (581 of 584), and 27 of 30
+mutants over all modules and 18 of 20 in control logic, 90% each. The bench takes about twice as
+long as on revision 0x03, since Verilator evaluates 156 gated clocks.
+
+Of the five survivors, three are revision 0x03's (bit 3 of rank 7's key in list 0 of polarization Y,
+lane XQ's done logic, the estimator's lane-valid flag without its reset, with the arguments given
+above). The fourth holds ``take`` at 1 in the core response gate's enable, which opens the gate in
+cycles in which revision 0x03 writes nothing; the response data are only read after a response, so
+the function bench cannot see it, and the enable check rejects that mutant (``make
+gated-enables-bad``). The fifth inverts bit 2 of the value that one step of the estimator's level code loop carries
+past a magnitude bit (an input of a multiplexer in the logic of ``window_level``); which window
+magnitudes reach that step was not traced, and it was not shown to be unobservable. It is listed.
+
+A mutant that holds a gate open changes power, and the function bench can see it only where the
+gate carries its registers' hold. The enable check (``eco/bench_gated.patch``, bound into the RTL by
+the bench script) states each gate family's write condition as revision 0x03's RTL gives it and
+fails when a gate is open at a rising clock edge in which its registers are not written, or shut in
+one in which they are, with ``scan_en`` low. It also counts each gate's open cycles, which give the
+duties of the plan's table and the reference for the power activity. All 11 runs pass with it on the
+gated RTL, every gate opening and closing at least once in the workload. It rejects a copy with the
+control counters' gate held open (the function bench passes on that copy) and the copy with the
+surviving response gate mutant (``make gated-enables-bad``). Its conditions use the gated design's own
+signals, such as the peak list's comparison, so an error shared by an enable and its register's next
+state is left to the comparison with revision 0x03 and to the function bench.
+
+The gated design is compared with revision 0x03 register by register by the sign-off command's rtl
+check of release 1.4's final netlist against the 0x03 RTL (``make gated-same-0x03``), which takes
+each gate as an enable of its registers. The equivalence checker gave no verdict on the gated synthesis
+against the 0x03 RTL (it found no partner for the gates' latches), so it is not used for this
+comparison. Release 1.4's final netlist, with its spares taken out of a copy, is proved
+equal to the gated RTL by the equivalence checker, as the earlier layouts were to theirs. In the
+design review, a simulation of revision 0x03 beside the gated RTL on the same inputs found no
+difference at the ports or in any gated register over 3.4 million cycles; that simulation is not
+kept in the repository.

@@ -1,1 +1,1 @@
-ba91f3ed1d2bd7304eee6755f74780e2c0e4df9d555aaf86c57d6578a7e7be27
+07ca5f8dceaf6bfc2b8d7902c5d2c08df95cbaec58f9ea5fa4d02c94bd44e0eb

@@ -101,3 +101,44 @@ registers' time or later. Skew at most 70 ps and the bank inputs' 50 ps of hold 
 with a tree whose registers spread this much; every trial that met one missed the other. Other
 classes grew too (scan shift paths 273 buffers, AXI inputs 168, in trial 22.6), since the gated
 branches' spread reaches every path between them.
+
+Run 22: the outline
+-------------------
+
+Run 22 laid out the gated RTL with trial 22.6's settings (the DEF equalled trial 22.6's byte for
+byte) and was stopped in its sign-off, whose frozen check failed on the outline and on 347 pins:
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 4 items passed
+        fail pins: 347 changes: axi_aresetn (was M5 64.128 252.366 ..., is M5 62.832 247.236 ...) ...
+        fail outline: 2 changes: core (was 1.08 1.08 126.252 251.37, is 1.08 1.08 123.606 246.24),
+                      die (was 0.0 0.0 127.332 252.45, is 0.0 0.0 124.686 247.32)
+
+The floorplan sizes the core from the synthesized cells at 54% utilization, and the gated netlist
+is 700 um2 smaller than revision 0x03's, so the core came out 2.6 um narrower and 5.1 um shorter,
+and every pin moved with its edge. All trials had the same fault. The flow now takes the core's
+size from the variant where one is given (``core_size``); the gated variant gives release 1.0's
+125.172 x 250.29 um, and the floorplan check holds such a core to that size and reports its
+utilization (51.7% at the floorplan) instead of judging it against 54%.
+
+Run 23: hold at FF
+------------------
+
+Run 23 laid out the gated RTL in the kept outline at d7662c1. Its sign-off (``make gated-signoff
+SIGNOFF_FLAGS=--record`` at 39430ea) passed every check but one goal:
+
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed
+   figures: ... cell_area_um2=9468.3 power_mw=75.148 setup_slack_ns=0.028626 hold_slack_ns=0.005145
+   hold/func/FF 0.005145 ns, u_registers.u_slave.request_data[6]$_DFF_P_/QN to u_pilot_store.u_macro/wd_in[38]
+
+The worst hold path at FF runs from the AXI slave's write data into the pilot store's write data,
+one of the SRAM inputs that need 50 ps. The flow's own timing after power recovery read 6.4 ps at
+FF: the recovery's hold repair leaves 10 ps, and its reroute of about 12,000 nets, whose cells it
+resized, then takes a few ps back, as the respin's variant notes for sign-off against the flow. In
+the larger core the tree also put in more hold buffers than in the trials (1,983, 1,010 of them on
+the FFT bank write data). The sign-off was stopped before the own checks, and run 23's rows of
+``runs/signoff.csv`` were not kept. The routed rounds' hold margin is now 12 ps in the gated
+variant, for the ECO round, the hold buffer recovery and the recovery's own repair.
