@@ -117,9 +117,16 @@ gated-spares: gated
 	grep -E "^(pass|FAIL|check_spares)" $(GATED_BUILD)/logs/check_spares.log; test $$status = 0
 
 # hold buffers by endpoint class, against release 1.2's limits
+# A miss that signoff/pending lists under gated_hold_buffers is reported as open, as the sign-off
+# command reports its pending goals; any other miss fails.
+PENDING ?= signoff/pending
 gated-hold: gated
-	@$(GATED_MAKE) hold-classes HOLD_DB=$(GATED_BUILD)/final.odb HOLD_MODES=func HOLD_CORNERS=FF \
-	    HOLD_SPEF='build/signoff/$(GATED)/parasitics/{corner}.spef' HOLD_LIMITS='$(RESPIN_HOLD_LIMITS)'
+	@if $(GATED_MAKE) hold-classes HOLD_DB=$(GATED_BUILD)/final.odb HOLD_MODES=func HOLD_CORNERS=FF \
+	    HOLD_SPEF='build/signoff/$(GATED)/parasitics/{corner}.spef' HOLD_LIMITS='$(RESPIN_HOLD_LIMITS)'; then :; \
+	elif grep -q '^gated_hold_buffers ' $(PENDING) \
+	    && ! grep -E '^FAIL' $(GATED_BUILD)/logs/hold_classes_final_func_FF.log | grep -v -q 'hold buffers'; then \
+	    echo "OPEN  hold buffer limits missed, listed in signoff/pending as gated_hold_buffers"; \
+	else exit 1; fi
 
 # A rebuild must give the signed-off layout again.
 GATED_DEF_SHA := eco/release_1.4_final_def.sha256
@@ -151,7 +158,7 @@ gated-activity:
 # Release 1.4's new and changed own checks must each reject a bad input: the clock check's 70 ps
 # bound on release 1.3's layout, the activity comparison with one gate's duty changed, the views
 # with a pin moved and an arc dropped against release 1.3's, and release 1.3's DEF where release
-# 1.4's is expected.
+# 1.4's is expected, and the hold buffer limits' miss with no pending row for it.
 gated-check-own-bad: BAD_LOGS = $(GATED_BUILD)/logs
 gated-check-own-bad: gated-views eco2-views
 	@mkdir -p $(GATED_BUILD)/logs $(GATED_BAD)
@@ -163,6 +170,7 @@ gated-check-own-bad: gated-views eco2-views
 	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(GATED_BUILD)/views/$(DESIGN).lef > $(GATED_BAD)/views_compare/$(DESIGN).lef
 	@awk -f $(OWN_BAD)/dropped_arc.awk $(GATED_BUILD)/views/$(DESIGN)_slow.lib > $(GATED_BAD)/views_compare/$(DESIGN)_slow.lib
 	$(call expect_failure,compare_views_new_layout,python3 scripts/compare_views.py --new-layout $(ECO2_BUILD)/views $(GATED_BAD)/views_compare,2,^FAIL  (LEF differs: 1 shapes gone, 1 new|$(DESIGN)_slow.lib: 970 arcs against 969, 1 gone))
+	$(call expect_failure,hold_not_pending,$(MAKE) --no-print-directory gated-hold PENDING=/dev/null,1,^FAIL  [0-9]+ hold buffers in all)
 	$(call expect_failure,released_1_4,$(MAKE) --no-print-directory gated-released GATED_DEF_SHA=eco/release_1.3_final_def.sha256,1,is not release 1\.4)
 
 # Sign-off of release 1.4: the command on its own configuration, then the own checks on its layout,

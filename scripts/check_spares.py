@@ -448,7 +448,10 @@ def run(args):
     check(not scan, "scan nets: no net on a spare reaches an SI or SE pin or a scan port", scan)
 
     # release 1.1's change, end by end, from the islands in reach of each end's cone
-    by_loose_name = {loose(name): name for name in components}
+    # Registers by name without the synthesis suffix, which says how the register was mapped: the
+    # gated RTL maps an enabled register as a plain one behind its clock gate.
+    by_register = {loose(name).split("$")[0]: name for name in components
+                   if REGISTER.match(components[name]["master"])}
 
     def cone_of(register):
         cells = set()
@@ -472,7 +475,7 @@ def run(args):
 
     ends = []
     for register, demand in CHANGE.items():
-        name = by_loose_name.get(loose(register))
+        name = by_register.get(register.split("$")[0])
         if name is None:
             raise CannotRun(f"no register {register}")
         cone = cone_of(name)
