@@ -336,8 +336,8 @@ layout and read its sign-off outputs. No design fault was found; the findings ar
      - serious
      - The proof is now the sign-off command's rtl check of release 1.4's final netlist against
        the 0x03 RTL (``make gated-same-0x03``), which takes each gate as an enable: every register's
-       clock, edge and reset and 10,446 of 11,438 next states are proved; 992 next states of the
-       FFT datapath's product registers, which the gating does not touch and which the same check
+       clock, edge and reset and, in run 24, 10,442 of 11,438 next states are proved; 996 compare
+       points of the FFT datapath's product registers, which the gating does not touch and which the same check
        also leaves to random cycles on revision 0x03's own layout, rest on 20,000 random cycles.
        Those points are undecided, and the item stays open.
      - ``make gated-same-0x03``; open item in the README and ``signoff/pending``

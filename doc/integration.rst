@@ -558,6 +558,46 @@ least slack of each group and check in both layouts and the largest change of an
 
 .. include:: eco2_port_slacks.rst
 
+Release 1.4
+-----------
+
+Release 1.4 is revision 0x03 laid out again on every layer with 154 clock gates added in the RTL
+for the registers that the workload writes rarely. It is a drop-in for release 1.3: the outline,
+every pin with its layer, shape and order and the supply pins are release 1.3's (the sign-off
+command's frozen check against release 1.3's final DEF), the macros stand where release 1.2 put
+them, and the function, register map and ID (0x03) are revision 0x03's, so software sees no
+difference. Everything above holds for release 1.4 unless this section says otherwise.
+
+The gates take ``scan_en`` as their test enable, so every register shifts in scan shift as before;
+the chains keep 16 of them with the same ports. The block's workload power falls from 83.96 mW to
+the figure in the README, which a chip's power budget can take up. Release 1.4 has no spare cell
+in use, and its 46 islands are whole again (the table below).
+
+Views
+~~~~~
+
+``make gated-views`` writes the views into ``build/rumilly_pta_gated/views/`` with the same names,
+and ``make gated-compare-views`` compares them with release 1.3's.
+
+.. include:: gated_views.rst
+
+Spare cells
+~~~~~~~~~~~
+
+The islands are built as in release 1.2, with the same content, names and reach.
+
+.. include:: gated_spare_islands.rst
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the specification's and unchanged, and the block meets every one of them. The
+table gives the least slack of each group and check in release 1.3 and release 1.4 and the largest
+change of any one port. A chip that closed its top-level timing on release 1.3's views must time
+release 1.4's again.
+
+.. include:: gated_port_slacks.rst
+
 Estimates and what was not checked
 ----------------------------------
 

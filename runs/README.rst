@@ -237,6 +237,46 @@ the table explain the runs that decided something.
      - 0
      - as runs 15, 17 and 19
      - as runs 15, 17 and 19
+   * - 22.1 to 22.8
+     - 747ff7f (gated RTL), trial settings
+     - eight trials of release 1.4 to GDS, each in a folder of its own (``gated``)
+     - +19.2 to +22.8 (flow)
+     - 0
+     - flow only; 22.1 at sign-off: hold buffers 2,157 / 992 on the bank write data
+     - not judged
+     - not run
+     - 9,460 (22.1)
+     - about 59,000
+   * - 22
+     - 3084bf8
+     - sign-off, stopped: frozen failed on the outline and 347 pins (the core sized from the gated cells)
+     - as trial 22.6
+     - 0
+     - as trial 22.6
+     - as trial 22.6
+     - not run
+     - as trial 22.6
+     - as trial 22.6
+   * - 23
+     - d7662c1
+     - sign-off, SIGNOFF FAIL: the hold goal (+5.1 ps at FF against +5.5)
+     - +28.6
+     - 0
+     - +5.1 at FF (sign-off)
+     - none left
+     - 0
+     - 9,468
+     - about 60,000
+   * - 24
+     - 0d7cabc, signed off at 3117503
+     - sign-off, SIGNOFF PASS; own hold buffer limits missed (2,366 / 1,120)
+     - +29.0
+     - 0
+     - +21.5 / +6.4
+     - none left
+     - 0
+     - 9,498
+     - 59,975
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
@@ -247,7 +287,8 @@ class (``hold_classes``) through the whole flow, each in a build folder of its o
 whole flow and sign-off at the commit that holds both, and run 12 repeats it under the release
 bars (``run11_release``). Runs 13 to 15 take revision 0x02 as a functional ECO on run 12's routed
 database (``eco1``). Runs 19 to 21 take revision 0x03 as a metal-only ECO on release 1.2 and
-rebuild every release from an empty folder (``eco2``). Overflow is the global router's figure after its repair, with free tracks
+rebuild every release from an empty folder (``eco2``). Trials 22.1 to 22.8 and runs 22 to 24 lay out
+release 1.4, revision 0x03 with clock gates (``gated``). Overflow is the global router's figure after its repair, with free tracks
 at every edge.
 
 .. toctree::
@@ -263,4 +304,5 @@ at every edge.
    run11_release
    eco1
    respin
+   gated
    eco2
