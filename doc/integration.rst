@@ -579,7 +579,34 @@ Views
 ``make gated-views`` writes the views into ``build/rumilly_pta_gated/views/`` with the same names,
 and ``make gated-compare-views`` compares them with release 1.3's.
 
-.. include:: gated_views.rst
+In run 24 it found the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.3
+   * - GDS
+     - every layer: a new placement and routing, with 154 more clock gates and 46 whole spare
+       islands
+   * - LEF
+     - size and all 349 pins (the 347 signal pins and both supplies) equal shape by shape; the
+       obstructions, which follow the cells and wiring, differ on every layer they cover
+   * - Liberty
+     - the same 970 arcs in each functional model and 944 in each shift model, with the same pin
+       names and directions. Every pin's capacitance and most tables moved, as in any new layout:
+       the largest input load changes are ``scan_en`` (18.1 to 3.6 fF at SS) and ``scan_mode``
+       (2.4 to 13.4 fF). ``reports/arc_changes.csv`` of the build folder lists every arc with its
+       largest change
+   * - netlist, SPEF
+     - a new netlist of the same function (proved equal to the gated RTL without the spares), and
+       its parasitics
+   * - SDC
+     - the same constraints; the reference registers and their arrivals are those of the new layout
+   * - lane margin table
+     - new figures for every capture flop; every lane keeps its window at SS and FF
+   * - spare islands
+     - the table below, all 828 spares free
 
 Spare cells
 ~~~~~~~~~~~
@@ -594,7 +621,8 @@ Port timing
 The port budgets are the specification's and unchanged, and the block meets every one of them. The
 table gives the least slack of each group and check in release 1.3 and release 1.4 and the largest
 change of any one port. A chip that closed its top-level timing on release 1.3's views must time
-release 1.4's again.
+release 1.4's again: single AXI ports and ``irq`` lost up to 136 ps of setup slack at SS (398 ps is the
+least left), and the scan outputs' hold in the functional mode up to 140 ps (106 ps left).
 
 .. include:: gated_port_slacks.rst
 

@@ -142,3 +142,115 @@ the larger core the tree also put in more hold buffers than in the trials (1,983
 the FFT bank write data). The sign-off was stopped before the own checks, and run 23's rows of
 ``runs/signoff.csv`` were not kept. The routed rounds' hold margin is now 12 ps in the gated
 variant, for the ECO round, the hold buffer recovery and the recovery's own repair.
+
+Run 24: release 1.4
+-------------------
+
+Run 24 laid out the gated RTL at 0d7cabc, with 12 ps of hold margin in the routed rounds
+(``make gated-views``, 20 minutes from synthesis at 8 threads), and ``make gated-signoff
+SIGNOFF_FLAGS=--record`` judged it at 3117503. The power recovery took 999 of the 1,762 hold
+buffers that had room back out, and repaired 37. The sign-off command's verdict:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed
+   figures: synth_cells=51931 die_area_um2=32145 core_area_um2=31329 cell_area_um2=9497.8
+            power_mw=75.186 setup_slack_ns=0.028964 hold_slack_ns=0.006433
+   SIGNOFF PASS rumilly_pta_gated: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: release 1.3 (run 19) and release 1.4 (run 24)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - workload power
+     - 83.96 mW
+     - 75.19 mW
+   * - standard-cell area, spares included
+     - 10,014.8 um2
+     - 9,497.8 um2
+   * - setup slack at SS / hold slack at FF
+     - +24.8 / +7.3 ps
+     - +29.0 / +6.4 ps
+   * - core_clk skew at SS, own check (sign-off command)
+     - 76.7 ps (78.3)
+     - 69.7 ps (53.6)
+   * - core_clk insertion at SS, latest sink
+     - 286.8 ps
+     - 285.1 ps
+   * - hold buffers, all / FFT bank write data
+     - 480 / 6
+     - 2,366 / 1,120
+   * - placed cells, synthesized cells
+     - 63,873, 58,595
+     - 59,975, 51,931
+   * - IR drop
+     - 0.61%
+     - 0.61%
+
+The power by part, from each sign-off run's instance table (``scripts/power_breakdown.py``; the
+registers' row is their whole power, clock pins included):
+
+.. list-table:: workload power by part (mW)
+   :header-rows: 1
+
+   * - part
+     - release 1.3 (run 19)
+     - release 1.4 (run 24)
+   * - SRAMs
+     - 54.04
+     - 54.04
+   * - registers (11,443)
+     - 15.34
+     - 8.60
+   * - clock nets, wire and clock pins
+     - 4.17
+     - 2.75
+   * - clock tree cells
+     - 2.50 (730 cells)
+     - 1.82 (945 cells)
+   * - clock gates
+     - 0.01 (2)
+     - 0.13 (156)
+   * - logic of the FFT engines / the peak searches
+     - 3.49 / 1.48
+     - 3.42 / 1.63
+   * - timing and slew repair buffers
+     - 1.63 (3,624)
+     - 1.22 (2,600)
+   * - hold buffers
+     - 0.05 (480)
+     - 0.33 (2,366)
+   * - the rest
+     - 1.25
+     - 1.25
+   * - all
+     - 83.96
+     - 75.19
+
+The own checks on the same layout:
+
+- clocks: core_clk skew 69.7 ps against the release's 70 ps, from a peak list key register to a
+  peak search register, insertion 285.1 ps; at FF 46.8 ps. Lanes, window margins at SS and FF,
+  SLVT 4.3%, scan shift through all 16 chains, four-state reset on the gated RTL and both netlists,
+  the abstract, floorplan, M7 and scan targets: all pass.
+- gate activity: 156 gates open in the power activity as their enables in the RTL workload run,
+  largest difference under 0.00001.
+- enable check: all 11 runs pass; both bad copies (the control counters' gate held open, the
+  response gate mutant) fail with "open while".
+- comparison with revision 0x03 (the sign-off command's rtl check against the 0x03 RTL): pass,
+  with 10,442 of 11,438 next states proved and 996 of 36,214 compare points, the FFT product
+  registers, on 20,000 random cycles.
+- equivalence of the final netlist, spares taken out, with the gated RTL: EQUIVALENT.
+- hold buffers: 2,366 against 500 and 1,120 on the bank write data against 200, missed
+  (``signoff/pending``). By class: bank write data 1,120, scan shift 461, AXI inputs 161, the
+  peak search's data 139, the other SRAM write data 261.
+- gates and clusters (``scripts/gate_clusters.tcl``): a gate stands 1.7 um from the middle of its
+  registers at the median and 16.1 um at most; 146 of 156 drive their registers through one buffer
+  level.
+
+The spare check could not run at first: it looked for release 1.1's changed registers by their
+synthesized names, whose suffix the gated RTL changes. It now takes the name without the suffix,
+and gave all 18 checks passed on run 24's layout, with release 1.2's result unchanged; the check of
+the bad pooled layout still fails as before.

@@ -47,6 +47,22 @@ rumilly_pta_eco2,setup_slack_ns,0.024842
 rumilly_pta_eco2,synth_cells,58595
 rumilly_pta_eco2,timed_endpoints,49020
 rumilly_pta_eco2,wire_length_um,457540
+rumilly_pta_gated,acquisition_cycles_at_two_butterflies,11244
+rumilly_pta_gated,bench_acquisition_cycles,11244
+rumilly_pta_gated,bench_butterflies,2
+rumilly_pta_gated,cell_area_um2,9497.83
+rumilly_pta_gated,core_area_um2,31329.3
+rumilly_pta_gated,die_area_um2,32145
+rumilly_pta_gated,excepted_endpoints,140
+rumilly_pta_gated,exceptions,12
+rumilly_pta_gated,hold_slack_ns,0.006433
+rumilly_pta_gated,max_delays_ns,0.94
+rumilly_pta_gated,period_ns,0.94118
+rumilly_pta_gated,power_mw,75.1858
+rumilly_pta_gated,setup_slack_ns,0.028964
+rumilly_pta_gated,synth_cells,51931
+rumilly_pta_gated,timed_endpoints,49184
+rumilly_pta_gated,wire_length_um,440957
 rumilly_pta_respin,acquisition_cycles_at_two_butterflies,11244
 rumilly_pta_respin,bench_acquisition_cycles,11244
 rumilly_pta_respin,bench_butterflies,2
