@@ -254,3 +254,14 @@ The spare check could not run at first: it looked for release 1.1's changed regi
 synthesized names, whose suffix the gated RTL changes. It now takes the name without the suffix,
 and gave all 18 checks passed on run 24's layout, with release 1.2's result unchanged; the check of
 the bad pooled layout still fails as before.
+
+Run 25: make release from an empty build folder
+-----------------------------------------------
+
+Run 25 started ``make release`` at commit 3117503 in a clone with an empty build folder, after
+run 24's layout and before its sign-off had ended. Every layout was rebuilt first, and each final
+DEF equalled its recorded checksum: release 1.0 99c32a1b..., 1.1 afc46217..., 1.2 ee920d65...,
+1.3 4476f87b... and 1.4 07ca5f8d..., run 24's. The sign-offs followed in release order. Two faults
+that run 24's own checks found after run 25 had started (release 1.4's spare check could not find
+a renamed register, and its hold buffer check failed instead of reporting the pending miss) were
+mended at 7a74db1, so run 25 cannot pass in one piece; it was left running to show the rest.

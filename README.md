@@ -8,9 +8,9 @@ and posts a 64-bit timing estimate to timing recovery. Software loads the pilot 
 the peaks over AXI4-Lite. It is one flat level, `rumilly_pta`, in ASAP7 at 1.0625 GHz
 (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![placed and routed layout of release 1.2, which release 1.3 keeps but for 13 nets' wiring: SRAM macros and clock wires](doc/layout.png)
+![placed and routed layout of release 1.4 (run 24): SRAM macros and clock wires](doc/layout.png)
 
-Four releases are delivered, each with its own layout and sign-off configuration. Each is named
+Five releases are delivered, each with its own layout and sign-off configuration. Each is named
 by the commit that holds its design files:
 
 | release | revision | layout | commit | sign-off |
@@ -19,6 +19,7 @@ by the commit that holds its design files:
 | 1.1 | 0x02 | a functional ECO on release 1.0's routed database (`eco/`, `runs/eco1.rst`) | 7596fce | run 15: SIGNOFF PASS under the release bars |
 | 1.2 | 0x02 | a full-layer respin with spare-cell islands (`flow/variants/respin.*`, `runs/respin.rst`) | ff03f74 | run 17: SIGNOFF OPEN, two goals pending |
 | 1.3 | 0x03 | a metal-only ECO on release 1.2's routed database, from its spares (`eco2.mk`, `runs/eco2.rst`) | 9590110 | run 19: SIGNOFF PASS |
+| 1.4 | 0x03 | a full-layer respin with 154 clock gates in the RTL (`eco/rtl_gated.patch`, `gated.mk`, `flow/variants/gated.*`, `runs/gated.rst`) | 3117503 | run 24: SIGNOFF PASS; own goals for hold buffers missed |
 
 Revision 0x02 differs from 0x01 at the registers only: an ABORT that ends a running acquisition
 also sets IRQ_STATUS[0], and ID[15:8] reads 0x02. Release 1.2 is a drop-in for release 1.1, with
@@ -31,15 +32,32 @@ M5 to M9 are release 1.2's. `make` rebuilds release 1.0, checks its final DEF ag
 SHA-256, makes release 1.1's ECO on it and checks that DEF too, lays out the respin and checks its
 DEF, and makes release 1.3's ECO on it.
 
-The figures below are release 1.3's, from run 19 in `runs/`: the ECO's layout at commit 81e294f
-(the same DEF at every later commit), signed off with `--record` at commit 2d225f2, with the
-project's own checks on the same layout. Every check of the sign-off command passed, the goals of
-the metal ECO included. Release 1.3 keeps release 1.2's cells, so it carries release 1.2's two
-missed goals, workload power and cell area, which its configuration does not judge again. Release
-1.2's own figures are from run 17 (layout at 7c3952e, record at 1e30f08), releases 1.0's and 1.1's
-from runs 11, 14 and 15. Run 20 rebuilt releases 1.0 to 1.2 from an empty build folder, each to its
-recorded checksum, and signed them off again. SRAM path figures rest on typical-only views with a
-10% derate and are estimates.
+Release 1.4 lays out revision 0x03 again on every layer with clock gates for the registers that
+the workload writes rarely (the peak lists, estimator, record, AXI holding registers and the FFT
+bank word groups), each enabled by its group's own write condition. It is a drop-in for release
+1.3: the same outline, pins, pin order and function. `make` rebuilds each release and checks every
+final DEF against its recorded SHA-256 (`eco/release_1.*_final_def.sha256`).
+
+The figures below are release 1.4's, from run 24 in `runs/`: the layout at commit 0d7cabc (the
+design files as at 3117503, which adds its checksum), signed off with `--record` at 3117503, with
+the project's own checks on the same layout. Release 1.3's figures are from run 19, release 1.2's
+from run 17, releases 1.0's and 1.1's from runs 11, 14 and 15. SRAM path figures rest on
+typical-only views with a 10% derate and are estimates.
+
+Release 1.4's targets, against release 1.3 (run 19):
+
+| figure | release 1.3 | target | release 1.4 (run 24) | |
+|---|---|---|---|---|
+| workload power | 83.96 mW | at most 80.0 mW | 75.19 mW | met |
+| standard-cell area, spares included | 10,015 um2 | at most 10,000 um2 | 9,498 um2 | met |
+| setup slack at SS, func | +24.8 ps | at least +18.8 ps | +29.0 ps | met |
+| hold slack, worst of func and shift at FF | +7.3 ps | at least +5.5 ps | +6.4 ps | met |
+| core_clk skew at SS, own check | 76.7 ps (sign-off 78.3) | at most 70 ps | 69.7 ps (sign-off 53.6) | met |
+| core_clk insertion at SS | 286.8 ps | at most 350 ps | 285.1 ps | met |
+| hold buffers, all / on the FFT bank write data | 480 / 6 | at most 500 / 200 | 2,366 / 1,120 | missed, pending |
+| outline, pins, pin order against release 1.3 | | unchanged | unchanged | met |
+| gated clock activity in the power figure | (2 gates) | each gate's share equals its enable duty | 156 of 156, largest difference under 0.00001 | met |
+| gated design against revision 0x03, register by register | | proved | the rtl check passes: every clock, edge and reset and 10,442 of 11,438 next states proved; 996 of 36,214 compare points (FFT product registers, untouched by the gating) rest on 20,000 random cycles | open |
 
 Release 1.3's targets, against release 1.2 (run 17):
 
@@ -65,113 +83,111 @@ Release 1.2's targets, against release 1.1 (run 14/15):
 | hold slack, worst of func and shift at FF | +5.5 ps | at least +5.5 ps | +7.3 ps | met |
 | spare cells | none | about 1% of placed cells, every point within 20 um of an island | 828 cells in 46 islands, 1.3% of placed cells; worst point 17.4 um from an island | met |
 
-Every target of the specification, for release 1.3 (run 19); release 1.2's figures (run 17) are
-the same except where noted:
+Every target of the specification, for release 1.4 (run 24); release 1.3's figures (run 19) are
+in `runs/` and in earlier commits of this file:
 
-| target | limit | measured (release 1.3, run 19) | measured by |
+| target | limit | measured (release 1.4, run 24) | measured by |
 |---|---|---|---|
-| core_clk period, setup slack at SS / FF | 941.18 ps, slack >= 0 | +24.8 / +103.3 ps | sign-off |
-| hold slack, func at SS / FF | >= 0 | +29.2 / +7.3 ps | sign-off |
-| setup / hold slack, shift at SS and FF | >= 0 | +536.2 / +7.3 ps (worst) | sign-off |
-| core_clk skew at SS | 80 ps | 78.3 ps (76.7 with no common-path credit) | sign-off (own script) |
-| core_clk insertion at SS | 350 ps | 257.4 ps mean, 286.8 ps latest sink | sign-off, own script |
-| lane clock insertion at SS | 350 ps | 155.2 to 159.0 ps | own script |
-| lane data-against-clock spread, SS / FF | 40 ps | 12.8 / 5.0 ps (worst lane) | own script |
-| lane window margin, every capture flop, SS / FF | >= 0 | setup 77.7 / 103.4 ps, hold 73.8 / 102.9 ps | own script (hand-off table) |
-| SLVT share of cells | 35% | 4.6% | own script |
+| core_clk period, setup slack at SS / FF | 941.18 ps, slack >= 0 | +29.0 / +98.9 ps | sign-off |
+| hold slack, func at SS / FF | >= 0 | +21.5 / +6.4 ps | sign-off |
+| setup / hold slack, shift at SS and FF | >= 0 | +713.0 / +6.4 ps (worst) | sign-off |
+| core_clk skew at SS | 80 ps | 53.6 ps (69.7 with no common-path credit) | sign-off (own script) |
+| core_clk insertion at SS | 350 ps | 285.1 ps latest sink | own script |
+| lane clock insertion at SS | 350 ps | 155.1 to 173.6 ps | own script |
+| lane data-against-clock spread, SS / FF | 40 ps | 7.9 / 6.2 ps (worst lane) | own script |
+| lane window margin, every capture flop, SS / FF | >= 0 | setup 69.2 / 99.0 ps, hold 77.0 / 105.4 ps | own script (hand-off table) |
+| SLVT share of cells | 35% | 4.3% | own script |
 | static IR drop per rail | 3% | 0.61% (4.3 mV) | sign-off |
 | capture done to record posted | 13,000 cycles at 2 butterflies | 11,244 cycles, every run | bench, sign-off goal |
-| starting utilization | 54% | 54.0% at the floorplan, 58.8% placed | own script, sign-off |
+| starting utilization | 54% | the outline sized at 54% for revision 0x01 and kept since; 51.7% of it at release 1.4's floorplan, 57.6% placed | own script, sign-off |
 | die area | 32,150 um2 | 32,145 um2 (127.33 x 252.45 um), release 1.0's outline (frozen) | sign-off goal, frozen |
-| cells | 100,000 ceiling; about 50,000 estimated | 58,595 synthesized (the 0x03 RTL), 63,873 placed (828 spares, 3 of them used) | sign-off, own script |
+| cells | 100,000 ceiling; about 50,000 estimated | 51,931 synthesized (the gated RTL), 59,975 placed (828 spares) | sign-off, own script |
 | DRC, LVS, routing, antenna | no violation | 0, 0, 0; the kit has no antenna rules | sign-off |
 | coverage, lines / branches | 90% | 99.6% / 99.5% | sign-off |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90% | sign-off |
-| scan shift through all 16 chains | every bit | all pass; longest chain 715 flops, 5 lock-up latches | own script |
-| control outputs known after reset, four-state | every output | all 7, on the 0x03 RTL, synthesized and final netlists | own script |
-| final netlist against the 0x03 RTL | equal | EQUIVALENT, the unused spares left out of a copy | sign-off, own equivalence step |
-| frozen base layers, ports, pins, pin order, outline, clock tree, M5 to M9 and V4 to V8 against release 1.2 | unchanged | pass | sign-off frozen |
+| mutants caught, all / control | 85% / 70% | 90% / 90% | sign-off |
+| scan shift through all 16 chains | every bit | all pass; longest chain 715 flops | own script |
+| control outputs known after reset, four-state | every output | all 7, on the gated RTL, synthesized and final netlists | own script |
+| final netlist against the gated RTL | equal | EQUIVALENT, the spares left out of a copy | sign-off, own equivalence step |
+| ports, pins, pin order, outline against release 1.3 | unchanged | pass | sign-off frozen |
 
 ## Status
 
-Release 1.3 is built and signed off: run 19 gave SIGNOFF PASS with every goal of the metal ECO met,
-and every own check and bad input passed. It carries release 1.2's two missed goals, since a metal
-change keeps the cells: the workload power is 83.96 mW against release 1.2's 82.0 mW, and the cell
-area 10,015 um2 against 10,000 um2. Release 1.2 stays SIGNOFF OPEN with those two goals in
-`signoff/pending`; each was missed after three different attempts (`runs/respin.rst`). The power
-outside the SRAMs is half spent at the registers' clock pins, which only clock gating in the RTL
-would cut, and the RTL is locked. Releases 1.0 and 1.1 are signed off as before.
+Release 1.4 is built and signed off: run 24 gave SIGNOFF PASS, with every goal of its configuration
+met (workload power 75.19 mW against 80.0, cell area 9,498 um2 against 10,000, setup +29.0 ps,
+hold +6.4 ps), the own clock check's skew at 69.7 ps against the release's 70 ps, and the power
+figure shown to count every gate at its enable duty. Its hold buffer limits are missed
+(`signoff/pending`), and the comparison with revision 0x03 leaves some registers to random cycles
+(below). Releases 1.0, 1.1 and 1.3 are signed off as before, and release 1.2 stays SIGNOFF OPEN with
+its two goals, power and cell area, in `signoff/pending`, which release 1.4 now meets.
 
 RTL freeze: the RTL of release 1.0 is frozen and locked, with the macros' models. The RTL and
-testbench changes of revisions 0x02 and 0x03 are patches in `eco/` that make applies to copies in
-the build folders. The respin's settings and stages are its own (`flow/variants/respin.*`,
-`flow/spares.tcl`, `flow/power_recovery.tcl`), and release 1.3's ECO is `flow/metal_eco*.tcl` with
-`scripts/metal_eco_def.py`. `make` checks that release 1.0's final DEF (SHA-256 99c32a1b...),
-release 1.1's (afc46217...) and release 1.2's (ee920d65...) are rebuilt byte for byte.
+testbench changes of revisions 0x02 and 0x03 and release 1.4's clock gating are patches in `eco/`
+that make applies to copies in the build folders. Each release's layout has its own variant or ECO
+scripts (`flow/variants/respin.*`, `flow/variants/gated.*`, `flow/metal_eco*.tcl`).
 
 Closed: the specification, reference model, RTL and testbench at full size; constraints for both
 modes; the flow from synthesis to GDS with scan, clock trees, ECOs and hand-off views; CI; every
-target of the specification at SS and FF, in all four layouts. Release 1.1: the change's cases in
-the specification, the testbench patch, the ECO and its sign-off. Release 1.2: the plan, reviewed
-before the layout run, the spare islands, the SRAM clock schedule, power recovery and its sign-off.
-Release 1.3: the change's cases in the specification, reviewed with the ECO (`doc/design_review.rst`,
-section Release 1.3); the testbench patch and the mutants on the 0x03 copy, also in CI; the plan
-with the cones, spares, layers and goals (`doc/plan.rst`); the ECO from spares alone with only its
-nets routed; its sign-off with the frozen masks and goals; the own checks, the spare check on the
-spares left and the bad inputs; the views and their comparison with release 1.2's, the masks and the
-port slacks (`doc/integration.rst`, section Release 1.3). Run 20 ran `make signoff` whole from an
-empty build folder for releases 1.0 to 1.2 (SIGNOFF PASS, PASS, OPEN, as above).
+target of the specification at SS and FF, in all five layouts. Releases 1.1 to 1.3 as recorded in
+`runs/`. Release 1.4: the gating patch and the enable check with its bad inputs; the plan with the
+gated groups, duties, power estimate, clock tree plan and goals, reviewed before the layout run
+(`doc/design_review.rst`, section Release 1.4); the layout in release 1.3's outline, its sign-off
+and own checks; the gate activity against the enable duties; the views and their comparison with
+release 1.3's and the port slacks (`doc/integration.rst`, section Release 1.4); CI in three streams
+side by side.
 
 Open, and written down rather than met:
 
-- Release 1.2's workload power, 83.96 mW against 82.0 mW, and cell area, 10,015 um2 against
-  10,000 um2 (`signoff/pending`), which release 1.3 carries. The release bars are applied to every
-  configuration with nothing pending (1.0, 1.1 and 1.3) and not to release 1.2.
-- Run 21, `make release` whole from an empty build folder at commit 9590110, rebuilt all four
-  layouts byte for byte and passed releases 1.0 and 1.1 under the release bars, then stopped on two
-  faults of the make rules (a quoted note for release 1.2, and release 1.3's synthesis, which no
-  rule built in an empty folder). Both were fixed at 3149a94, and the sign-offs were started again
-  in the same folder: release 1.3 gave SIGNOFF PASS under the release bars with its own checks,
-  except the changed-net slack table, which needs release 1.2's sign-off parasitics that the rerun
-  had not yet made. Release 1.2 then gave SIGNOFF OPEN with its two goals, as in runs 17 and 20,
-  and the slack table, run after it, equalled run 19's. Every verdict matches this README, but
-  `make release` has not passed in one piece.
-- The core_clk skew is 78.3 ps at sign-off (76.7 ps by the own check) against the 80 ps limit, in
-  releases 1.2 and 1.3: the SRAM clock advance spends the budget. The frozen clock tree kept the
-  metal ECO off it.
-- The SRAM clocks stand 15 to 30 ps ahead of their registers' mean, short of the plan's 40 ps,
-  because the skew limit binds first.
-- After release 1.3, island 25 has no NAND3 or OAI22 and one AO32 left; release 1.1's change
-  would no longer fit by count around its registers. Every other island is whole.
-- The metal ECO's new wires keep the ordinary spacing to the clock trunks, not the trunks'
-  double-spacing rule (they stay on M2 and M3, the trunks on M5 and M6).
+- Release 1.4's hold buffers: 2,366, 1,120 of them on the FFT bank write data, against 500 and 200
+  (`signoff/pending`). With 156 gates the tree puts the bank word registers early, and the bank
+  clocks, bounded by the latest register and the 70 ps skew, no longer run ahead of them; eight
+  trials and three layout runs met skew or the buffer limits, never both (`runs/gated.rst`).
+- The gated design against revision 0x03: the sign-off command's rtl check passes, but 996 of its 36,214 compare
+  points, the FFT product registers, which the gating does not touch, rest on 20,000 random cycles
+  (`signoff/pending`). The equivalence checker gives no verdict on that comparison.
+- Release 1.2's workload power and cell area (`signoff/pending`), which release 1.3 carries. The
+  release bars are applied to every configuration with nothing pending and not to release 1.2.
+- `make release` in one piece from an empty build folder, 1.0 to 1.4, has not passed. Run 25
+  started it at commit 3117503 in a clone: it rebuilt all five final DEFs byte for byte to their
+  checksums (99c32a1b..., afc46217..., ee920d65..., 4476f87b..., 07ca5f8d...) and went on to the
+  sign-offs, which were not finished when this README was written (`runs/gated.rst` has what it
+  reached). At that commit release 1.4's spare check could not run and its hold buffer check
+  failed rather than reporting the pending miss; both were mended at 7a74db1, after the run had
+  started, so run 25 cannot pass in one piece. Release 1.2's changed-net table for release 1.3 no
+  longer waits on release 1.2's sign-off (abe21a0).
+- CI (`.ci/run`, empty HOME, in a clone) passed at 2108414 in 13 minutes 26 seconds on 15 cores,
+  while a sign-off and a layout ran beside it, against about 21 minutes for the earlier CI's
+  steps one after another on the same machine (measured at abe21a0). It passed again at 5937d4c in
+  18 minutes, with the release run's sign-offs beside it.
+- The plan section and goals of release 1.4 were finished during the trials, before the layout run
+  that was signed off; the goals are the release's targets set before the trials.
+- The own skew figure, 69.7 ps, is 0.3 ps inside the release's 70 ps.
+- Five mutants of the gated copy survive the default draw: three of revision 0x03's, argued as
+  before; one that opens the response gate, which the enable check rejects; one in the estimator's
+  level code, not shown to be unobservable (`doc/verification.rst`).
+- The enable check states the write conditions with the gated design's own signals, so an error
+  shared by an enable and its register's next state is left to the comparison with revision 0x03.
+- Island 25 of release 1.3 has no NAND3 or OAI22 and one AO32 left; release 1.4's islands are whole.
 - A revision 0x01 driver that takes `irq` as an edge is still woken by the ABORT before its START;
   the interface specification says what such a driver must do.
-- Three mutants survive the default draw, each equivalent by a written argument, not a proof
-  (`doc/verification.rst`); a second draw on revision 0x02 caught 26 of 30, at the bar.
-- The placed cell count, 63,873, is 28% over the specification's estimate of about 50,000.
 - The kit ships no layout, no usable model and only typical timing for the SRAMs: they are black
   boxes in DRC and LVS, have the project's own models, and their paths are estimates.
 - ASAP7 has no LVS deck; the sign-off command traces metal and vias to the cells' pins and
-  extracts no devices. Its DRC runs on 68 of the die's 338 windows a draw.
-- CI runs the ECOs and the respin only in part (the function checks of both patched copies, with
-  mutants on the 0x03 copy; the respin to placement with its floorplan check and early sign-off);
-  `make signoff` runs the rest. CI took about 36 minutes in a clone at commit 02bd157 on a loaded
-  machine, over its 20-minute aim.
+  extracts no devices. Its DRC runs on a draw of the die's windows.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, sign-off function checks (lock, design, bench, mutants), the same checks but mutants on revision 0x02's patched copy, the same checks with mutants on revision 0x03's, synthesis to placement, floorplan check and its bad case, equivalence of the placed netlist with the RTL, early sign-off of the placed design; the respin's flow to placement with its floorplan check and early sign-off |
+| `make ci` | the landing checks, in three streams side by side: the model self-test with the sign-off bench on release 1.0's RTL and on revision 0x03's copy; the sign-off function checks with coverage and mutants on release 1.4's gated copy, its enable check with two bad copies, and its flow to placement with the floorplan check and early sign-off; release 1.0's synthesis to placement, floorplan check and its bad cases, equivalence of the placed netlist and early sign-off. The older copies' coverage and mutants, revision 0x02's copy, the respin's flow and every layout past placement run in `make signoff` |
 | `make place`, `make route`, `make gds` | the flow stage by stage, each from the checkpoint before it in `build/rumilly_pta/` |
-| `make signoff` | release 1.0's whole flow from a clean checkout to GDS, then revision 0x02's ECO on it, then the respin, then revision 0x03's metal ECO on the respin, each with the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | release 1.0's whole flow from a clean checkout to GDS, then revision 0x02's ECO on it, then the respin, then revision 0x03's metal ECO on the respin, then release 1.4, each with the sign-off command and the project's own checks, and every final DEF checked against its checksum (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release` | the same under the release bars for every release with nothing pending; release 1.2 is judged without them |
 | `make eco`, `make eco-signoff` | revision 0x02 alone: the patched copy, its synthesis, the ECO stage, and its sign-off and own checks |
 | `make respin`, `make respin-signoff` | release 1.2 alone: the patched copy, its synthesis and layout with spare islands and power recovery to GDS, and its sign-off with the own checks, the spare and hold buffer checks, equivalence, the view comparison with release 1.1 and the bad inputs |
 | `make eco2`, `make eco2-signoff` | release 1.3 alone: the 0x03 copy and its synthesis, the metal ECO on release 1.2's database (edits, routing copy, splice), and its sign-off with the own checks, equivalence, the spare check, the view, mask and port slack comparisons with release 1.2, the changed nets' slacks and the bad inputs |
+| `make gated`, `make gated-signoff` | release 1.4 alone: the gated copy, its synthesis and layout to GDS, and its sign-off with the own checks, the enable check and its bad copies, the gate activity against the enable duties, the comparison with revision 0x03, equivalence, the spare and hold buffer checks, the view and port slack comparisons with release 1.3 and the bad inputs |
 | `make eco-bench`, `make eco-unit` | the patched testbench and control unit bench on the patched RTL |
-| `make views` | the hand-off views of all four layouts (`build/rumilly_pta/views/`, `build/rumilly_pta_eco1/views/`, `build/rumilly_pta_respin/views/`, `build/rumilly_pta_eco2/views/`, the last two with the table of spare islands): GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and corner, the lane margin table, and their checks against the block |
+| `make views` | the hand-off views of all five layouts (`build/rumilly_pta/views/`, `build/rumilly_pta_eco1/views/`, `build/rumilly_pta_respin/views/`, `build/rumilly_pta_eco2/views/`, `build/rumilly_pta_gated/views/`, the last three with the table of spare islands): GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and corner, the lane margin table, and their checks against the block |
 | `make hold-classes`, `make respin-hold` | hold buffers and hold misses by endpoint class; the respin's against its limits |
 | `make unit`, `make bench` | the unit benches, and the top-level bench in Verilator |
 | `make model-test` | the reference model's self-checks |
