@@ -277,6 +277,17 @@ the table explain the runs that decided something.
      - 0
      - 9,498
      - 59,975
+   * - 25
+     - 3117503
+     - ``make release`` from an empty build folder: all five final DEFs equal to their checksums;
+       release 1.0 SIGNOFF PASS under the release bars; the rest in ``gated``
+     - as runs 12, 15, 17, 19 and 24
+     - 0
+     - as runs 12, 15, 17, 19 and 24
+     - as runs 12, 15, 17, 19 and 24
+     - 0
+     - as runs 12, 15, 17, 19 and 24
+     - as runs 12, 15, 17, 19 and 24
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example

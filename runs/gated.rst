@@ -265,3 +265,6 @@ DEF equalled its recorded checksum: release 1.0 99c32a1b..., 1.1 afc46217..., 1.
 that run 24's own checks found after run 25 had started (release 1.4's spare check could not find
 a renamed register, and its hold buffer check failed instead of reporting the pending miss) were
 mended at 7a74db1, so run 25 cannot pass in one piece; it was left running to show the rest.
+
+Release 1.0 gave SIGNOFF PASS under the release bars in run 25 (28 checks passed), with its own
+checks and bad inputs passed.
