@@ -267,4 +267,6 @@ a renamed register, and its hold buffer check failed instead of reporting the pe
 mended at 7a74db1, so run 25 cannot pass in one piece; it was left running to show the rest.
 
 Release 1.0 gave SIGNOFF PASS under the release bars in run 25 (28 checks passed), with its own
-checks and bad inputs passed.
+checks and bad inputs passed, and release 1.1 SIGNOFF PASS under the release bars (29 passed), its
+DEF checked against afc46217... and its netlist EQUIVALENT to the patched RTL. Releases 1.2 to 1.4
+were still being signed off when this record was written.
