@@ -280,7 +280,7 @@ the table explain the runs that decided something.
    * - 25
      - 3117503
      - ``make release`` from an empty build folder: all five final DEFs equal to their checksums;
-       releases 1.0 and 1.1 SIGNOFF PASS under the release bars; the rest in ``gated``
+       releases 1.0, 1.1 and 1.3 SIGNOFF PASS under the release bars, 1.2 SIGNOFF OPEN (goals); 1.4 not finished (``gated``)
      - as runs 12, 15, 17, 19 and 24
      - 0
      - as runs 12, 15, 17, 19 and 24

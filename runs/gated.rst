@@ -268,5 +268,9 @@ mended at 7a74db1, so run 25 cannot pass in one piece; it was left running to sh
 
 Release 1.0 gave SIGNOFF PASS under the release bars in run 25 (28 checks passed), with its own
 checks and bad inputs passed, and release 1.1 SIGNOFF PASS under the release bars (29 passed), its
-DEF checked against afc46217... and its netlist EQUIVALENT to the patched RTL. Releases 1.2 to 1.4
-were still being signed off when this record was written.
+DEF checked against afc46217... and its netlist EQUIVALENT to the patched RTL. Release 1.2 gave
+SIGNOFF OPEN (its two pending goals, judged without the release bars), with its own checks and
+bad inputs passed. Release 1.3 gave SIGNOFF PASS under the release bars (29 passed), its DEF
+checked against 4476f87b..., EQUIVALENT, its bad inputs rejected, and its changed-net slack table
+made in the same run, since release 1.2's parasitics now have a rule of their own. Release 1.4's
+sign-off had started and was not finished when this record was written.

@@ -148,9 +148,10 @@ Open, and written down rather than met:
   release bars are applied to every configuration with nothing pending and not to release 1.2.
 - `make release` in one piece from an empty build folder, 1.0 to 1.4, has not passed. Run 25
   started it at commit 3117503 in a clone: it rebuilt all five final DEFs byte for byte to their
-  checksums (99c32a1b..., afc46217..., ee920d65..., 4476f87b..., 07ca5f8d...) and went on to the
-  sign-offs, which were not finished when this README was written (`runs/gated.rst` has what it
-  reached). At that commit release 1.4's spare check could not run and its hold buffer check
+  checksums (99c32a1b..., afc46217..., ee920d65..., 4476f87b..., 07ca5f8d...). Releases 1.0, 1.1
+  and 1.3 then gave SIGNOFF PASS under the release bars and release 1.2 SIGNOFF OPEN, each with its
+  own checks, and release 1.3's changed-net table ran in order; release 1.4's sign-off was not
+  finished when this README was written (`runs/gated.rst`). At that commit release 1.4's spare check could not run and its hold buffer check
   failed rather than reporting the pending miss; both were mended at 7a74db1, after the run had
   started, so run 25 cannot pass in one piece. Release 1.2's changed-net table for release 1.3 no
   longer waits on release 1.2's sign-off (abe21a0).
