@@ -7,7 +7,7 @@
 GATED := rumilly_pta_gated
 GATED_BUILD ?= build/$(GATED)
 GATED_SRC := $(GATED_BUILD)/src
-GATED_PATCHES := $(ECO2_PATCHES) eco/rtl_gated.patch eco/bench_gated.patch
+GATED_PATCHES := $(ECO2_PATCHES) eco/rtl_gated.patch eco/bench_gated.patch eco/bench_level.patch
 GATED_RTL := $(addprefix $(GATED_SRC)/,$(RTL_FILES))
 GATED_VARIANT ?= gated
 GATED_MAKE = $(MAKE) --no-print-directory BUILD=$(GATED_BUILD) FLOW_VARIANT=$(GATED_VARIANT) RTL_FILES='$(GATED_RTL)'
@@ -19,7 +19,10 @@ GATED_MAKE = $(MAKE) --no-print-directory BUILD=$(GATED_BUILD) FLOW_VARIANT=$(GA
 
 ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
 
-# the patched copy, and a design description that points at it
+# The patched copy, and a design description that points at it. The release's own bench runs go
+# after the locked ones, so that the workload stays the first run, and read their cases from
+# eco/cases.
+GATED_BENCH_RUNS := +test=levels +seed=11
 $(GATED_BUILD)/stamps/source: $(ECO_COPIED) $(GATED_PATCHES) design.json FORCE
 	$(stamp)
 
@@ -28,7 +31,9 @@ $(GATED_SRC)/design.json: $(GATED_BUILD)/stamps/source
 	@tar cf - $(ECO_COPIED) | tar xf - -C $(GATED_SRC)
 	@for patch in $(GATED_PATCHES); do \
 	    patch -p1 -s -d $(GATED_SRC) < $$patch || { echo "gated: $$patch does not apply"; exit 1; }; done
-	@sed -e 's#"rtl/#"$(GATED_SRC)/rtl/#' -e 's#"tb/#"$(GATED_SRC)/tb/#' design.json > $@
+	@sed -e 's#"rtl/#"$(GATED_SRC)/rtl/#' -e 's#"tb/#"$(GATED_SRC)/tb/#' \
+	    -e 's#^\( *\)"tests/cases"$$#&,\n\1"eco/cases"#' \
+	    -e '/"plusargs": \[/,/\]/{s#"$$#",#;s#^\( *\)\]#\1  "$(GATED_BENCH_RUNS)"\n&#}' design.json > $@
 	@echo "gated: $(GATED_SRC) holds the sources with $(notdir $(GATED_PATCHES))"
 
 $(GATED_RTL): $(GATED_SRC)/design.json

@@ -512,9 +512,24 @@ lane XQ's done logic, the estimator's lane-valid flag without its reset, with th
 above). The fourth holds ``take`` at 1 in the core response gate's enable, which opens the gate in
 cycles in which revision 0x03 writes nothing; the response data are only read after a response, so
 the function bench cannot see it, and the enable check rejects that mutant (``make
-gated-enables-bad``). The fifth inverts bit 2 of the value that one step of the estimator's level code loop carries
-past a magnitude bit (an input of a multiplexer in the logic of ``window_level``); which window
-magnitudes reach that step was not traced, and it was not shown to be unobservable. It is listed.
+gated-enables-bad``). The fifth inverts bit 2 of the value that step 13 of the estimator's level code
+loop carries past a clear magnitude bit in window 2, so the code of any window 2 magnitude below
+8192 is wrong. The record's level is the smallest over the lanes, each lane taking its stronger
+window, and no case of the locked bench makes XI weak with its second window the stronger, so the
+mutant never reached a port.
+
+That survivor now has a test of its own. The bench patch ``eco/bench_level.patch`` adds a twelfth
+run, ``+test=levels +seed=11``, after the locked runs, so that the workload stays the first run and
+its activity and gate duties are unchanged. It reads the case ``faint_rise`` from ``eco/cases``,
+written by ``model/gen_vectors.py --eco``: lane XI carries the pilot at one sample unit for two
+periods and two units, seven samples later, for the last two, so that window 2 (m = 2,705, code
+0x5a) beats window 0 (m = 676) and sets the level, while the other lanes give 0x70. The run takes
+one acquisition and checks the record and its level field against the model. On a copy with the
+survivor's change made by hand it fails (level 0x5e against 0x5a) while the eleven locked runs pass,
+and the sign-off mutation run on the gated copy at the commit that added it (bench 20 of 20, lines
+99.6%, branches 99.5%) now catches that mutant with this run: 28 of 30 mutants over all modules and
+18 of 20 in control logic. No case makes the level come from window 6, YI's second window, so a
+like fault there is still unchecked.
 
 A mutant that holds a gate open changes power, and the function bench can see it only where the
 gate carries its registers' hold. The enable check (``eco/bench_gated.patch``, bound into the RTL by

@@ -98,6 +98,15 @@ CASES = [
 
 CASES_BY_NAME = {case.name: case for case in CASES}
 
+# Cases of the release benches, written to eco/cases/ beside the patches that read them. The
+# locked testbench and tests/cases stay as released.
+ECO_CASES = [
+    Case("faint_rise", "XI faint, one sample unit for two periods and two units with its delay moved by 7 for the"
+         " last two, so window 2 is XI's stronger window and its m, below 2^13, sets the level",
+         {"xi": (140, 140, 147, 147), "xq": 142, "yi": 380, "yq": 377}, pilot_seed=15,
+         amplitude={"xi": (1.0, 1.0, 2.0, 2.0), "xq": 5.0, "yi": 5.0, "yq": 5.0}),
+]
+
 
 def echo_samples(pilot, periods, amplitude, component):
     samples = []
@@ -225,12 +234,15 @@ def case_files(case):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the acquisition cases for the testbench.")
-    parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases",
-                        help="directory that receives one subdirectory per case")
+    parser.add_argument("--output", type=Path,
+                        help="directory that receives one subdirectory per case (tests/cases, or eco/cases with --eco)")
+    parser.add_argument("--eco", action="store_true", help="the release benches' cases instead of the testbench's")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     arguments = parser.parse_args()
 
-    known = {case.name: case for case in CASES}
+    if arguments.output is None:
+        arguments.output = REPOSITORY / ("eco" if arguments.eco else "tests") / "cases"
+    known = {case.name: case for case in (ECO_CASES if arguments.eco else CASES)}
     unknown = [name for name in arguments.cases if name not in known]
     if unknown:
         parser.error("unknown case " + ", ".join(unknown))

@@ -298,6 +298,32 @@ class CommittedCases(unittest.TestCase):
                     self.assertTrue(path.is_file(), f"{path} is missing, run {gen_vectors.GENERATOR}")
                     self.assertEqual(path.read_text(), text, f"{path} is stale, run {gen_vectors.GENERATOR}")
 
+    def test_release_cases_match_model(self):
+        root = gen_vectors.REPOSITORY / "eco" / "cases"
+        for case in gen_vectors.ECO_CASES:
+            for file_name, text in gen_vectors.case_files(case).items():
+                with self.subTest(case=case.name, file=file_name):
+                    path = root / case.name / file_name
+                    self.assertTrue(path.is_file(), f"{path} is missing, run {gen_vectors.GENERATOR} --eco")
+                    self.assertEqual(path.read_text(), text, f"{path} is stale, run {gen_vectors.GENERATOR} --eco")
+
+
+class ReleaseCases(unittest.TestCase):
+
+    def test_faint_rise_level_from_second_window(self):
+        case = next(case for case in gen_vectors.ECO_CASES if case.name == "faint_rise")
+        acquisition = model.acquire(*gen_vectors.case_inputs(case))
+        first, second = (acquisition.peak_lists[window][0] for window in model.LANE_WINDOWS["xi"])
+        self.assertGreater(second.magnitude, first.magnitude)
+        self.assertLess(second.magnitude, 1 << 13)
+        record = acquisition.record
+        self.assertEqual((record.timing, record.agree & 1), (second.lag, 0))
+        self.assertEqual(record.level, model.level_code(second.magnitude))
+        # XI's code stays the smallest with any of its three low bits changed, so the level field
+        # shows each of them
+        others = min(model.level_code(record.levels[lane]) for lane in ("xq", "yi", "yq"))
+        self.assertGreater(others, record.level | 7)
+
 
 if __name__ == "__main__":
     unittest.main()
