@@ -13,7 +13,7 @@ GATED_VARIANT ?= gated
 GATED_MAKE = $(MAKE) --no-print-directory BUILD=$(GATED_BUILD) FLOW_VARIANT=$(GATED_VARIANT) RTL_FILES='$(GATED_RTL)'
 
 .PHONY: gated-source gated-place gated-check-floorplan gated-early gated-ci gated gated-gds gated-views \
-    gated-function gated-enables gated-enables-bad gated-same-0x03 gated-equivalence gated-check-final \
+    gated-function gated-enables gated-enables-bad gated-same-0x03 gated-same-0x03-rtl gated-same-0x03-rtl-bad gated-equivalence gated-check-final \
     gated-spares gated-hold gated-released gated-compare-views gated-port-slacks gated-activity \
     gated-check-own-bad gated-signoff
 
@@ -104,6 +104,16 @@ gated-enables-bad: gated-source
 gated-same-0x03: gated $(ECO2_SRC)/design.json
 	signoff run signoff/$(GATED)_0x03.toml --only rtl -D gated=$(GATED_BUILD) -D eco2=$(ECO2_BUILD) --out build/signoff/$(GATED).same_0x03
 
+# The gated RTL against the 0x03 RTL, register by register, unit by unit and then the top with
+# the units as boxes, each clock gate taken as the enable of its registers. The equivalence checker
+# gives no verdict on this comparison, and the rtl check leaves the FFT products to random cycles,
+# so Yosys's equivalence passes make it. With gated-equivalence it covers the final netlist.
+gated-same-0x03-rtl: gated-source $(ECO2_SRC)/design.json
+	@mkdir -p $(GATED_BUILD)/logs
+	@scripts/equivalence_units.sh $(ECO2_SRC) $(GATED_SRC) $(GATED_BUILD)/same_0x03_rtl \
+	    > $(GATED_BUILD)/logs/same_0x03_rtl.log 2>&1; status=$$?; \
+	grep -E "^(pass|FAIL|equivalence_units)" $(GATED_BUILD)/logs/same_0x03_rtl.log; test $$status = 0
+
 # the final netlist against the gated RTL, with the spares taken out of a copy
 gated-equivalence: gated
 	@mkdir -p $(GATED_BUILD)/logs
@@ -160,6 +170,16 @@ gated-activity:
 	@mkdir -p $(GATED_BUILD)/reports
 	@python3 scripts/gate_activity.py --activity $(GATED_ACTIVITY) --duties $(GATED_DUTIES) --table $(GATED_BUILD)/reports/gate_activity.csv
 
+# The RTL comparison must fail on a gated copy whose key gate of rank 3 is held open: those
+# registers have no hold path, so they load in every cycle.
+gated-same-0x03-rtl-bad: BAD_LOGS = $(GATED_BUILD)/logs
+gated-same-0x03-rtl-bad: gated-source $(ECO2_SRC)/design.json
+	@mkdir -p $(GATED_BUILD)/logs $(GATED_BAD)
+	@rm -rf $(GATED_BAD)/open_key && mkdir -p $(GATED_BAD)/open_key
+	@cp -r $(GATED_SRC)/rtl $(GATED_SRC)/design.json $(GATED_BAD)/open_key/
+	@python3 $(OWN_BAD)/open_gate.py $(GATED_BAD)/open_key key
+	$(call expect_failure,same_0x03_rtl,scripts/equivalence_units.sh $(ECO2_SRC) $(GATED_BAD)/open_key $(GATED_BAD)/same_0x03_rtl,3,^FAIL  rumilly_peak_(list|search))
+
 # Release 1.4's new and changed own checks must each reject a bad input: the clock check's 70 ps
 # bound on release 1.3's layout, the activity comparison with one gate's duty changed, the views
 # with a pin moved and an arc dropped against release 1.3's, and release 1.3's DEF where release
@@ -191,6 +211,8 @@ gated-signoff: gated-views
 	$(MAKE) --no-print-directory gated-activity || status=1; \
 	$(MAKE) --no-print-directory gated-enables-bad || status=1; \
 	$(MAKE) --no-print-directory gated-same-0x03 || status=1; \
+	$(MAKE) --no-print-directory gated-same-0x03-rtl || status=1; \
+	$(MAKE) --no-print-directory gated-same-0x03-rtl-bad || status=1; \
 	$(MAKE) --no-print-directory gated-equivalence || status=1; \
 	$(MAKE) --no-print-directory gated-check-final || status=1; \
 	$(MAKE) --no-print-directory gated-spares || status=1; \
