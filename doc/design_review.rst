@@ -334,13 +334,18 @@ layout and read its sign-off outputs. No design fault was found; the findings ar
        (it found no partner for the 154 gate latches), so "equal to revision 0x03 register by
        register" rested on simulation.
      - serious
-     - The proof is now the sign-off command's rtl check of release 1.4's final netlist against
-       the 0x03 RTL (``make gated-same-0x03``), which takes each gate as an enable: every register's
-       clock, edge and reset and, in run 24, 10,442 of 11,438 next states are proved; 996 compare
-       points of the FFT datapath's product registers, which the gating does not touch and which the same check
-       also leaves to random cycles on revision 0x03's own layout, rest on 20,000 random cycles.
-       Those points are undecided, and the item stays open.
-     - ``make gated-same-0x03``; open item in the README and ``signoff/pending``
+     - The sign-off command's rtl check of release 1.4's final netlist against the 0x03 RTL (``make
+       gated-same-0x03``), which takes each gate as an enable, proves every register's clock, edge
+       and reset and, in run 24, 10,442 of 11,438 next states; it leaves 996 compare points of the
+       FFT product registers, as it does on revision 0x03's own layout, to 20,000 random cycles. The
+       proof is therefore made on the RTL by Yosys's equivalence passes (``make
+       gated-same-0x03-rtl``): each of the nine units that the gating changes, at every parameter
+       set that the top gives it, then the top with those units as boxes, with registers paired by
+       name and each gate's registers moved to the gate's clock with its enable. Each unit and the
+       top have the same registers by name on both sides, and no point is left open. The
+       equivalence checker proves the final netlist equal to the gated RTL, which carries the proof
+       to the layout.
+     - ``make gated-same-0x03-rtl`` and its bad copy; ``make gated-equivalence``
    * - With the reset term taken out of the CYCLES or the last record gate's enable, the function
        bench still passes; only the enable check sees it. The interface specification did not say
        what CYCLES, RECORD_LO and RECORD_HI read after a core reset.
@@ -354,7 +359,7 @@ layout and read its sign-off outputs. No design fault was found; the findings ar
      - minor
      - Kept: such an error changes the next state, which the function bench and the comparison with
        revision 0x03 judge.
-     - ``make gated-same-0x03``, the bench
+     - ``make gated-same-0x03-rtl``, the bench
    * - The plan said the enables come from registers of the same clock; the core response gate
        reads the AXI slave's request and phase, and the read data gate the core's response toggle
        and reset.

@@ -543,12 +543,33 @@ surviving response gate mutant (``make gated-enables-bad``). Its conditions use 
 signals, such as the peak list's comparison, so an error shared by an enable and its register's next
 state is left to the comparison with revision 0x03 and to the function bench.
 
-The gated design is compared with revision 0x03 register by register by the sign-off command's rtl
-check of release 1.4's final netlist against the 0x03 RTL (``make gated-same-0x03``), which takes
-each gate as an enable of its registers. The equivalence checker gave no verdict on the gated synthesis
-against the 0x03 RTL (it found no partner for the gates' latches), so it is not used for this
-comparison. Release 1.4's final netlist, with its spares taken out of a copy, is proved
-equal to the gated RTL by the equivalence checker, as the earlier layouts were to theirs. In the
+The gated design is proved equal to revision 0x03 register by register on the RTL (``make
+gated-same-0x03-rtl``, ``scripts/equivalence_units.sh``), by Yosys's equivalence passes, since the
+equivalence checker gave no verdict on the gated synthesis against the 0x03 RTL (``tools/``
+lists the modes tried). Every unit whose source the gating changes (nine, the peak list and AXI
+slave among them) is read from both copies, flattened with the SRAMs as boxes, and prepared by
+``scripts/gates_as_enables.py``: each register on a gate's output moves to the gate's clock with
+the gate's enable or test enable as its own enable, which is what the gate passes at a rising edge,
+scan inputs are held at 0, and only registers and ports keep their names. The two sides must have
+the same registers by name; ``equiv_make`` pairs them, and ``equiv_simple`` and ``equiv_induct``
+(two steps) must prove every pair and output. The peak search is proved at both polarizations and
+each unit at the parameters the top gives it, which the script checks against the top's instances.
+The top is then proved with those units as boxes. In the proof, a multiplexer input left undefined
+in the RTL takes the other input and asynchronous resets act at the clock, on both sides alike.
+At commit eed3447 all nine units and the top were proved with no point open (about 3 minutes; the
+FFT engine, with its 65 multipliers matched structurally, takes most of it). The same passes on the
+whole design flattened at once left 5,987 of 12,632 points unproven, so the proof is made unit by
+unit. It fails on a gated copy whose rank-3 key gate of each peak list is held open (those
+registers have no hold path), in the peak list and both peak searches. A gate held open on
+registers that keep their hold path (the control counters) is not a functional change and passes
+this proof; the enable check rejects it.
+
+The sign-off command's rtl check of release 1.4's final netlist against the 0x03 RTL (``make
+gated-same-0x03``) also takes each gate as an enable. In run 24 it proved every register's clock,
+edge and reset and 10,442 of 11,438 next states, and left 996 compare points of the FFT product
+registers to 20,000 random cycles, as it does on revision 0x03's own layout. Release 1.4's final
+netlist, with its spares taken out of a copy, is proved equal to the gated RTL by the equivalence
+checker, as the earlier layouts were to theirs, which carries the RTL proof to the layout. In the
 design review, a simulation of revision 0x03 beside the gated RTL on the same inputs found no
 difference at the ports or in any gated register over 3.4 million cycles; that simulation is not
 kept in the repository.
