@@ -183,7 +183,8 @@ gated-same-0x03-rtl-bad: gated-source $(ECO2_SRC)/design.json
 # Release 1.4's new and changed own checks must each reject a bad input: the clock check's 70 ps
 # bound on release 1.3's layout, the activity comparison with one gate's duty changed, the views
 # with a pin moved and an arc dropped against release 1.3's, and release 1.3's DEF where release
-# 1.4's is expected, and the hold buffer limits' miss with no pending row for it.
+# 1.4's is expected, the hold buffer limits' miss with no pending row for it, and the floorplan
+# check on release 1.4's layout with two banks' names swapped.
 gated-check-own-bad: BAD_LOGS = $(GATED_BUILD)/logs
 gated-check-own-bad: gated-views eco2-views
 	@mkdir -p $(GATED_BUILD)/logs $(GATED_BAD)
@@ -196,6 +197,8 @@ gated-check-own-bad: gated-views eco2-views
 	@awk -f $(OWN_BAD)/dropped_arc.awk $(GATED_BUILD)/views/$(DESIGN)_slow.lib > $(GATED_BAD)/views_compare/$(DESIGN)_slow.lib
 	$(call expect_failure,compare_views_new_layout,python3 scripts/compare_views.py --new-layout $(ECO2_BUILD)/views $(GATED_BAD)/views_compare,2,^FAIL  (LEF differs: 1 shapes gone, 1 new|$(DESIGN)_slow.lib: 970 arcs against 969, 1 gone))
 	$(call expect_failure,hold_not_pending,$(MAKE) --no-print-directory gated-hold PENDING=/dev/null,1,^FAIL  [0-9]+ hold buffers in all)
+	@python3 $(OWN_BAD)/swap_banks.py $(GATED_BUILD)/final.def $(GATED_BAD)/swapped_banks.def
+	$(call expect_failure,check_final_banks,$(LAYOUT_ENV) CHECK_DEF=$(GATED_BAD)/swapped_banks.def $(RUN_LAYOUT) scripts/check_floorplan.tcl,1,^FAIL  macros face .*bank g_polarization.* out of its half)
 	$(call expect_failure,released_1_4,$(MAKE) --no-print-directory gated-released GATED_DEF_SHA=eco/release_1.3_final_def.sha256,1,is not release 1\.4)
 
 # Sign-off of release 1.4: the command on its own configuration, then the own checks on its layout,

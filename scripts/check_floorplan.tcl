@@ -109,7 +109,16 @@ dict for {lane inst} [capture_buffers $block] {
     set band [band_of [microns [[$inst getBBox] yCenter]]]
     if {$band ne $lane} { lappend wrong "the $lane capture buffer in the band of $band" }
 }
-dict for {polarization banks} [bank_polarizations $block] {
+# A bank's polarization is the one its instance name gives. The flow finds it by logic depth from
+# the capture buffers, which the hold buffers of a routed layout can change.
+set named_banks {}
+foreach inst [instances_of $block fakeram7_64x256] {
+    if {![regexp {g_polarization\\?\[([01])\\?\]} [$inst getName] -> index]} {
+        error "bank [$inst getName] names no polarization"
+    }
+    dict lappend named_banks [lindex {x y} $index] $inst
+}
+dict for {polarization banks} $named_banks {
     foreach inst $banks {
         set south [expr {[microns [[$inst getBBox] yCenter]] < $core_y0 + $core_height / 2}]
         if {$south != ($polarization eq "x") || [microns [[$inst getBBox] xMax]] < $core_x1 - 2 * $macro_halo} {
