@@ -288,6 +288,29 @@ the table explain the runs that decided something.
      - 0
      - as runs 12, 15, 17, 19 and 24
      - as runs 12, 15, 17, 19 and 24
+   * - 26
+     - cafd7cf
+     - ``make release`` from an empty build folder: all five final DEFs equal to their checksums;
+       releases 1.0, 1.1, 1.3 and 1.4 SIGNOFF PASS under the release bars, 1.2 SIGNOFF OPEN (goals);
+       release 1.4's floorplan check failed (bank polarization by logic depth) (``gated``)
+     - as runs 12, 15, 17, 19 and 24
+     - 0
+     - as runs 12, 15, 17, 19 and 24
+     - as runs 12, 15, 17, 19 and 24
+     - 0
+     - as runs 12, 15, 17, 19 and 24
+     - as runs 12, 15, 17, 19 and 24
+   * - 26.1
+     - bb523ed
+     - release 1.4's sign-off and own checks again in run 26's folder, under the release bars:
+       SIGNOFF PASS; own checks not finished at this record (``gated``)
+     - +29.0
+     - 0
+     - +21.5 / +6.4
+     - none left
+     - 0
+     - 9,498
+     - 59,975
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example

@@ -234,7 +234,12 @@ The own checks on the same layout:
 - clocks: core_clk skew 69.7 ps against the release's 70 ps, from a peak list key register to a
   peak search register, insertion 285.1 ps; at FF 46.8 ps. Lanes, window margins at SS and FF,
   SLVT 4.3%, scan shift through all 16 chains, four-state reset on the gated RTL and both netlists,
-  the abstract, floorplan, M7 and scan targets: all pass.
+  the abstract, M7 and scan targets: all pass. The floorplan check missed one target on the final
+  DEF, which this record first gave as passed: it read ``g_polarization[1].u_engine.u_bank1`` as a
+  bank of polarization X, because it took a bank's polarization from its logic depth behind the
+  capture buffers, and the hold buffers on the bank write data changed that depth. The bank sits
+  where releases 1.0 to 1.3 put it. The check now takes the polarization from the instance name
+  (bb523ed), and passes on this layout (run 26).
 - gate activity: 156 gates open in the power activity as their enables in the RTL workload run,
   largest difference under 0.00001.
 - enable check: all 11 runs pass; both bad copies (the control counters' gate held open, the
@@ -273,4 +278,56 @@ SIGNOFF OPEN (its two pending goals, judged without the release bars), with its 
 bad inputs passed. Release 1.3 gave SIGNOFF PASS under the release bars (29 passed), its DEF
 checked against 4476f87b..., EQUIVALENT, its bad inputs rejected, and its changed-net slack table
 made in the same run, since release 1.2's parasitics now have a rule of their own. Release 1.4's
-sign-off had started and was not finished when this record was written.
+sign-off had started and was not finished when this record was written, and the run ended before
+it gave a verdict.
+
+Run 26: make release from an empty build folder
+-----------------------------------------------
+
+Run 26 ran ``make release`` at commit cafd7cf in a clone with an empty build folder, from the start
+of a working day, and ended after 3 h 58 min (14,285 s) with one failed own check. Every final DEF
+was rebuilt to its recorded checksum (99c32a1b..., afc46217..., ee920d65..., 4476f87b...,
+07ca5f8d...). Under the release bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - sign-off command
+     - own checks and bad inputs
+   * - 1.0
+     - SIGNOFF PASS, 28 passed
+     - all passed, 10 bad inputs rejected
+   * - 1.1
+     - SIGNOFF PASS, 29 passed
+     - all passed, DEF checked against afc46217..., EQUIVALENT
+   * - 1.2
+     - SIGNOFF OPEN, 28 passed, its two pending goals (judged without the release bars)
+     - all passed, EQUIVALENT, spare check 18 of 18, 7 bad inputs rejected
+   * - 1.3
+     - SIGNOFF PASS, 29 passed
+     - all passed, EQUIVALENT, spare check 16 of 16, changed-net table made in order (as run 19's),
+       5 bad inputs rejected
+   * - 1.4
+     - SIGNOFF PASS, 29 passed, goals 6 of 6
+     - the floorplan check FAILED (below); the rest passed, the hold buffer limits reported OPEN
+       (pending), EQUIVALENT, spare check 18 of 18, 7 bad inputs rejected (the enable check's two
+       copies among them)
+
+Release 1.4's floorplan check failed on one target: it read ``g_polarization[1].u_engine.u_bank1``
+as a bank of polarization X and so out of its half of the east column. The check took a bank's
+polarization from its logic depth behind the lane capture buffers, and the hold buffers on release
+1.4's bank write data change that depth; the bank stands where every earlier release put it. Run
+24's log shows the same miss, which its record had missed. The check now takes the polarization
+from the bank's instance name (bb523ed). It passes on all five final DEFs and fails on a copy of
+release 1.4's DEF with the names of the two polarizations' first banks swapped.
+
+Run 26.1 then ran ``make gated-signoff SIGNOFF_FLAGS=--release`` in the same folder at commit
+bb523ed, which also has the bench run ``levels`` (b72ebd7) and the RTL proof against revision 0x03
+(eed3447). The sign-off command gave SIGNOFF PASS under the release bars, 29 passed, goals 6 of 6,
+with the same figures as run 24 (75.186 mW, 9,497.8 um2); its bench 20 of 20, and mutants 28 of
+30 and 18 of 20, the level-code mutant caught by ``levels``. Its own checks had not finished when this record was written; those that had (clocks, lanes, SLVT, scan shift, four-state reset, the abstract, the enable check on all 12 runs, the gate activity) passed.
+
+So every release's verdict in ``make release`` matches the README, but the run did not pass in one
+piece: at its commit release 1.4's floorplan check failed. A run at the current commit has not been
+made.

@@ -40,7 +40,9 @@ final DEF against its recorded SHA-256 (`eco/release_1.*_final_def.sha256`).
 
 The figures below are release 1.4's, from run 24 in `runs/`: the layout at commit 0d7cabc (the
 design files as at 3117503, which adds its checksum), signed off with `--record` at 3117503, with
-the project's own checks on the same layout. Release 1.3's figures are from run 19, release 1.2's
+the project's own checks on the same layout. Later commits add a bench run for the level code
+(b72ebd7; coverage and mutants from CI at 882c84c) and the RTL proof against revision 0x03
+(eed3447); neither changes the RTL or the layout. Release 1.3's figures are from run 19, release 1.2's
 from run 17, releases 1.0's and 1.1's from runs 11, 14 and 15. SRAM path figures rest on
 typical-only views with a 10% derate and are estimates.
 
@@ -57,7 +59,7 @@ Release 1.4's targets, against release 1.3 (run 19):
 | hold buffers, all / on the FFT bank write data | 480 / 6 | at most 500 / 200 | 2,366 / 1,120 | missed, pending |
 | outline, pins, pin order against release 1.3 | | unchanged | unchanged | met |
 | gated clock activity in the power figure | (2 gates) | each gate's share equals its enable duty | 156 of 156, largest difference under 0.00001 | met |
-| gated design against revision 0x03, register by register | | proved | the rtl check passes: every clock, edge and reset and 10,442 of 11,438 next states proved; 996 of 36,214 compare points (FFT product registers, untouched by the gating) rest on 20,000 random cycles | open |
+| gated design against revision 0x03, register by register | | proved | EQUIVALENT on the RTL, nine units and the top, every gate as an enable, no point open (`make gated-same-0x03-rtl` at eed3447); the final netlist EQUIVALENT to the gated RTL (run 24). The sign-off rtl check alone leaves 996 FFT product points to random cycles | met |
 
 Release 1.3's targets, against release 1.2 (run 17):
 
@@ -103,8 +105,8 @@ in `runs/` and in earlier commits of this file:
 | die area | 32,150 um2 | 32,145 um2 (127.33 x 252.45 um), release 1.0's outline (frozen) | sign-off goal, frozen |
 | cells | 100,000 ceiling; about 50,000 estimated | 51,931 synthesized (the gated RTL), 59,975 placed (828 spares) | sign-off, own script |
 | DRC, LVS, routing, antenna | no violation | 0, 0, 0; the kit has no antenna rules | sign-off |
-| coverage, lines / branches | 90% | 99.6% / 99.5% | sign-off |
-| mutants caught, all / control | 85% / 70% | 90% / 90% | sign-off |
+| coverage, lines / branches | 90% | 99.6% / 99.5% (CI at 882c84c) | sign-off |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20; CI at 882c84c) | sign-off |
 | scan shift through all 16 chains | every bit | all pass; longest chain 715 flops | own script |
 | control outputs known after reset, four-state | every output | all 7, on the gated RTL, synthesized and final netlists | own script |
 | final netlist against the gated RTL | equal | EQUIVALENT, the spares left out of a copy | sign-off, own equivalence step |
@@ -115,9 +117,8 @@ in `runs/` and in earlier commits of this file:
 Release 1.4 is built and signed off: run 24 gave SIGNOFF PASS, with every goal of its configuration
 met (workload power 75.19 mW against 80.0, cell area 9,498 um2 against 10,000, setup +29.0 ps,
 hold +6.4 ps), the own clock check's skew at 69.7 ps against the release's 70 ps, and the power
-figure shown to count every gate at its enable duty. Its hold buffer limits are missed
-(`signoff/pending`), and the comparison with revision 0x03 leaves some registers to random cycles
-(below). Releases 1.0, 1.1 and 1.3 are signed off as before, and release 1.2 stays SIGNOFF OPEN with
+figure shown to count every gate at its enable duty. It is proved equal to revision 0x03 register
+by register, each gate taken as an enable. Its hold buffer limits are missed (`signoff/pending`). Releases 1.0, 1.1 and 1.3 are signed off as before, and release 1.2 stays SIGNOFF OPEN with
 its two goals, power and cell area, in `signoff/pending`, which release 1.4 now meets.
 
 RTL freeze: the RTL of release 1.0 is frozen and locked, with the macros' models. The RTL and
@@ -132,8 +133,13 @@ target of the specification at SS and FF, in all five layouts. Releases 1.1 to 1
 gated groups, duties, power estimate, clock tree plan and goals, reviewed before the layout run
 (`doc/design_review.rst`, section Release 1.4); the layout in release 1.3's outline, its sign-off
 and own checks; the gate activity against the enable duties; the views and their comparison with
-release 1.3's and the port slacks (`doc/integration.rst`, section Release 1.4); CI in three streams
-side by side.
+release 1.3's and the port slacks (`doc/integration.rst`, section Release 1.4); the RTL proof
+against revision 0x03, unit by unit with every gate as an enable, and its bad copy
+(`doc/verification.rst`); a bench run that catches the level-code mutant; CI in three streams side
+by side, near its 20-minute aim: `.ci/run` with an empty HOME in a clone passed at 2108414 in 13 min
+26 s on 15 cores with a sign-off and a layout beside it (the earlier CI's steps took about 21
+minutes one after another, measured at abe21a0), and at 882c84c in 17 min 52 s beside the release
+run's sign-offs.
 
 Open, and written down rather than met:
 
@@ -141,30 +147,25 @@ Open, and written down rather than met:
   (`signoff/pending`). With 156 gates the tree puts the bank word registers early, and the bank
   clocks, bounded by the latest register and the 70 ps skew, no longer run ahead of them; eight
   trials and three layout runs met skew or the buffer limits, never both (`runs/gated.rst`).
-- The gated design against revision 0x03: the sign-off command's rtl check passes, but 996 of its 36,214 compare
-  points, the FFT product registers, which the gating does not touch, rest on 20,000 random cycles
-  (`signoff/pending`). The equivalence checker gives no verdict on that comparison.
 - Release 1.2's workload power and cell area (`signoff/pending`), which release 1.3 carries. The
   release bars are applied to every configuration with nothing pending and not to release 1.2.
-- `make release` in one piece from an empty build folder, 1.0 to 1.4, has not passed. Run 25
-  started it at commit 3117503 in a clone: it rebuilt all five final DEFs byte for byte to their
-  checksums (99c32a1b..., afc46217..., ee920d65..., 4476f87b..., 07ca5f8d...). Releases 1.0, 1.1
-  and 1.3 then gave SIGNOFF PASS under the release bars and release 1.2 SIGNOFF OPEN, each with its
-  own checks, and release 1.3's changed-net table ran in order; release 1.4's sign-off was not
-  finished when this README was written (`runs/gated.rst`). At that commit release 1.4's spare check could not run and its hold buffer check
-  failed rather than reporting the pending miss; both were mended at 7a74db1, after the run had
-  started, so run 25 cannot pass in one piece. Release 1.2's changed-net table for release 1.3 no
-  longer waits on release 1.2's sign-off (abe21a0).
-- CI (`.ci/run`, empty HOME, in a clone) passed at 2108414 in 13 minutes 26 seconds on 15 cores,
-  while a sign-off and a layout ran beside it, against about 21 minutes for the earlier CI's
-  steps one after another on the same machine (measured at abe21a0). It passed again at 5937d4c in
-  18 minutes, with the release run's sign-offs beside it.
+- `make release` in one piece from an empty build folder, 1.0 to 1.4, has not passed. Run 26 ran
+  it at commit cafd7cf in a clone (3 h 58 min): all five final DEFs were rebuilt to their
+  checksums (99c32a1b..., afc46217..., ee920d65..., 4476f87b..., 07ca5f8d...); releases 1.0, 1.1,
+  1.3 and 1.4 gave SIGNOFF PASS under the release bars and release 1.2 SIGNOFF OPEN (its goals);
+  every own check of releases 1.0 to 1.3 passed, release 1.3's changed-net table included. It
+  failed on one own check of release 1.4, the floorplan check, which took a bank's polarization
+  from logic depth that the hold buffers change (run 24 had the same miss, unnoticed in its record).
+  The check now reads the polarization from the instance name (bb523ed). Release 1.4's sign-off
+  with its own checks was run again in the same folder at bb523ed (run 26.1): SIGNOFF PASS under the release bars (29 passed, goals 6 of 6, the same figures as run 24), with the bench run `levels` and the RTL proof in it; its own checks had not finished when this README was written
+  (`runs/gated.rst`). A whole release run at the current commit has not been made.
 - The plan section and goals of release 1.4 were finished during the trials, before the layout run
   that was signed off; the goals are the release's targets set before the trials.
 - The own skew figure, 69.7 ps, is 0.3 ps inside the release's 70 ps.
-- Five mutants of the gated copy survive the default draw: three of revision 0x03's, argued as
-  before; one that opens the response gate, which the enable check rejects; one in the estimator's
-  level code, not shown to be unobservable (`doc/verification.rst`).
+- Four mutants of the gated copy survive the default draw: three of revision 0x03's, argued as
+  before, and one that opens the response gate, which the enable check rejects. The estimator
+  level-code mutant that survived run 24's draw is caught by the bench run `levels` (b72ebd7);
+  no case makes the level come from window 6, YI's second window (`doc/verification.rst`).
 - The enable check states the write conditions with the gated design's own signals, so an error
   shared by an enable and its register's next state is left to the comparison with revision 0x03.
 - Island 25 of release 1.3 has no NAND3 or OAI22 and one AO32 left; release 1.4's islands are whole.
@@ -186,7 +187,7 @@ Open, and written down rather than met:
 | `make eco`, `make eco-signoff` | revision 0x02 alone: the patched copy, its synthesis, the ECO stage, and its sign-off and own checks |
 | `make respin`, `make respin-signoff` | release 1.2 alone: the patched copy, its synthesis and layout with spare islands and power recovery to GDS, and its sign-off with the own checks, the spare and hold buffer checks, equivalence, the view comparison with release 1.1 and the bad inputs |
 | `make eco2`, `make eco2-signoff` | release 1.3 alone: the 0x03 copy and its synthesis, the metal ECO on release 1.2's database (edits, routing copy, splice), and its sign-off with the own checks, equivalence, the spare check, the view, mask and port slack comparisons with release 1.2, the changed nets' slacks and the bad inputs |
-| `make gated`, `make gated-signoff` | release 1.4 alone: the gated copy, its synthesis and layout to GDS, and its sign-off with the own checks, the enable check and its bad copies, the gate activity against the enable duties, the comparison with revision 0x03, equivalence, the spare and hold buffer checks, the view and port slack comparisons with release 1.3 and the bad inputs |
+| `make gated`, `make gated-signoff` | release 1.4 alone: the gated copy, its synthesis and layout to GDS, and its sign-off with the own checks, the enable check and its bad copies, the gate activity against the enable duties, the comparison with revision 0x03 (the sign-off rtl check, and the RTL proof unit by unit with its bad copy), equivalence, the spare and hold buffer checks, the view and port slack comparisons with release 1.3 and the bad inputs |
 | `make eco-bench`, `make eco-unit` | the patched testbench and control unit bench on the patched RTL |
 | `make views` | the hand-off views of all five layouts (`build/rumilly_pta/views/`, `build/rumilly_pta_eco1/views/`, `build/rumilly_pta_respin/views/`, `build/rumilly_pta_eco2/views/`, `build/rumilly_pta_gated/views/`, the last three with the table of spare islands): GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and corner, the lane margin table, and their checks against the block |
 | `make hold-classes`, `make respin-hold` | hold buffers and hold misses by endpoint class; the respin's against its limits |
@@ -197,7 +198,8 @@ Open, and written down rather than met:
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which `tools/README.rst` lists with the step
-each one runs. Everything else is open tools: OpenROAD, Verilator, KLayout and Python 3 with NumPy.
+each one runs. Everything else is open tools: OpenROAD, Yosys (the RTL proof against revision 0x03, where the
+equivalence checker gave no verdict), Verilator, KLayout and Python 3 with NumPy.
 
 ## Documents
 
