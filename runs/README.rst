@@ -303,7 +303,7 @@ the table explain the runs that decided something.
    * - 26.1
      - bb523ed
      - release 1.4's sign-off and own checks again in run 26's folder, under the release bars:
-       SIGNOFF PASS; own checks not finished at this record (``gated``)
+       SIGNOFF PASS; every own check passed, the hold buffer limits open (pending) (``gated``)
      - +29.0
      - 0
      - +21.5 / +6.4

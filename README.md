@@ -157,7 +157,7 @@ Open, and written down rather than met:
   failed on one own check of release 1.4, the floorplan check, which took a bank's polarization
   from logic depth that the hold buffers change (run 24 had the same miss, unnoticed in its record).
   The check now reads the polarization from the instance name (bb523ed). Release 1.4's sign-off
-  with its own checks was run again in the same folder at bb523ed (run 26.1): SIGNOFF PASS under the release bars (29 passed, goals 6 of 6, the same figures as run 24), with the bench run `levels` and the RTL proof in it; its own checks had not finished when this README was written
+  with its own checks was run again in the same folder at bb523ed (run 26.1): SIGNOFF PASS under the release bars (29 passed, goals 6 of 6, the same figures as run 24), and every own check passed in 52 min, the floorplan check, the RTL proof against revision 0x03 (EQUIVALENT) and 9 bad inputs included, with the hold buffer limits reported open (pending)
   (`runs/gated.rst`). A whole release run at the current commit has not been made.
 - The plan section and goals of release 1.4 were finished during the trials, before the layout run
   that was signed off; the goals are the release's targets set before the trials.
