@@ -138,8 +138,8 @@ against revision 0x03, unit by unit with every gate as an enable, and its bad co
 (`doc/verification.rst`); a bench run that catches the level-code mutant; CI in three streams side
 by side, near its 20-minute aim: `.ci/run` with an empty HOME in a clone passed at 2108414 in 13 min
 26 s on 15 cores with a sign-off and a layout beside it (the earlier CI's steps took about 21
-minutes one after another, measured at abe21a0), and at 882c84c in 17 min 52 s beside the release
-run's sign-offs.
+minutes one after another, measured at abe21a0), at 882c84c in 17 min 52 s beside the release
+run's sign-offs, and at b83603a (with the changed floorplan check) in 13 min 38 s.
 
 Open, and written down rather than met:
 
