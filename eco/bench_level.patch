@@ -23,16 +23,24 @@
              return;
          end
          slot = case_count;
-@@ -3744,6 +3745,28 @@
+@@ -3744,6 +3745,36 @@
          acquire(slot, -1.0, "acquisition after both resets in mid traffic");
      endtask
  
 +    // Cases of the release benches, from eco/cases, each taken once and checked against the model.
-+    // In faint_rise XI's second window is its stronger and sets the level, with m below 2^13.
++    // In each one lane is faint and one of its windows alone sets the level, with m below 2^13:
++    // window 2 in faint_rise, 6 in faint_rise_y, 0 in faint_fall, 3 in faint_rise_xq, 7 in
++    // faint_rise_yq and 5 in faint_fall_yq. The locked bench has 20 case slots and fills 14 of
++    // them before this task runs, so six names is the most this list can take.
 +    task automatic test_levels();
-+        string names [1];
++        string names [6];
 +        int slot;
 +        names[0] = "faint_rise";
++        names[1] = "faint_rise_y";
++        names[2] = "faint_fall";
++        names[3] = "faint_rise_xq";
++        names[4] = "faint_rise_yq";
++        names[5] = "faint_fall_yq";
 +        power_on();
 +        enable_irq();
 +        ready_mode = 1;
@@ -52,7 +60,7 @@
      // One process a test, so that each stays a separate routine in the compiled bench
      bit test_done = 1'b0;
  
-@@ -3827,10 +3850,18 @@
+@@ -3827,10 +3858,18 @@
          end
      end
  

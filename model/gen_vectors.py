@@ -105,6 +105,30 @@ ECO_CASES = [
          " last two, so window 2 is XI's stronger window and its m, below 2^13, sets the level",
          {"xi": (140, 140, 147, 147), "xq": 142, "yi": 380, "yq": 377}, pilot_seed=15,
          amplitude={"xi": (1.0, 1.0, 2.0, 2.0), "xq": 5.0, "yi": 5.0, "yq": 5.0}),
+    Case("faint_rise_y", "YI faint, one sample unit for two periods and two units with its delay moved by 6 for the"
+         " last two, so window 6 is YI's stronger window and its m, below 2^13, sets the level",
+         {"xi": 60, "xq": 58, "yi": (300, 300, 306, 306), "yq": 303}, pilot_seed=16,
+         amplitude={"xi": 5.0, "xq": 5.0, "yi": (1.0, 1.0, 2.0, 2.0), "yq": 5.0}),
+    Case("faint_fall", "XI faint, two sample units for two periods and one unit with its delay moved by 7 for the"
+         " last two, so window 0 is XI's stronger window and its m, below 2^13, sets the level",
+         {"xi": (140, 140, 147, 147), "xq": 142, "yi": 380, "yq": 377}, pilot_seed=17,
+         amplitude={"xi": (2.0, 2.0, 1.0, 1.0), "xq": 5.0, "yi": 5.0, "yq": 5.0}),
+    # A Q lane feeds its windows from periods 1 and 3, so only the last period moves
+    Case("faint_rise_xq", "XQ faint, one sample unit for three periods and two units with its delay moved by 7 for"
+         " the last, so window 3 is XQ's stronger window and its m, below 2^13, sets the level",
+         {"xi": 220, "xq": (222, 222, 222, 229), "yi": 90, "yq": 93}, pilot_seed=18,
+         amplitude={"xi": 5.0, "xq": (1.0, 1.0, 1.0, 2.0), "yi": 5.0, "yq": 5.0}),
+    Case("faint_rise_yq", "YQ faint, one sample unit for three periods and two units with its delay moved by 6 for"
+         " the last, so window 7 is YQ's stronger window and its m, below 2^13, sets the level",
+         {"xi": 20, "xq": 22, "yi": 460, "yq": (457, 457, 457, 463)}, pilot_seed=19,
+         amplitude={"xi": 5.0, "xq": 5.0, "yi": 5.0, "yq": (1.0, 1.0, 1.0, 2.0)}),
+    # ties and saturate also take the level from window 5, but with bit 2 of the code set, so a
+    # fault that can only set that bit needs a code with it clear
+    Case("faint_fall_yq", "YQ faint, two sample units for three periods and one unit with its delay moved by 6 for"
+         " the last, so window 5 is YQ's stronger window and its m, below 2^13, sets the level with bit 2 of the"
+         " code clear",
+         {"xi": 300, "xq": 302, "yi": 170, "yq": (173, 173, 173, 179)}, pilot_seed=20,
+         amplitude={"xi": 5.0, "xq": 5.0, "yi": 5.0, "yq": (2.0, 2.0, 2.0, 1.0)}),
 ]
 
 

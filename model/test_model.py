@@ -324,6 +324,46 @@ class ReleaseCases(unittest.TestCase):
         others = min(model.level_code(record.levels[lane]) for lane in ("xq", "yi", "yq"))
         self.assertGreater(others, record.level | 7)
 
+    def test_faint_rise_y_level_from_second_window(self):
+        case = next(case for case in gen_vectors.ECO_CASES if case.name == "faint_rise_y")
+        acquisition = model.acquire(*gen_vectors.case_inputs(case))
+        first, second = (acquisition.peak_lists[window][0] for window in model.LANE_WINDOWS["yi"])
+        self.assertGreater(second.magnitude, first.magnitude)
+        self.assertLess(second.magnitude, 1 << 13)
+        record = acquisition.record
+        self.assertEqual((record.lags["yi"], record.agree >> 2 & 1), (second.lag, 0))
+        self.assertEqual(record.level, model.level_code(second.magnitude))
+        others = min(model.level_code(record.levels[lane]) for lane in ("xi", "xq", "yq"))
+        self.assertGreater(others, record.level | 7)
+
+    def check_level_from_window(self, name, window):
+        case = next(case for case in gen_vectors.ECO_CASES if case.name == name)
+        acquisition = model.acquire(*gen_vectors.case_inputs(case))
+        lane = next(lane for lane, windows in model.LANE_WINDOWS.items() if window in windows)
+        first, second = (acquisition.peak_lists[w][0] for w in model.LANE_WINDOWS[lane])
+        taken, passed = (first, second) if window == model.LANE_WINDOWS[lane][0] else (second, first)
+        self.assertGreater(taken.magnitude, passed.magnitude)
+        self.assertLess(taken.magnitude, 1 << 13)
+        record = acquisition.record
+        self.assertEqual((record.lags[lane], record.agree >> model.LANES.index(lane) & 1), (taken.lag, 0))
+        self.assertEqual(record.level, model.level_code(taken.magnitude))
+        others = min(model.level_code(record.levels[other]) for other in model.LANES if other != lane)
+        self.assertGreater(others, record.level | 7)
+        # Bit 2 clear, so a code raised by 4 at step 13 also shows
+        self.assertEqual(record.level & 4, 0)
+
+    def test_faint_fall_level_from_first_window(self):
+        self.check_level_from_window("faint_fall", 0)
+
+    def test_faint_rise_xq_level_from_second_window(self):
+        self.check_level_from_window("faint_rise_xq", 3)
+
+    def test_faint_rise_yq_level_from_second_window(self):
+        self.check_level_from_window("faint_rise_yq", 7)
+
+    def test_faint_fall_yq_level_from_first_window(self):
+        self.check_level_from_window("faint_fall_yq", 5)
+
 
 if __name__ == "__main__":
     unittest.main()
