@@ -528,8 +528,65 @@ one acquisition and checks the record and its level field against the model. On 
 survivor's change made by hand it fails (level 0x5e against 0x5a) while the eleven locked runs pass,
 and the sign-off mutation run on the gated copy at the commit that added it (bench 20 of 20, lines
 99.6%, branches 99.5%) now catches that mutant with this run: 28 of 30 mutants over all modules and
-18 of 20 in control logic. No case makes the level come from window 6, YI's second window, so a
-like fault there is still unchecked.
+18 of 20 in control logic.
+
+That mutant touches one window. The same fault in another window is caught only where a case lets
+that window's code set the level, and a fault that raises a code only where that code sets it
+alone. Reading the cases against the model showed window 0
+and window 7 setting the level only tied with another lane, window 3 without margin, and window 5
+only with bit 2 of its code already set, so a fault that raises a code there passed. The levels run
+therefore takes five more release cases, each with one faint lane whose chosen window alone sets
+the level, its magnitude below 2^13, every other lane's code above its code with the three low bits
+set, and bit 2 of its code clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - lane
+     - case that sets the level alone with margin
+     - level
+   * - 0
+     - XI
+     - ``faint_fall``
+     - 0x5a
+   * - 1
+     - XQ
+     - ``faint`` (locked)
+     - 0x18
+   * - 2
+     - XI
+     - ``faint_rise``
+     - 0x5a
+   * - 3
+     - XQ
+     - ``faint_rise_xq``
+     - 0x59
+   * - 4
+     - YI
+     - ``dead`` (locked)
+     - 0x00
+   * - 5
+     - YQ
+     - ``faint_fall_yq`` (``ties`` and ``saturate`` too, with bit 2 set)
+     - 0x5b
+   * - 6
+     - YI
+     - ``faint_rise_y``
+     - 0x5a
+   * - 7
+     - YQ
+     - ``faint_rise_yq``
+     - 0x58
+
+The model tests check each new case's window, magnitude, margin and bit 2, and fail on copies with
+the amplitudes swapped or the faint lane too strong. On the simulator the levels run fails, and the
+eleven locked runs pass, on hand-made copies whose step 13 sets bit 2 of the code of window 0, 3, 5
+or 7, and on copies that invert it in window 2 or 6 (the window 6 copy also fails the workload,
+align and lanestop runs, through ``noise`` and ``echoes``). The raising copies of windows 1 and 4 and the
+inverting copies of windows 0, 1, 3, 4, 5 and 7 were not simulated; the model gives a failing case
+for each. The six release cases and the locked bench's 14 fill its 20 case slots, so a further
+case would need a larger bench.
 
 A mutant that holds a gate open changes power, and the function bench can see it only where the
 gate carries its registers' hold. The enable check (``eco/bench_gated.patch``, bound into the RTL by

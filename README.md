@@ -164,8 +164,10 @@ Open, and written down rather than met:
 - The own skew figure, 69.7 ps, is 0.3 ps inside the release's 70 ps.
 - Four mutants of the gated copy survive the default draw: three of revision 0x03's, argued as
   before, and one that opens the response gate, which the enable check rejects. The estimator
-  level-code mutant that survived run 24's draw is caught by the bench run `levels` (b72ebd7);
-  no case makes the level come from window 6, YI's second window (`doc/verification.rst`).
+  level-code mutant that survived run 24's draw is caught by the bench run `levels` (b72ebd7),
+  which since 666e35f also has cases in which each other window alone sets the level. Like faults
+  in windows 0, 2, 3, 5, 6 and 7 were seen to fail it on the simulator; for windows 1 and 4 the
+  model gives the failing case (`doc/verification.rst`).
 - The enable check states the write conditions with the gated design's own signals, so an error
   shared by an enable and its register's next state is left to the comparison with revision 0x03.
 - Island 25 of release 1.3 has no NAND3 or OAI22 and one AO32 left; release 1.4's islands are whole.
