@@ -41,8 +41,8 @@ final DEF against its recorded SHA-256 (`eco/release_1.*_final_def.sha256`).
 The figures below are release 1.4's, from run 24 in `runs/`: the layout at commit 0d7cabc (the
 design files as at 3117503, which adds its checksum), signed off with `--record` at 3117503, with
 the project's own checks on the same layout. Later commits add a bench run for the level code
-(b72ebd7; coverage and mutants from CI at 882c84c) and the RTL proof against revision 0x03
-(eed3447); neither changes the RTL or the layout. Release 1.3's figures are from run 19, release 1.2's
+(b72ebd7, with five more cases at 666e35f; coverage and mutants from CI at 882c84c, the same at
+c6940ce) and the RTL proof against revision 0x03 (eed3447); none changes the RTL or the layout. Release 1.3's figures are from run 19, release 1.2's
 from run 17, releases 1.0's and 1.1's from runs 11, 14 and 15. SRAM path figures rest on
 typical-only views with a 10% derate and are estimates.
 
@@ -139,7 +139,8 @@ against revision 0x03, unit by unit with every gate as an enable, and its bad co
 by side, near its 20-minute aim: `.ci/run` with an empty HOME in a clone passed at 2108414 in 13 min
 26 s on 15 cores with a sign-off and a layout beside it (the earlier CI's steps took about 21
 minutes one after another, measured at abe21a0), at 882c84c in 17 min 52 s beside the release
-run's sign-offs, and at b83603a (with the changed floorplan check) in 13 min 38 s.
+run's sign-offs, at b83603a (with the changed floorplan check) in 13 min 38 s, and at c6940ce
+(the levels run with its six cases) in 16 min 44 s beside a release run's layouts.
 
 Open, and written down rather than met:
 
