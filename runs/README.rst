@@ -311,7 +311,19 @@ the table explain the runs that decided something.
      - 0
      - 9,498
      - 59,975
-
+   * - 27
+     - 5a7bdda
+     - ``make release`` from an empty build folder, passed in one piece (3 h 35 min): all five
+       final DEFs equal to their checksums; releases 1.0, 1.1, 1.3 and 1.4 SIGNOFF PASS under the
+       release bars, 1.2 SIGNOFF OPEN (goals); every own check passed, 31 bad inputs rejected,
+       release 1.4's hold buffer limits open (pending) (``gated``)
+     - as runs 12, 15, 17, 19 and 24
+     - 0
+     - as runs 12, 15, 17, 19 and 24
+     - as runs 12, 15, 17, 19 and 24
+     - 0
+     - as runs 12, 15, 17, 19 and 24
+     - as runs 12, 15, 17, 19 and 24
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
 +36.9 ps of setup slack against the flow's +25.2 ps).

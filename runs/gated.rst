@@ -329,5 +329,65 @@ with the same figures as run 24 (75.186 mW, 9,497.8 um2); its bench 20 of 20, an
 30 and 18 of 20, the level-code mutant caught by ``levels``. Its own checks all passed (52 min with the sign-off): clocks (skew 69.7 ps), lanes, SLVT, scan shift, four-state reset, the abstract, the enable check on all 12 runs, the gate activity, the rtl check against revision 0x03 (996 points on random cycles, as before), the RTL proof against revision 0x03 (EQUIVALENT, 9 units and the top), equivalence of the final netlist with the gated RTL (EQUIVALENT), the floorplan check (all targets met), the spare check (18 of 18), the view and port slack comparisons; the hold buffer limits were reported open (pending). All 9 bad inputs were rejected, the RTL proof's and the floorplan check's new ones among them.
 
 So every release's verdict in ``make release`` matches the README, but the run did not pass in one
-piece: at its commit release 1.4's floorplan check failed. A run at the current commit has not been
-made.
+piece: at its commit release 1.4's floorplan check failed.
+
+Run 27: make release in one piece
+---------------------------------
+
+Run 27 ran ``make release`` at commit 5a7bdda, which has the floorplan check that reads a bank's
+polarization from its name, in a clone with an empty build folder and 8 threads for the layout
+stages. It passed in one piece: make ended with status 0 after 3 h 35 min (12,890 s). Every final
+DEF was rebuilt to its recorded checksum, and every verdict and figure equals the README's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - sign-off command
+     - figures
+     - own checks and bad inputs
+   * - 1.0
+     - SIGNOFF PASS, 28 passed
+     - 84.122 mW, 10,000 um2, setup +35.9 ps, hold +5.5 ps
+     - all passed, skew 67.4 ps; 10 bad inputs rejected
+   * - 1.1
+     - SIGNOFF PASS, 29 passed
+     - 84.123 mW, 10,001 um2, setup +35.7 ps, hold +5.5 ps
+     - all passed, skew 67.5 ps, EQUIVALENT
+   * - 1.2
+     - SIGNOFF OPEN, 28 passed, its two pending goals (judged without the release bars)
+     - 83.963 mW, 10,015 um2, setup +24.8 ps, hold +7.3 ps
+     - all passed, skew 76.7 ps, EQUIVALENT, spare check 18 of 18; 7 bad inputs rejected
+   * - 1.3
+     - SIGNOFF PASS, 29 passed
+     - 83.964 mW, 10,015 um2, setup +24.8 ps, hold +7.3 ps
+     - all passed, skew 76.7 ps, EQUIVALENT, spare check 16 of 16, the changed-net slack table
+       equal to run 26's; 5 bad inputs rejected
+   * - 1.4
+     - SIGNOFF PASS, 29 passed, goals 6 of 6
+     - 75.186 mW, 9,497.8 um2, setup +29.0 ps, hold +6.4 ps
+     - all passed, skew 69.7 ps, gate activity 156 of 156, RTL proof against revision 0x03
+       EQUIVALENT (9 units and the top), final netlist EQUIVALENT, floorplan check all targets met,
+       spare check 18 of 18, the hold buffer limits reported open (2,366 buffers, pending); 9 bad
+       inputs rejected
+
+The log's checksum lines, one per release::
+
+    eco: build/rumilly_pta/final.def is release 1.0's (99c32a1bfec6)
+    eco: build/rumilly_pta_eco1/final.def is release 1.1's (afc462176375)
+    eco2: build/rumilly_pta_respin/final.def is release 1.2's (ee920d65b90c)
+    eco2: build/rumilly_pta_eco2/final.def is release 1.3's (4476f87b1aa3)
+    gated: build/rumilly_pta_gated/final.def is release 1.4's (07ca5f8dceaf)
+
+and the sign-off command's verdicts::
+
+    SIGNOFF PASS rumilly_pta: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rumilly_pta_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rumilly_pta_respin (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rumilly_pta_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rumilly_pta_gated: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+A CI run (c6940ce) and a function run of release 1.4 shared the machine during the run's first
+hour. The lock is not applicable in a
+clone, as in every release run, since the locked limits are compared where the lock is present
+(``signoff lock`` in the working repository passes at 9c5e8d7).

@@ -43,7 +43,8 @@ design files as at 3117503, which adds its checksum), signed off with `--record`
 the project's own checks on the same layout. Later commits add a bench run for the level code
 (b72ebd7, with five more cases at 666e35f; coverage and mutants from CI at 882c84c, the same at
 c6940ce) and the RTL proof against revision 0x03 (eed3447); none changes the RTL or the layout. Release 1.3's figures are from run 19, release 1.2's
-from run 17, releases 1.0's and 1.1's from runs 11, 14 and 15. SRAM path figures rest on
+from run 17, releases 1.0's and 1.1's from runs 11, 14 and 15. Run 27, `make release` at 5a7bdda
+from an empty build folder, gave the same sign-off and clock figures for every release. SRAM path figures rest on
 typical-only views with a 10% derate and are estimates.
 
 Release 1.4's targets, against release 1.3 (run 19):
@@ -140,7 +141,14 @@ by side, near its 20-minute aim: `.ci/run` with an empty HOME in a clone passed 
 26 s on 15 cores with a sign-off and a layout beside it (the earlier CI's steps took about 21
 minutes one after another, measured at abe21a0), at 882c84c in 17 min 52 s beside the release
 run's sign-offs, at b83603a (with the changed floorplan check) in 13 min 38 s, and at c6940ce
-(the levels run with its six cases) in 16 min 44 s beside a release run's layouts.
+(the levels run with its six cases) in 16 min 44 s beside a release run's layouts. `make release` in one
+piece from an empty build folder: run 27 at 5a7bdda, in a clone, passed in 3 h 35 min. It rebuilt
+all five final DEFs to their checksums (99c32a1b..., afc46217..., ee920d65..., 4476f87b...,
+07ca5f8d...), gave SIGNOFF PASS under the release bars for releases 1.0, 1.1, 1.3 and 1.4 and
+SIGNOFF OPEN for release 1.2 (its goals), with every figure as in the tables here, and every own
+check passed, 31 bad inputs rejected and release 1.4's hold buffer limits reported open (pending)
+(`runs/gated.rst`, run 27; run 26 before it failed on a fault of the floorplan check, fixed at
+bb523ed).
 
 Open, and written down rather than met:
 
@@ -150,16 +158,6 @@ Open, and written down rather than met:
   trials and three layout runs met skew or the buffer limits, never both (`runs/gated.rst`).
 - Release 1.2's workload power and cell area (`signoff/pending`), which release 1.3 carries. The
   release bars are applied to every configuration with nothing pending and not to release 1.2.
-- `make release` in one piece from an empty build folder, 1.0 to 1.4, has not passed. Run 26 ran
-  it at commit cafd7cf in a clone (3 h 58 min): all five final DEFs were rebuilt to their
-  checksums (99c32a1b..., afc46217..., ee920d65..., 4476f87b..., 07ca5f8d...); releases 1.0, 1.1,
-  1.3 and 1.4 gave SIGNOFF PASS under the release bars and release 1.2 SIGNOFF OPEN (its goals);
-  every own check of releases 1.0 to 1.3 passed, release 1.3's changed-net table included. It
-  failed on one own check of release 1.4, the floorplan check, which took a bank's polarization
-  from logic depth that the hold buffers change (run 24 had the same miss, unnoticed in its record).
-  The check now reads the polarization from the instance name (bb523ed). Release 1.4's sign-off
-  with its own checks was run again in the same folder at bb523ed (run 26.1): SIGNOFF PASS under the release bars (29 passed, goals 6 of 6, the same figures as run 24), and every own check passed in 52 min, the floorplan check, the RTL proof against revision 0x03 (EQUIVALENT) and 9 bad inputs included, with the hold buffer limits reported open (pending)
-  (`runs/gated.rst`). A whole release run at the current commit has not been made.
 - The plan section and goals of release 1.4 were finished during the trials, before the layout run
   that was signed off; the goals are the release's targets set before the trials.
 - The own skew figure, 69.7 ps, is 0.3 ps inside the release's 70 ps.
