@@ -324,6 +324,19 @@ the table explain the runs that decided something.
      - 0
      - as runs 12, 15, 17, 19 and 24
      - as runs 12, 15, 17, 19 and 24
+   * - 27.1
+     - 9c5e8d7
+     - release 1.4's sign-off and own checks in run 27's folder with the levels run's six cases,
+       under the release bars: SIGNOFF PASS; every own check passed, the hold buffer limits open
+       (pending) (``gated``)
+     - +29.0
+     - 0
+     - +21.5 / +6.4
+     - none left
+     - 0
+     - 9,498
+     - 59,975
+
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
 +36.9 ps of setup slack against the flow's +25.2 ps).

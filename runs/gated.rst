@@ -388,6 +388,24 @@ and the sign-off command's verdicts::
     SIGNOFF PASS rumilly_pta_gated: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 A CI run (c6940ce) and a function run of release 1.4 shared the machine during the run's first
-hour. The lock is not applicable in a
-clone, as in every release run, since the locked limits are compared where the lock is present
-(``signoff lock`` in the working repository passes at 9c5e8d7).
+hour. The lock is not applicable in a clone, as in every release run, since the locked limits are
+compared where the lock is present (``signoff lock`` in the working repository passes at 9c5e8d7).
+
+Run 27.1: release 1.4's sign-off with the levels run's six cases
+----------------------------------------------------------------
+
+Commits 666e35f and c6940ce, made while run 27 ran, add five cases to the bench run ``levels``, so
+that every window of the estimator sets the record's level alone in some case
+(``doc/verification.rst``); no design, flow or check file changed. Run 27.1 ran ``make
+gated-signoff SIGNOFF_FLAGS=--release`` at 9c5e8d7 in run 27's folder, which rebuilt the gated copy
+with the new bench patch and kept the layout (its DEF still equal to 07ca5f8d...).
+
+The sign-off command gave SIGNOFF PASS under the release bars, 29 passed, goals 6 of 6, with run
+24's figures (75.186 mW, 9,497.8 um2, setup +29.0 ps, hold +6.4 ps); its bench 20 of 20, the levels
+run with all six cases among them, lines 99.6%, branches 99.5%, and mutants 28 of 30 and 18 of 20,
+the same survivors as in CI. Every own check passed (51 min with the sign-off): clocks (skew 69.7
+ps), lanes, SLVT, scan shift, four-state reset, the abstract, the enable check on all 12 runs, gate
+activity 156 of 156, the rtl check against revision 0x03, the RTL proof against revision 0x03
+(EQUIVALENT), equivalence of the final netlist (EQUIVALENT), the floorplan check, the spare check
+(18 of 18), the view and port slack comparisons; the hold buffer limits were reported open
+(pending). All 9 bad inputs were rejected.

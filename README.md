@@ -148,7 +148,8 @@ all five final DEFs to their checksums (99c32a1b..., afc46217..., ee920d65..., 4
 SIGNOFF OPEN for release 1.2 (its goals), with every figure as in the tables here, and every own
 check passed, 31 bad inputs rejected and release 1.4's hold buffer limits reported open (pending)
 (`runs/gated.rst`, run 27; run 26 before it failed on a fault of the floorplan check, fixed at
-bb523ed).
+bb523ed). Release 1.4's sign-off and own checks with the levels run's six cases passed again at
+9c5e8d7 in run 27's folder (run 27.1, SIGNOFF PASS under the release bars).
 
 Open, and written down rather than met:
 
