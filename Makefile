@@ -16,6 +16,10 @@ ifneq ($(FLOW_VARIANT),)
 include flow/variants/$(FLOW_VARIANT).mk
 endif
 
+# the functional and shift constraints, which a variant at another speed grade replaces
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+
 SETTINGS := flow/settings.tcl $(VARIANT_SETTINGS) $(if $(FLOW_VARIANT),flow/variants/$(FLOW_VARIANT).tcl)
 LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD)) FLOW_VARIANT=$(FLOW_VARIANT)
 
@@ -37,7 +41,7 @@ define stamp
 endef
 
 # synthesis
-$(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SETTINGS) constraints/func.sdc FORCE
+$(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/synth.v: $(BUILD)/stamps/synth
@@ -49,7 +53,7 @@ synth: $(BUILD)/synth.v
 
 # layout stages, each from the checkpoint before it
 define layout_stage
-$(BUILD)/stamps/$(1): flow/$(1).tcl $(SETTINGS) constraints/func.sdc tools/tools.mk tools/run_stage.tcl $(2) FORCE
+$(BUILD)/stamps/$(1): flow/$(1).tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk tools/run_stage.tcl $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
@@ -152,3 +156,4 @@ include eco.mk
 include respin.mk
 include eco2.mk
 include gated.mk
+include fast.mk

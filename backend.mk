@@ -3,7 +3,7 @@
 include tools/backend_tools.mk
 
 BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl
-MODE_SDC := constraints/func.sdc constraints/shift.sdc
+MODE_SDC := $(FUNC_SDC) $(SHIFT_SDC)
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 PYTHON_EXE ?= python3
 VIEWS := $(BUILD)/views
@@ -14,7 +14,7 @@ backend: gds views
 
 # back-end stages, each from the checkpoint before it: STAGE CHECKPOINT INPUT
 define backend_stage
-$(BUILD)/stamps/$(1): flow/$(1).tcl $(BACKEND_SETTINGS) constraints/func.sdc tools/tools.mk tools/backend_tools.mk tools/run_backend_stage.tcl $(3) FORCE
+$(BUILD)/stamps/$(1): flow/$(1).tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk tools/backend_tools.mk tools/run_backend_stage.tcl $(3) FORCE
 	$$(stamp)
 
 $(BUILD)/$(2).odb: $(BUILD)/stamps/$(1)

@@ -39,6 +39,8 @@ OWN_REPORTS := $(BUILD)/reports
 OWN_TIMEOUT := timeout 3600
 # core_clk skew bound of the clock check where a release sets one below the specification's
 SKEW_LIMIT ?=
+# the lane window that the lane table names, where a grade sets another than 150 ps
+LANE_WINDOW_PS ?=
 
 .PHONY: signoff-own own-clocks own-lanes own-cell-mix own-scan own-reset own-abstract check-own-bad
 
@@ -46,7 +48,7 @@ signoff-own: own-clocks own-lanes own-cell-mix own-scan own-reset own-abstract
 
 # timing at one corner, a session each: SCRIPT CORNER SPEF REPORT_DIR
 define own_timing
-$(LAYOUT_ENV) CORNER=$(2) LAYOUT_DEF=$(OWN_LAYOUT) SPEF='$(3)' REPORT_DIR=$(4) SKEW_LIMIT=$(SKEW_LIMIT) \
+$(LAYOUT_ENV) CORNER=$(2) LAYOUT_DEF=$(OWN_LAYOUT) SPEF='$(3)' REPORT_DIR=$(4) SKEW_LIMIT=$(SKEW_LIMIT) LANE_WINDOW_PS=$(LANE_WINDOW_PS) \
     $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/$(1).tcl
 endef
 

@@ -5,6 +5,8 @@ if {[catch {
 source [file join [file dirname [info script]] final_timing.tcl]
 
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/reports"}]
+# the window of the grade, which the SDC's lane input delays set; it names the window in the table
+set window_ps [expr {[info exists ::env(LANE_WINDOW_PS)] && $::env(LANE_WINDOW_PS) ne "" ? $::env(LANE_WINDOW_PS) : 150}]
 file mkdir $report_dir
 
 proc slack {pin side} {
@@ -51,7 +53,7 @@ close $csv
 set rst [open $report_dir/lane_margins_$corner.rst w]
 set title "Lane capture margins at $corner"
 puts $rst "$title\n[string repeat = [string length $title]]\n"
-puts $rst "Slack in ps of each capture flop against the pin window, data and strobe valid 150 ps either"
+puts $rst "Slack in ps of each capture flop against the pin window, data and strobe valid $window_ps ps either"
 puts $rst "side of each lane clock edge. Layout [file tail $layout_def], parasitics\
     [expr {$estimated ? "estimated from placement" : "extracted"}] ([join [lmap file $parasitics { file tail $file }] {, }]).\n"
 puts $rst ".. csv-table:: Minimum of each lane"

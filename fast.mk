@@ -1,0 +1,184 @@
+# Release 1.5: the 20 GBd grade of revision 0x03 with release 1.4's clock gating, read by the
+# Makefile. The copy takes release 1.4's patches and, where the grade needs RTL changes, those of
+# eco/rtl_fast.patch; a second make lays it out with the variant flow/variants/fast.*: release 1.4's
+# stages and settings at the grade's constraints (constraints/fast).
+
+FAST := rumilly_pta_fast
+FAST_BUILD ?= build/$(FAST)
+FAST_SRC := $(FAST_BUILD)/src
+FAST_PERIOD_NS := 0.8
+FAST_RTL_PATCH := $(wildcard eco/rtl_fast.patch)
+FAST_PATCHES := $(GATED_PATCHES) $(FAST_RTL_PATCH)
+FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
+FAST_VARIANT ?= fast
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) FLOW_VARIANT=$(FAST_VARIANT) RTL_FILES='$(FAST_RTL)'
+
+.PHONY: fast-source fast-place fast-check-floorplan fast-early fast-ci fast fast-gds fast-views \
+    fast-function fast-enables fast-enables-bad fast-equivalence fast-check-final fast-spares fast-hold \
+    fast-released fast-compare-views fast-port-slacks fast-activity fast-classes fast-same-1.4 \
+    fast-signoff
+
+ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
+
+# The patched copy, and a design description that points at it, with the grade's clocks: the
+# locked runs and release 1.4's levels run, each at the grade's core period.
+$(FAST_BUILD)/stamps/source: $(ECO_COPIED) $(FAST_PATCHES) design.json scripts/grade_design.py FORCE
+	$(stamp)
+
+$(FAST_SRC)/design.json: $(FAST_BUILD)/stamps/source
+	@rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
+	@tar cf - $(ECO_COPIED) | tar xf - -C $(FAST_SRC)
+	@for patch in $(FAST_PATCHES); do \
+	    patch -p1 -s -d $(FAST_SRC) < $$patch || { echo "fast: $$patch does not apply"; exit 1; }; done
+	@sed -e 's#"rtl/#"$(FAST_SRC)/rtl/#' -e 's#"tb/#"$(FAST_SRC)/tb/#' \
+	    -e 's#^\( *\)"tests/cases"$$#&,\n\1"eco/cases"#' \
+	    -e '/"plusargs": \[/,/\]/{s#"$$#",#;s#^\( *\)\]#\1  "$(GATED_BENCH_RUNS)"\n&#}' design.json > $(FAST_SRC)/design_17gbd.json
+	@python3 scripts/grade_design.py $(FAST_SRC)/design_17gbd.json $(FAST_SRC) $(FAST_SRC) $(FAST_PERIOD_NS) $(FUNC_SDC_FAST) > $@.new
+	@mv $@.new $@
+	@echo "fast: $(FAST_SRC) holds the sources with $(notdir $(FAST_PATCHES)), clocked at $(FAST_PERIOD_NS) ns"
+
+FUNC_SDC_FAST := constraints/fast/func.sdc
+
+$(FAST_RTL): $(FAST_SRC)/design.json
+	@test -f $@
+
+fast-source: $(FAST_SRC)/design.json
+
+# synthesis of the copy by release 1.0's script at the grade's constraints, and the layout to
+# detailed placement
+fast-place: fast-source
+	@$(FAST_MAKE) place
+
+fast-check-floorplan: fast-place
+	@$(FAST_MAKE) check-floorplan
+
+fast-early: fast-place
+	signoff run signoff/$(FAST).toml --early $(FAST_BUILD)/place.def --out build/signoff/$(FAST).early
+
+# what every landing runs of release 1.5's layout: its flow to placement, the floorplan check and
+# early sign-off
+fast-ci: fast-check-floorplan fast-early
+
+# the rest of the layout, the GDS and the hand-off views with the spare table
+fast: fast-source
+	@$(FAST_MAKE) gds
+
+fast-gds: fast
+
+fast-views: fast
+	@$(FAST_MAKE) views LAYOUT_RUN='$(LAYOUT_RUN)'
+	@python3 scripts/spare_table.py $(FAST_BUILD)/final.def --run '$(LAYOUT_RUN)' \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef > $(FAST_BUILD)/views/spare_islands.rst
+
+# sign-off's function checks, coverage and mutants on the copy at the grade's clocks
+fast-function: fast-source
+	signoff run signoff/$(FAST).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(FAST).function
+
+# release 1.4's enable check on the copy, at the grade's core period
+fast-enables: fast-source
+	BENCH_DESIGN=$(FAST_SRC)/design.json BENCH_TB=$(FAST_SRC)/tb BENCH_DIR=$(FAST_BUILD)/bench tests/run_bench.sh
+
+# the final netlist against the copy's RTL, with the spares taken out of a copy
+fast-equivalence: fast
+	@mkdir -p $(FAST_BUILD)/logs
+	python3 scripts/drop_spares.py $(FAST_BUILD)/final.v $(FAST_BUILD)/final_no_spares.v
+	$(EQUIVALENCE) $(FAST_BUILD)/equivalence $(FAST_BUILD)/final_no_spares.v $(FAST_BUILD)/synth_stages $(FAST_RTL) \
+	    > $(FAST_BUILD)/logs/equivalence.log 2>&1; status=$$?; grep -E "Verdict" $(FAST_BUILD)/logs/equivalence.log; test $$status = 0
+
+# The copy's RTL against release 1.4's, unit by unit: a unit that no patch of the grade touches
+# must be the same text, and any other goes to the proof that its change asks for.
+fast-same-1.4: fast-source gated-source
+	@python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_SRC)/rtl
+
+# floorplan, pin, M7 and scan targets on the final layout
+fast-check-final: fast
+	@$(FAST_MAKE) check-final
+
+# the spare islands, by release 1.2's check
+fast-spares: fast
+	@mkdir -p $(FAST_BUILD)/logs
+	@$(SPARE_CHECK) --def $(FAST_BUILD)/final.def > $(FAST_BUILD)/logs/check_spares.log 2>&1; status=$$?; \
+	grep -E "^(pass|FAIL|check_spares)" $(FAST_BUILD)/logs/check_spares.log; test $$status = 0
+
+# hold buffers by endpoint class at the final database, at most release 1.4's in all and on the
+# FFT bank write data; a miss listed in signoff/pending under fast_hold_buffers is reported as open
+FAST_HOLD_LIMITS := all 2366 {fakeram7_64x256 write data} 1120
+fast-hold: fast
+	@if $(FAST_MAKE) hold-classes HOLD_DB=$(FAST_BUILD)/final.odb HOLD_MODES=func HOLD_CORNERS=FF \
+	    HOLD_SPEF='build/signoff/$(FAST)/parasitics/{corner}.spef' HOLD_LIMITS='$(FAST_HOLD_LIMITS)'; then :; \
+	elif grep -q '^fast_hold_buffers ' $(PENDING) \
+	    && ! grep -E '^FAIL' $(FAST_BUILD)/logs/hold_classes_final_func_FF.log | grep -v -q 'hold buffers'; then \
+	    echo "OPEN  hold buffer limits missed, listed in signoff/pending as fast_hold_buffers"; \
+	else exit 1; fi
+
+# A rebuild must give the signed-off layout again, once its checksum is recorded.
+FAST_DEF_SHA := eco/release_1.5_final_def.sha256
+fast-released: fast
+	@test -f $(FAST_DEF_SHA) || { echo "fast: no checksum $(FAST_DEF_SHA) is recorded yet"; exit 1; }
+	@echo "$$(cat $(FAST_DEF_SHA))  $(FAST_BUILD)/final.def" | sha256sum --check --quiet \
+	    || { echo "fast: $(FAST_BUILD)/final.def is not release 1.5's, whose SHA-256 is $$(cat $(FAST_DEF_SHA))"; exit 1; }
+	@echo "fast: $(FAST_BUILD)/final.def is release 1.5's ($$(cut -c1-12 $(FAST_DEF_SHA)))"
+
+# the views against release 1.4's: the LEF's size and pins, every Liberty arc
+fast-compare-views: fast-views gated-views
+	@mkdir -p $(FAST_BUILD)/reports
+	@python3 scripts/compare_views.py --new-layout $(GATED_BUILD)/views $(FAST_BUILD)/views --arcs-csv $(FAST_BUILD)/reports/arc_changes.csv \
+	    > $(FAST_BUILD)/reports/compare_views.txt; status=$$?; cat $(FAST_BUILD)/reports/compare_views.txt; test $$status = 0
+
+# the port slacks of the views' checks against release 1.4's
+fast-port-slacks: fast-views gated-views
+	@mkdir -p $(FAST_BUILD)/reports
+	python3 scripts/port_slack_changes.py $(GATED_BUILD)/reports/views $(FAST_BUILD)/reports/views \
+	    --title "the view checks' port slack tables of release 1.4 and release 1.5" > $(FAST_BUILD)/reports/port_slacks.rst
+
+# Each gate's open share in the sign-off power run's activity against its enable duty in the RTL
+# workload run at the grade
+FAST_DUTIES := $(FAST_BUILD)/bench/verilator/logs/run0.log
+FAST_ACTIVITY := build/signoff/$(FAST)/activity/activity.tcl
+fast-activity:
+	@mkdir -p $(FAST_BUILD)/reports
+	@python3 scripts/gate_activity.py --activity $(FAST_ACTIVITY) --duties $(FAST_DUTIES) --table $(FAST_BUILD)/reports/gate_activity.csv
+
+# A layout's failing path classes and port budgets at the grade, both modes, setup at SS and hold
+# at FF: CLASS_DB, CLASS_SPEF ({corner} for the corner), CLASS_DIR, CLASS_TITLE
+CLASS_DB ?= $(GATED_BUILD)/final.odb
+CLASS_SPEF ?= build/signoff/$(GATED)/parasitics/{corner}.spef
+CLASS_DIR ?= $(FAST_BUILD)/classes/release_1.4
+CLASS_TITLE ?= release 1.4's final layout under the 20 GBd grade's constraints
+fast-classes:
+	@mkdir -p $(CLASS_DIR)
+	@failed=0; for mode in func shift; do for corner in SS FF; do \
+	    TIMING_DB=$(CLASS_DB) SPEF='$(CLASS_SPEF)' CORNER=$$corner MODE=$$mode GRADE_SDC=constraints/fast/$$mode.sdc \
+	    REPORT=$(CLASS_DIR)/$${mode}_$$corner.csv $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/grade_timing.tcl \
+	        > $(CLASS_DIR)/$${mode}_$$corner.log 2>&1 || { failed=1; tail -3 $(CLASS_DIR)/$${mode}_$$corner.log; }; \
+	    grep -E "^grade_timing: .* endpoints" $(CLASS_DIR)/$${mode}_$$corner.log; \
+	done; done; test $$failed = 0
+	@python3 scripts/path_classes.py --title "$(CLASS_TITLE)" \
+	    $(addprefix $(CLASS_DIR)/,func_SS.csv func_FF.csv shift_SS.csv shift_FF.csv) > $(CLASS_DIR)/classes.rst
+	@echo "fast: path classes in $(CLASS_DIR)/classes.rst"
+
+# Sign-off of release 1.5: the command on its own configuration, then the own checks on its
+# layout, netlist, views and RTL. The clock check holds core_clk skew to the grade's 68 ps, and the
+# lane table counts against the grade's 127 ps window.
+FAST_OWN = OWN_SPEF='build/signoff/$(FAST)/parasitics/{corner}.spef' RESET_RTL=$(FAST_SRC)/rtl SKEW_LIMIT=68 LANE_WINDOW_PS=127
+
+fast-signoff: fast-views
+	@status=0; \
+	signoff run signoff/$(FAST).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(FAST_MAKE) signoff-own $(FAST_OWN) || status=1; \
+	$(MAKE) --no-print-directory fast-enables || status=1; \
+	$(MAKE) --no-print-directory fast-activity || status=1; \
+	$(MAKE) --no-print-directory fast-same-1.4 || status=1; \
+	$(MAKE) --no-print-directory fast-equivalence || status=1; \
+	$(MAKE) --no-print-directory fast-check-final || status=1; \
+	$(MAKE) --no-print-directory fast-spares || status=1; \
+	$(MAKE) --no-print-directory fast-hold || status=1; \
+	$(MAKE) --no-print-directory fast-compare-views || status=1; \
+	$(MAKE) --no-print-directory fast-port-slacks || status=1; \
+	exit $$status
+
+# any target of the copy's own make, while working: make fast-make-cts
+fast-make-%: fast-source
+	@$(FAST_MAKE) $*
+
+endif
