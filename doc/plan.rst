@@ -1341,3 +1341,259 @@ Goals
 
 The sign-off configuration ``signoff/rumilly_pta_gated.toml`` carries the first, second, fourth
 and fifth as goals; the hold buffer limits and the skew bound are own checks on the final layout.
+
+Release 1.5: the 20 GBd grade
+-----------------------------
+
+Release 1.5 is the block at a faster speed grade: a 20 GBd top rate with 16 samples per lane per
+cycle as before, so core_clk and the four lane clocks run at 1.25 GHz (800 ps) and axi_clk at
+625 MHz. The function is revision 0x03 with release 1.4's clock gates, and the ID reads 0x03. The
+block drops into the chip where release 1.4 sits, with its outline, pins and pin order. The grade's
+limits are its own (clock periods, the 127 ps lane window, port budgets of 1,035 ps on AXI and
+320 ps on the record port, the 0.8 ns bound on crossings and asynchronous inputs, memory power for
+the drop analysis scaled with the clock); uncertainty, IR drop, layers, the M7 share, the
+acquisition bound and the die area are those of the 17 GBd grade. The grade's constraints are
+``constraints/fast/func.sdc`` and ``constraints/fast/shift.sdc``: those of the 17 GBd grade with the
+grade's figures, and the idle scan data ports on the record port's budget of the grade, as before.
+
+Release 1.4 at the grade's constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's final layout (its DEF rebuilt to its checksum, with the sign-off command's extracted
+parasitics) was timed under the grade's constraints in both modes, setup at SS and hold at FF
+(``make fast-classes``: ``scripts/grade_timing.tcl`` takes the worst path of every failing
+endpoint, and ``scripts/path_classes.py`` groups them by the register groups at their two ends).
+The full table is in the run record, section Release 1.4 at the 20 GBd grade. In short:
+
+- The functional mode at SS fails at 4,103 endpoints, worst -112.3 ps, total -198.6 ns; 34
+  endpoints are below -100 ps, 249 below -80 ps, 2,026 below -50 ps.
+- Hold at FF in both modes, and the shift mode at SS, fail nowhere: the shift mode keeps its 5 ns,
+  and hold does not depend on the period. The lane inputs lose 23 ps of hold to the narrower
+  window and keep 82.4 ps (func) and 17.2 ps (shift, where the lanes shift on core_clk).
+- No failing path passes a memory: every memory input and output keeps its margin at 800 ps.
+- Every port budget is met at 800 ps in the old layout (worst setup slacks at SS: lane inputs
+  +46.2 ps, est_ready +51.8 ps, est_* outputs +196.0 ps, AXI inputs +122.3 ps, AXI outputs
+  +206.8 ps, irq +260.1 ps, scan inputs +82.7 ps, scan outputs +68.2 ps; the resets' 0.8 ns bound
+  +574.6 ps). scan_en and scan_mode are constant under case analysis, and the resets have no hold
+  check by design.
+
+.. list-table:: classes of release 1.4's layout that fail setup at SS at 800 ps
+   :header-rows: 1
+
+   * - class (from, to)
+     - unit, operator
+     - endpoints
+     - worst (ps)
+     - cells on the path
+   * - A. ``factor``, ``operand`` to ``product_high``, ``product_low``
+     - FFT engine, the 17 x 8 partial products of the complex multiplier
+     - 212
+     - -112.3
+     - 37
+   * - B. ``product_low``, ``product_high`` to ``product``
+     - FFT engine, the partial products' sums and the complex product's add and subtract
+     - 38
+     - -94.6
+     - 41
+   * - C. ``kind``, ``product`` to ``result_top``, ``result_bottom``
+     - FFT engine, the rounding add with the inverse pass's top term, selected by the pass kind
+     - 70
+     - -110.1
+     - 34
+   * - D. ``stage``, ``step``, ``kind`` to ``operand``, ``top_at_operand``, ``second_word``
+     - FFT engine, the butterfly input selects from the schedule and the difference and half sum
+     - 170
+     - -93.1
+     - 34
+   * - E. ``input_value`` to ``key``
+     - peak search, the two 16 x 16 squares and their sum
+     - 54
+     - -110.4
+     - 34
+   * - F. ``key`` to the list entries' ``key``, ``value`` and their clock gates' enables
+     - peak search, the 32-bit compare of the new key with all eight entries, in one cycle
+     - 3,419
+     - -93.8
+     - 32
+   * - G. a list's ``key`` to ``best`` and to the next entry
+     - peak search, the best-head compare of the merge and the pop shift
+     - 38
+     - -86.7
+     - 32
+   * - H. ``window_magnitude`` to ``lane_level``, ``lane_lag``
+     - estimator, the level compare and the lag of each lane
+     - 68
+     - -95.3
+     - 32
+   * - I. ``twiddle_index`` to the twiddle ROM's ``cosine``, ``sine``
+     - FFT engine to twiddle ROM, the table's decode
+     - 5
+     - -47.8
+     - 24
+   * - J. ``state`` to ``state``; the core reset to ``s_axi_rdata``; ``lane_level`` to ``record``
+     - control's state machine; the synchronous reset of the AXI read data (core_clk to axi_clk);
+       the record's build
+     - 29
+     - -26.6
+     - 27
+
+Release 1.4's layout was built for 941 ps: its synthesis met that clock by its estimate with
+1 ps to spare, and the layout's repair stopped at +29 ps at SS. Every class above is logic inside
+one unit, 24 to 41 cells deep, with no memory on the path; none is a wire across the die. The
+block therefore needs its logic built for 800 ps, which synthesis at the grade's constraints does:
+the gated RTL synthesized at 800 ps meets the clock by the synthesis estimate (wires, clock tree,
+port buffers) with 1 ps to spare, with 54,043 cells against 51,941 at 941 ps, logic area
+8,050 um2 against 7,801 um2 (+3.2%), and 20.3% of the cells SLVT against 9.5% (synthesis log of
+the copy at commit of this section; release 1.4's from run 27).
+
+Fixes and their cost
+~~~~~~~~~~~~~~~~~~~~
+
+Each class is answered first by synthesis at 800 ps (faster sums and products, SLVT on the paths
+that need it), then by the layout's repair (sizing, buffering, Vt) at placement, and is judged at
+placement and after the tree stage. An RTL change is made for a class only where that leaves it
+failing at the tree stage by more than the routed repair has recovered in release 1.4 (about
+15 ps); each such change is a hunk of ``eco/rtl_fast.patch`` that names its class. The planned
+change of each class, if it is needed, and its cost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first fix
+     - RTL change, if still needed
+     - cycles added
+   * - A, B, C, D (FFT datapath)
+     - synthesis at 800 ps, SLVT, sizing
+     - A or B: one more product register, so the complex product's add and subtract get a
+       cycle of their own; C: the rounding base registered from ``kind`` and ``top_at_product`` a
+       cycle ahead; D: the selects registered one step ahead (the schedule is known a cycle early),
+       which moves a register and adds no cycle
+     - A or B: 1 a stage, so 76 in an acquisition (4 windows x 19 stages, forward, pilot multiply
+       and inverse, both polarizations in lockstep); C and D: none
+   * - E (magnitude)
+     - synthesis, SLVT
+     - the two squares registered before their sum
+     - 1 a window's search (4 in an acquisition)
+   * - F, G (peak lists)
+     - synthesis, SLVT, sizing; the new key's fan-out of 64 compares buffered
+     - none that adds a cycle: the list must take a new entry every cycle and a peak list update
+       is one core cycle; the key register can be copied, one copy for each list, which moves
+       registers only
+     - none
+   * - H (estimator)
+     - synthesis, SLVT
+     - the level compare registered before the lag select
+     - 1 a record (1 in an acquisition)
+   * - I, J
+     - sizing, buffering
+     - none
+     - none
+
+The acquisition takes 11,244 cycles in every run of the bench in release 1.4. With no RTL change
+it stays 11,244; with every change of the table it would be 11,244 + 76 + 4 + 1 = 11,325, against
+the bound of 13,000 at two butterflies. The strobe-to-first-write latency (at most 4 lane cycles)
+is in the lane capture unit, which no class touches, and the peak list update stays one cycle.
+
+An FFT stage whose latency grows by one cycle (classes A or B) keeps the order of its bank
+accesses by drain: every event offset after the product (``AT_RESULT``, ``AT_DELAYED``,
+``AT_OUTPUT``, ``AT_WRITE_FIRST``, ``AT_WRITE_SECOND``) moves by one, and so does each stage's last
+step (``last_step``), so a stage ends one cycle later, after its last group's second write. The
+next stage reads the bank that this stage wrote, starting with its step 0, so its first read of a
+bank still comes after the last write of that bank, by the same margin as in release 1.4. The last
+butterfly of a pass keeps the same margin for the same reason, and the last inverse stage, which
+feeds peak search and writes no bank, ends one cycle later too. The bench's acquisition count
+shows the cycles added, and the unit's proof (below) holds the outputs to release 1.4's, delayed.
+
+The clock tree at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 missed its hold buffer limits (2,366, 1,120 of them on the FFT bank write data) for the
+reason that its run record gives: the tree builder hung the FFT datapath gate on a leaf of the root
+tree with two levels below it, so the bank word registers arrived 266 to 281 ps at SS against
+287 to 292 ps in release 1.2, while the latest register of the tree was at 283 ps. The bank clocks,
+which may stand at most ``macro_skew_room`` before the latest register, then came at or after the
+bank word registers' time, and every bank input that asks for 50 ps of hold took buffers.
+
+At the grade the gated branches that launch into the banks are built to a set time, not left to the
+builder. After the builder has built every tree, the clock pin of each FFT datapath gate (the gate
+of the bank word, bank address and write select registers) leaves the builder's net and hangs
+through a tap buffer on the tree net that brings the gate's latest register level with the latest
+register of the rest of the tree, with delay cells ahead of the tap where no net is late enough
+(``bank_launch_gates`` in the variant's settings). The bank word registers are then the latest of
+the tree, as in release 1.2, without making the latest register later, and the bank clocks, still
+scheduled against the latest register, stand ahead of them by the room that the skew leaves. The
+skew budget is the grade's 68 ps, so the room is 58 ps: 10 ps under the bound, as release 1.4 kept
+60 ps under 70. The SRAM clock advance, the sink clusters of 16, the lane and AXI trees and the
+scan muxes' test inputs are as in release 1.4.
+
+Moving a gate later takes setup from the paths out of its registers into registers of the free
+clock (the engine's outputs to peak search) and gives it to the paths into them; it takes hold from
+the paths into its registers from the root clock's registers (the schedule's selects), which pass
+several cells. The run record gives the tree stage's hold repair by class before and after.
+
+Timing at the gates at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enable must meet the ICG's setup at its clock pin, which stands ahead of its registers. The
+deepest enable is a peak list entry's (class F, -82.1 ps for the key gates and -79.0 ps for the
+value gates in release 1.4's layout at 800 ps), which synthesis at 800 ps builds for the grade as
+the rest of class F. The FFT datapath gate's enable is ``busy``, one register; the bank-launching
+gate's later clock gives its setup more room and its hold less, with the ICG's hold at FF checked
+in both modes by the sign-off command's slack check. The two enables that take signals of the
+other synchronous clock (the AXI core response and read data gates) had over 380 ps at 941 ps and
+keep over 230 ps at 800 ps by the same paths.
+
+Power and area
+~~~~~~~~~~~~~~
+
+Release 1.4 spends 75.19 mW in the workload at the sign-off command's power check (TT corner, the
+workload's activity on the final netlist). The same activity per cycle at 1.25 GHz scales the
+switching power by 1.25 / 1.0625, to 88.5 mW; that overstates it a little, since the leakage
+(1.38 mW of the cells in release 1.4's power table) does not grow with the clock. The grade adds cells: synthesis at 800 ps makes 4% more cells and 3.2% more logic
+area, and larger drives switch more capacitance, so the goal keeps 4% over the scaled figure:
+92.0 mW. SLVT cells leak several times as much as LVT ones: release 1.4's 4.3% of SLVT cells leak
+0.021 mW at TT in its power table, so 20% of the cells would leak about 0.1 mW.
+
+Release 1.4's standard-cell area is 9,498 um2 with its spares. The area goal, 10,500 um2, is about
+10% more, for the larger cells and buffers of the faster clock and for pipeline registers should a
+class need them (a product register of class A adds about 2 x 124 registers of 0.3 um2, under
+80 um2).
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - derivation
+   * - workload power
+     - at most 92.0 mW
+     - release 1.4's 75.19 mW x 1.25 / 1.0625 = 88.5 mW, plus 4% for faster and larger cells
+   * - standard-cell area with the spares
+     - at most 10,500 um2
+     - release 1.4's 9,498 um2 plus about 10% for upsizing and pipeline registers
+   * - setup slack at SS
+     - at least +16.0 ps
+     - 2% of the period, kept for the metal ECOs that the spares serve
+   * - hold slack at FF
+     - at least +5.5 ps
+     - release 1.4's goal
+   * - core_clk skew at SS
+     - at most 68 ps, insertion at most 350 ps (own check)
+     - the specification's 80 ps is 8.5% of its period; the same share of 800 ps
+   * - lane clocks
+     - insertion at most 350 ps, spread at most 40 ps, every capture flop inside the 127 ps window
+       at SS and FF (own checks)
+     - the specification's targets at the grade's window
+   * - SLVT share
+     - at most 35% of cells (own check)
+     - the specification's bound
+   * - hold buffers
+     - at most 2,366 in all, at most 1,120 on the FFT bank write data (own check)
+     - release 1.4's figures, by class against release 1.4
+
+The sign-off configuration ``signoff/rumilly_pta_fast.toml`` includes the grade's locked limits
+unchanged and carries the first four as goals; the others are own checks on the final layout.
