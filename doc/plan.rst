@@ -1437,6 +1437,17 @@ The full table is in the run record, section Release 1.4 at the 20 GBd grade. In
      - -26.6
      - 27
 
+Times that the RTL counts in core cycles scale with the clock as well. One of them fails at the
+grade: control keeps a strobe event live for 10 core cycles, the coincidence window W, which is
+9.4 ns at 941 ps but 8.0 ns at 800 ps. The window must cover the lanes' strobe skew S = 8 ns and the
+one core cycle by which a lane's synchronizer can resolve late, so at 800 ps a legal set whose last
+lane is seen 11 cycles after the first would never be accepted, and starts as far apart would end
+in a false alignment error (class K below). The arm delay, 5 + 10 to 7 + 10 lane and core cycles
+after the latest strobe, is 12.0 to 13.6 ns at 800 ps and stays inside D = 12 to 18 ns, and a set of
+two periods' strobes is still at least P - S - 1 cycle = 16.8 ns (21 cycles) apart. The capture
+timeout (2,048 core cycles, 1.6 us) still leaves the 128 words of a capture (102 ns) and the
+alignment wait many times over.
+
 Release 1.4's layout was built for 941 ps: its synthesis met that clock by its estimate with
 1 ps to spare, and the layout's repair stopped at +29 ps at SS. Every class above is logic inside
 one unit, 24 to 41 cells deep, with no memory on the path; none is a wire across the die. The
@@ -1489,9 +1500,14 @@ change of each class, if it is needed, and its cost:
      - sizing, buffering
      - none
      - none
+   * - K (strobe window)
+     - none in the layout
+     - the live time of a strobe event, ``LIVE_CYCLES``, 12 core cycles (9.6 ns): at least S plus
+       one cycle (8.8 ns) and within W = 10 ns
+     - none; the acquisition waits for the same strobe period as before
 
-The acquisition takes 11,244 cycles in every run of the bench in release 1.4. With no RTL change
-it stays 11,244; with every change of the table it would be 11,244 + 76 + 4 + 1 = 11,325, against
+The acquisition takes 11,244 cycles in every run of the bench in release 1.4. With class K's change
+alone it stays 11,244, since the window only decides which strobe period is taken; with every change of the table it would be 11,244 + 76 + 4 + 1 = 11,325, against
 the bound of 13,000 at two butterflies. The strobe-to-first-write latency (at most 4 lane cycles)
 is in the lane capture unit, which no class touches, and the peak list update stays one cycle.
 
