@@ -129,18 +129,18 @@ early: $(BUILD)/place.odb
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 
-# What every landing must pass, in three streams side by side, each in order on folders of its own;
+# What every landing must pass, in four streams side by side, each in order on folders of its own;
 # release 1.4's checks stay in one stream, since its function checks and its layout share the gated
 # copy's sources. Release 1.4's gated copy takes the whole function set, the enable check and its
 # flow to placement. Of the older copies, whose sources are locked, CI runs the bench and release
 # 1.0's flow to placement; the coverage and mutants of revisions 0x01 and 0x03, revision 0x02's copy,
 # release 1.2's flow to placement (whose stages and settings release 1.4's layout takes) and every
 # layout past placement are left to make signoff.
-CI_STREAMS := ci-function ci-gated ci-layout
+CI_STREAMS := ci-function ci-gated ci-layout ci-fast
 ci:
 	@$(MAKE) --no-print-directory -j $(words $(CI_STREAMS)) $(CI_STREAMS)
 
-.PHONY: ci-function ci-gated ci-layout released-bench
+.PHONY: ci-function ci-gated ci-layout ci-fast released-bench
 released-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).function
 
@@ -152,6 +152,11 @@ ci-gated:
 
 ci-layout:
 	@$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-bad equivalence early
+
+# release 1.5's copy at 800 ps: the function set, the enable check, the strobe window test and its
+# flow to placement
+ci-fast:
+	@$(MAKE) --no-print-directory -j 1 fast-function fast-enables fast-window fast-ci
 include eco.mk
 include respin.mk
 include eco2.mk

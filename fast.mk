@@ -16,7 +16,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) FLOW_VARIANT=$(FAST
 .PHONY: fast-source fast-place fast-check-floorplan fast-early fast-ci fast fast-gds fast-views \
     fast-function fast-enables fast-enables-bad fast-equivalence fast-check-final fast-spares fast-hold \
     fast-released fast-compare-views fast-port-slacks fast-activity fast-classes fast-same-1.4 \
-    fast-signoff
+    fast-window fast-check-own-bad fast-signoff
 
 ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
 
@@ -85,10 +85,28 @@ fast-equivalence: fast
 	$(EQUIVALENCE) $(FAST_BUILD)/equivalence $(FAST_BUILD)/final_no_spares.v $(FAST_BUILD)/synth_stages $(FAST_RTL) \
 	    > $(FAST_BUILD)/logs/equivalence.log 2>&1; status=$$?; grep -E "Verdict" $(FAST_BUILD)/logs/equivalence.log; test $$status = 0
 
-# The copy's RTL against release 1.4's, unit by unit: a unit that no patch of the grade touches
-# must be the same text, and any other goes to the proof that its change asks for.
-fast-same-1.4: fast-source gated-source
-	@python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_SRC)/rtl
+# Control's strobe window against the specification's S and W at each grade: release 1.4's copy
+# at 941.18 ps and release 1.5's at 800 ps pass, and release 1.4's window at 800 ps must fail.
+FAST_BAD := $(FAST_BUILD)/bad
+fast-window: BAD_LOGS = $(FAST_BUILD)/logs
+fast-window: fast-source gated-source
+	@mkdir -p $(FAST_BUILD)/logs $(FAST_BAD)
+	UNIT_RTL=$(GATED_SRC)/rtl UNIT_PERIOD_PS=941.18 UNIT_WORK=$(FAST_BUILD)/unit/window_1.4 tests/unit/window/run.sh
+	UNIT_RTL=$(FAST_SRC)/rtl UNIT_PERIOD_PS=800 UNIT_WORK=$(FAST_BUILD)/unit/window tests/unit/window/run.sh
+	$(call expect_failure,window_1_4_at_800,UNIT_RTL=$(GATED_SRC)/rtl UNIT_PERIOD_PS=800 UNIT_WORK=$(FAST_BAD)/window tests/unit/window/run.sh,2,^(strobe|start) +gap 11 cycles: .*FAIL$$)
+
+# The copy's RTL against release 1.4's: every unit but control is the same text, and the top with
+# control as a box is proved equal register by register by release 1.4's unit proof. Control's one
+# change, the strobe window, is what the window test judges.
+fast-same-1.4: fast-source gated-source fast-window
+	@python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_SRC)/rtl --proved "rumilly_acq_ctrl=the strobe window test (make fast-window)"
+	@mkdir -p $(FAST_BUILD)/logs
+	@scripts/equivalence_units.sh $(GATED_SRC) $(FAST_SRC) $(FAST_BUILD)/same_1.4_rtl > $(FAST_BUILD)/logs/same_1.4_rtl.log 2>&1; \
+	grep -E "^(pass|FAIL|equivalence_units)" $(FAST_BUILD)/logs/same_1.4_rtl.log; \
+	grep -q "^pass  top:" $(FAST_BUILD)/logs/same_1.4_rtl.log \
+	    && test "$$(grep -E '^FAIL' $(FAST_BUILD)/logs/same_1.4_rtl.log | grep -v -c '^FAIL  rumilly_acq_ctrl:')" = 0 \
+	    || { echo "FAIL  the top of release 1.5 against release 1.4, with control as a box"; exit 1; }
+	@echo "pass  release 1.5's RTL equals release 1.4's but for control's strobe window"
 
 # floorplan, pin, M7 and scan targets on the final layout
 fast-check-final: fast
@@ -157,6 +175,34 @@ fast-classes:
 	    $(addprefix $(CLASS_DIR)/,func_SS.csv func_FF.csv shift_SS.csv shift_FF.csv) > $(CLASS_DIR)/classes.rst
 	@echo "fast: path classes in $(CLASS_DIR)/classes.rst"
 
+# Release 1.5's new and changed own checks must each reject a bad input: the clock check's 68 ps
+# bound on release 1.4's layout, the lane table at the grade with two lanes' ports detoured, the
+# class table from a malformed endpoint table and from a layout without its parasitics, the unit
+# comparison with one unit changed, the grade's design description from one already at a grade,
+# the hold buffer limits below the layout's count with no pending row, the views with a pin moved
+# and an arc dropped against release 1.4's, the activity comparison with one gate's duty changed,
+# and release 1.4's DEF where release 1.5's is expected.
+fast-check-own-bad: BAD_LOGS = $(FAST_BUILD)/logs
+fast-check-own-bad: fast-views gated-views
+	@mkdir -p $(FAST_BUILD)/logs $(FAST_BAD)
+	$(call expect_failure,skew_limit_68,BUILD_DIR=$(abspath $(GATED_BUILD)) FLOW_VARIANT=fast CORNER=SS LAYOUT_DEF=$(GATED_BUILD)/final.def SPEF=build/signoff/$(GATED)/parasitics/SS.spef SKEW_LIMIT=68 $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/measure_clocks.tcl,1,^FAIL  core_clk skew [0-9.]+ ps.*limit 68)
+	$(call expect_failure,lane_margins_127,BUILD_DIR=$(abspath $(FAST_BUILD)) FLOW_VARIANT=fast CORNER=SS LAYOUT_DEF=$(FAST_BUILD)/final.def SPEF='build/signoff/$(FAST)/parasitics/SS.spef $(OWN_BAD)/detoured_ports.spef' REPORT_DIR=$(FAST_BAD) LANE_WINDOW_PS=127 $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/lane_margins.tcl,2,^FAIL  lane (xq|yi):)
+	@printf 'kind,mode\nmax,func\n' > $(FAST_BAD)/classes.csv
+	$(call expect_failure,path_classes,python3 scripts/path_classes.py --title bad $(FAST_BAD)/classes.csv,1,^FAIL  path_classes could not run: .*columns)
+	$(call expect_failure,grade_timing,TIMING_DB=$(FAST_BUILD)/final.odb SPEF=$(FAST_BAD)/none_{corner}.spef CORNER=SS MODE=func GRADE_SDC=constraints/fast/func.sdc REPORT=$(FAST_BAD)/timing.csv $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/grade_timing.tcl,1,^FAIL  grade_timing could not run: no parasitics)
+	@rm -rf $(FAST_BAD)/rtl && cp -r $(FAST_SRC)/rtl $(FAST_BAD)/rtl && echo "// changed" >> $(FAST_BAD)/rtl/rumilly_estimator.sv
+	$(call expect_failure,same_units,python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_BAD)/rtl,1,^FAIL  rumilly_estimator: changed)
+	$(call expect_failure,grade_design,python3 scripts/grade_design.py $(FAST_SRC)/design.json $(FAST_SRC) $(FAST_SRC) 0.8 constraints/fast/func.sdc,1,^FAIL  grade_design could not run: the bench runs)
+	$(call expect_failure,hold_limits_not_pending,$(MAKE) --no-print-directory fast-hold PENDING=/dev/null FAST_HOLD_LIMITS='all 1 {fakeram7_64x256 write data} 0',1,^FAIL  [0-9]+ hold buffers in all)
+	@rm -rf $(FAST_BAD)/views_compare && mkdir -p $(FAST_BAD)/views_compare
+	@cp $(addprefix $(FAST_BUILD)/views/$(DESIGN)_,slow.lib fast.lib shift_slow.lib shift_fast.lib) $(FAST_BAD)/views_compare/
+	@awk -f $(OWN_BAD)/misplaced_abstract.awk $(FAST_BUILD)/views/$(DESIGN).lef > $(FAST_BAD)/views_compare/$(DESIGN).lef
+	@awk -f $(OWN_BAD)/dropped_arc.awk $(FAST_BUILD)/views/$(DESIGN)_slow.lib > $(FAST_BAD)/views_compare/$(DESIGN)_slow.lib
+	$(call expect_failure,compare_views_1_4,python3 scripts/compare_views.py --new-layout $(GATED_BUILD)/views $(FAST_BAD)/views_compare,2,^FAIL  (LEF differs: 1 shapes gone, 1 new|$(DESIGN)_slow.lib: [0-9]+ arcs against [0-9]+, 1 gone))
+	@awk '/^gate duty / && !done { $$4 = $$5; done = 1 } { print }' $(FAST_DUTIES) > $(FAST_BAD)/duties.log
+	$(call expect_failure,gate_activity,python3 scripts/gate_activity.py --activity $(FAST_ACTIVITY) --duties $(FAST_BAD)/duties.log,1,^FAIL  .* against enable duty 1.0000)
+	$(call expect_failure,released_1_5,$(MAKE) --no-print-directory fast-released FAST_DEF_SHA=eco/release_1.4_final_def.sha256,1,is not release 1\.5)
+
 # Sign-off of release 1.5: the command on its own configuration, then the own checks on its
 # layout, netlist, views and RTL. The clock check holds core_clk skew to the grade's 68 ps, and the
 # lane table counts against the grade's 127 ps window.
@@ -175,6 +221,7 @@ fast-signoff: fast-views
 	$(MAKE) --no-print-directory fast-hold || status=1; \
 	$(MAKE) --no-print-directory fast-compare-views || status=1; \
 	$(MAKE) --no-print-directory fast-port-slacks || status=1; \
+	$(MAKE) --no-print-directory fast-check-own-bad || status=1; \
 	exit $$status
 
 # any target of the copy's own make, while working: make fast-make-cts
