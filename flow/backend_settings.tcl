@@ -36,9 +36,9 @@ set macro_clock_advance 40
 # 70 ps before the latest register, which leaves 10 ps for the routed tree.
 set macro_skew_room 70
 
-# Gates whose branches launch into the banks and are built to a set time after the builder (flow/
-# cts.tcl): patterns of instance names, none in releases 1.0 to 1.4.
-set bank_launch_gates {}
+# Registers that launch into the banks, whose leaves are built to a set time after the builder
+# (flow/cts.tcl): patterns of instance names, none in releases 1.0 to 1.4.
+set bank_launch_registers {}
 
 # lane registers kept this far inside their band, and lane data matched to the lane clocks
 set lane_band_margin 2.0

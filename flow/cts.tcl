@@ -367,22 +367,12 @@ proc pad_clock_pin {iterm name leaf target earliest clock} {
     return $reached
 }
 
-# Gated branches that launch into the banks are built to a set time, not left to the builder: each
-# gate of bank_launch_gates (patterns of instance names) leaves the builder's net and hangs through a
-# tap buffer on the core_clk tree net that brings its latest register level with the latest
-# register of the rest of the tree, with delay cells ahead of the gate while it stays more than
-# tap_pad_tolerance ps early. Its registers then come after their banks' clocks, which are
-# scheduled below against the latest register. None where the list is empty.
-proc registers_below {iterm} {
-    set pins {}
-    foreach net [tree_nets [$iterm getNet]] {
-        foreach sink [$net getITerms] {
-            if {[$sink isInputSignal] && [is_register [$sink getInst]] && [sta::is_clock [pin_of $sink]]} { lappend pins [pin_of $sink] }
-        }
-    }
-    return $pins
-}
-
+# Branches that launch into the banks are built to a set time, not left to the builder: each leaf
+# net that clocks a register of bank_launch_registers (patterns of instance names) takes delay
+# cells ahead of its leaf buffer while its latest register stays within tap_pad_tolerance ps of
+# the latest register of the tree, so that the skew does not grow. Those
+# registers then come after their banks' clocks, which are scheduled below against the latest
+# register. None where the list is empty.
 proc latest_late {pins} {
     set latest ""
     foreach pin $pins {
@@ -395,63 +385,57 @@ proc latest_late {pins} {
     return $latest
 }
 
-if {[llength $bank_launch_gates]} {
+proc is_bank_launch {inst} {
+    global bank_launch_registers
+    foreach pattern $bank_launch_registers {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+}
+
+if {[llength $bank_launch_registers]} {
     estimate_parasitics -placement
-    set launch_gates {}
-    foreach inst [$block getInsts] {
-        foreach pattern $bank_launch_gates {
-            if {[string match $pattern [$inst getName]]} { lappend launch_gates $inst; break }
+    set launch_leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+        set pins {}
+        set launching 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
+            lappend pins [pin_of $iterm]
+            if {[is_bank_launch [$iterm getInst]]} { incr launching }
         }
+        if {$launching} { lappend launch_leaves [list [$driver getInst] $pins $launching] }
     }
-    if {![llength $launch_gates]} { error "no instance matches bank_launch_gates $bank_launch_gates" }
-    set gated_pins {}
-    foreach gate $launch_gates {
-        set output ""
-        foreach iterm [$gate getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
-        }
-        if {$output eq ""} { error "bank launch gate [$gate getName] drives nothing" }
-        dict set gated_pins [$gate getName] [registers_below $output]
-    }
-    set all_gated [concat {*}[dict values $gated_pins]]
-    set rest {}
-    foreach sink [clock_sinks core_clk] {
-        lassign $sink pin edge
-        if {$edge eq "rise" && [lsearch -exact $all_gated $pin] < 0} { lappend rest $pin }
-    }
-    set rest_latest [latest_late $rest]
-    set core_nets [timed_tree_nets $port_net core_clk]
-    foreach gate $launch_gates {
-        set clock_pin ""
-        foreach iterm [$gate getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [pin_of $iterm]]} { set clock_pin $iterm }
-        }
-        if {$clock_pin eq ""} { error "bank launch gate [$gate getName] has no clock pin on a tree" }
-        set pins [dict get $gated_pins [$gate getName]]
-        set before [latest_late $pins]
-        set arrival [clock_arrival $clock_pin core_clk]
-        set name [regsub -all {\W+} [$gate getName] _]_launch
-        $clock_pin disconnect
-        hang_on_tree $clock_pin $name [expr {$arrival + $rest_latest - $before}] core_clk $core_nets
-        set leaf [$block findInst $name]
+    if {![llength $launch_leaves]} { error "no leaf clocks a register of bank_launch_registers" }
+    lassign [report_clock_sinks core_clk slow] - - tree_latest
+    set padded_leaves 0
+    set pads_in_all 0
+    set shortest ""
+    foreach leaf_entry $launch_leaves {
+        lassign $leaf_entry leaf pins launching
+        set input [$leaf findITerm A]
         set after [latest_late $pins]
         set pads 0
-        while {$after < $rest_latest - $tap_pad_tolerance && $pads < $tap_pads_max && $tap_pad_cell ne ""} {
-            set net [$clock_pin getNet]
-            set pad [odb::dbInst_create $block [find_master $tap_pad_cell] ${name}_pad_$pads]
-            set pad_net [odb::dbNet_create $block ${name}_pad_${pads}_out]
+        while {$after < $tree_latest - $tap_pad_tolerance && $pads < $tap_pads_max} {
+            set net [$input getNet]
+            set name [regsub -all {\W+} [$leaf getName] _]_launch_pad_$pads
+            set pad [odb::dbInst_create $block [find_master $tap_pad_cell] $name]
+            set pad_net [odb::dbNet_create $block ${name}_out]
             $pad_net setSigType CLOCK
             [$pad findITerm A] connect $net
-            $clock_pin disconnect
-            $clock_pin connect $pad_net
+            $input disconnect
+            $input connect $pad_net
             [$pad findITerm Y] connect $pad_net
-            $pad setLocation {*}[center $gate]
+            $pad setLocation {*}[center $leaf]
             $pad setPlacementStatus PLACED
             estimate_parasitics -placement
             set now [latest_late $pins]
-            if {$now - $rest_latest > $rest_latest - $after} {
-                $clock_pin disconnect
-                $clock_pin connect $net
+            if {$now > $tree_latest + $tap_pad_tolerance} {
+                $input disconnect
+                $input connect $net
                 odb::dbInst_destroy $pad
                 odb::dbNet_destroy $pad_net
                 estimate_parasitics -placement
@@ -460,9 +444,12 @@ if {[llength $bank_launch_gates]} {
             incr pads
             set after $now
         }
-        puts [format "cts: bank launch gate %s, %d registers, latest %.1f ps before and %.1f ps after, %d delay cells; the rest of the tree %.1f ps" \
-            [$gate getName] [llength $pins] $before $after $pads $rest_latest]
+        if {$pads} { incr padded_leaves }
+        incr pads_in_all $pads
+        if {$shortest eq "" || $after < $shortest} { set shortest $after }
     }
+    puts [format "cts: %d leaves clock bank launch registers, %d of them take %d delay cells; their registers' latest arrival %.1f ps at the earliest, the tree's latest %.1f ps" \
+        [llength $launch_leaves] $padded_leaves $pads_in_all $shortest $tree_latest]
     detailed_placement
 }
 

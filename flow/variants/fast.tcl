@@ -10,6 +10,11 @@ set shift_sdc $root_dir/constraints/fast/shift.sdc
 # latest register at the tree stage, 10 ps under the bound as release 1.4 kept 60 ps under 70.
 set macro_skew_room 58
 
-# The FFT datapath gates launch the bank words, addresses and write selects into the banks; their
-# branches are built so that their latest register is level with the latest of the tree.
-set bank_launch_gates {g_polarization*.u_engine.u_datapath_gate.*}
+# The bank words, addresses and write selects of the FFT engines launch into the banks; their
+# leaves are built so that each leaf's latest register is level with the latest of the tree.
+set bank_launch_registers {g_polarization*.u_engine.first_word* g_polarization*.u_engine.second_word* g_polarization*.u_engine.bank_address* g_polarization*.u_engine.write_from_second*}
+
+# Delay cells ahead of an SRAM clock's leaf, and ahead of a bank launch leaf: a BUFx4f keeps the
+# ratio of its fast to its slow delay near the tree's own buffers', where a BUFx2 driving a leaf
+# buffer ran 30 ps late at FF for a pin timed at SS in the first trial.
+set tap_pad_cell BUFx4f_ASAP7_75t_L
