@@ -199,9 +199,10 @@ if {$hold_recovery_margin ne ""} {
         set_mode func
         return $room
     }
+    # A buffer in a lane's capture region is held by the region, and the resizer refuses to remove it.
     set candidates {}
     foreach inst [$block getInsts] {
-        if {![regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {![regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch] || [$inst getRegion] ne "NULL"} continue
         set room [hold_room [$inst getName]]
         if {$room ne "" && $room >= $hold_recovery_margin} { lappend candidates [list $room [$inst getName]] }
     }
