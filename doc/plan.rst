@@ -1416,7 +1416,8 @@ The full table is in the run record, section Release 1.4 at the 20 GBd grade. In
      - -93.8
      - 32
    * - G. a list's ``key`` to ``best`` and to the next entry
-     - peak search, the best-head compare of the merge and the pop shift
+     - peak search, the best-head compare of the merge, and the insert compare into the next
+       entry's value
      - 38
      - -86.7
      - 32
@@ -1449,8 +1450,10 @@ timeout (2,048 core cycles, 1.6 us) still leaves the 128 words of a capture (102
 alignment wait many times over.
 
 Release 1.4's layout was built for 941 ps: its synthesis met that clock by its estimate with
-1 ps to spare, and the layout's repair stopped at +29 ps at SS. Every class above is logic inside
-one unit, 24 to 41 cells deep, with no memory on the path; none is a wire across the die. The
+1 ps to spare, and the layout's repair stopped at +29 ps at SS. Every class above but I and J
+is logic inside one unit, 24 to 41 cells deep, with no memory on the path; I (engine to the shared
+twiddle table) and J (the core reset to the AXI read data, core_clk to axi_clk) cross units, and
+none is a wire across the die. The
 block therefore needs its logic built for 800 ps, which synthesis at the grade's constraints does:
 the gated RTL synthesized at 800 ps meets the clock by the synthesis estimate (wires, clock tree,
 port buffers) with 1 ps to spare, with 54,043 cells against 51,941 at 941 ps, logic area
@@ -1485,12 +1488,13 @@ change of each class, if it is needed, and its cost:
    * - E (magnitude)
      - synthesis, SLVT
      - the two squares registered before their sum
-     - 1 a window's search (4 in an acquisition)
+     - 1 in an acquisition: control waits for peak search only after the last window
    * - F, G (peak lists)
-     - synthesis, SLVT, sizing; the new key's fan-out of 64 compares buffered
-     - none that adds a cycle: the list must take a new entry every cycle and a peak list update
-       is one core cycle; the key register can be copied, one copy for each list, which moves
-       registers only
+     - synthesis, SLVT, sizing; each list already has its own key register, whose bits drive
+       eight compares and eight selects
+     - none that adds a cycle, since a list must take a new entry every cycle and updates in one
+       core cycle: the compares of the next key with each entry can be made a cycle ahead, from the
+       key stage's input, and registered, so that the update cycle only selects by them
      - none
    * - H (estimator)
      - synthesis, SLVT
@@ -1507,7 +1511,7 @@ change of each class, if it is needed, and its cost:
      - none; the acquisition waits for the same strobe period as before
 
 The acquisition takes 11,244 cycles in every run of the bench in release 1.4. With class K's change
-alone it stays 11,244, since the window only decides which strobe period is taken; with every change of the table it would be 11,244 + 76 + 4 + 1 = 11,325, against
+alone it stays 11,244, since the window only decides which strobe period is taken; with every change of the table it would be 11,244 + 76 + 1 + 1 = 11,322, against
 the bound of 13,000 at two butterflies. The strobe-to-first-write latency (at most 4 lane cycles)
 is in the lane capture unit, which no class touches, and the peak list update stays one cycle.
 
@@ -1519,7 +1523,10 @@ next stage reads the bank that this stage wrote, starting with its step 0, so it
 bank still comes after the last write of that bank, by the same margin as in release 1.4. The last
 butterfly of a pass keeps the same margin for the same reason, and the last inverse stage, which
 feeds peak search and writes no bank, ends one cycle later too. The bench's acquisition count
-shows the cycles added, and the unit's proof (below) holds the outputs to release 1.4's, delayed.
+shows the cycles added. Such a unit would be proved to give release 1.4's outputs delayed by the
+added cycle, with SymbiYosys (smtbmc on z3), or by a unit bench comparing the two cycle by cycle
+where the proof cannot decide. Each FFT stage change also needs the top term's pipeline
+(``top_at_partial``, ``top_at_product``) to take the same extra stage.
 
 The clock tree at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1531,22 +1538,28 @@ tree with two levels below it, so the bank word registers arrived 266 to 281 ps 
 which may stand at most ``macro_skew_room`` before the latest register, then came at or after the
 bank word registers' time, and every bank input that asks for 50 ps of hold took buffers.
 
-At the grade the gated branches that launch into the banks are built to a set time, not left to the
-builder. After the builder has built every tree, the clock pin of each FFT datapath gate (the gate
-of the bank word, bank address and write select registers) leaves the builder's net and hangs
-through a tap buffer on the tree net that brings the gate's latest register level with the latest
-register of the rest of the tree, with delay cells ahead of the tap where no net is late enough
-(``bank_launch_gates`` in the variant's settings). The bank word registers are then the latest of
-the tree, as in release 1.2, without making the latest register later, and the bank clocks, still
-scheduled against the latest register, stand ahead of them by the room that the skew leaves. The
-skew budget is the grade's 68 ps, so the room is 58 ps: 10 ps under the bound, as release 1.4 kept
-60 ps under 70. The SRAM clock advance, the sink clusters of 16, the lane and AXI trees and the
+At the grade the branches that launch into the banks are built to a set time, not left to the
+builder. After the builder has built every tree, each leaf net that clocks a bank word, bank address
+or write select register (``bank_launch_registers`` in the variant's settings) takes delay cells
+ahead of its leaf buffer, one at a time, while its latest register stays within 3 ps of the latest
+register of the tree; a cell that would carry it further is taken out again, so the skew does not
+grow. The bank clocks, still scheduled against the latest register, then stand ahead of those
+registers by the room that the skew leaves. The skew budget is the grade's 68 ps, so the room is
+58 ps, 10 ps under the bound as release 1.4 kept 60 ps under 70. Release 1.4 ended 9.7 ps over its
+room (69.7 ps against 70), so the grade can be expected to end near 68 ps as well, and the own
+check holds it there. The SRAM clock advance, the sink clusters of 16, the lane and AXI trees and the
 scan muxes' test inputs are as in release 1.4.
 
-Moving a gate later takes setup from the paths out of its registers into registers of the free
-clock (the engine's outputs to peak search) and gives it to the paths into them; it takes hold from
-the paths into its registers from the root clock's registers (the schedule's selects), which pass
-several cells. The run record gives the tree stage's hold repair by class before and after.
+The first trial at the grade showed a second cause, which the leaves alone do not reach. The bank
+words' leaves came out within 14 ps of the tree's latest register (no leaf took a delay cell), but
+the bank clocks, timed at SS, arrived about 30 ps after their registers at FF, where hold binds: the
+BUFx2 delay cells ahead of an SRAM clock's leaf buffer scale from SS to FF far less than the tree's
+large buffers. The SRAM clocks' delay cells are therefore BUFx4f at the grade, which track the tree;
+at the tree stage this took the hold buffers from 1,985 to 1,158, and those on the bank write data
+from 1,468 to 516 (run record, section Release 1.5).
+
+Delaying a leaf takes setup from the paths out of its registers and hold from the paths into them,
+such as the schedule's selects; the sign-off slack check times both.
 
 Timing at the gates at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1554,9 +1567,8 @@ Timing at the gates at 800 ps
 An enable must meet the ICG's setup at its clock pin, which stands ahead of its registers. The
 deepest enable is a peak list entry's (class F, -82.1 ps for the key gates and -79.0 ps for the
 value gates in release 1.4's layout at 800 ps), which synthesis at 800 ps builds for the grade as
-the rest of class F. The FFT datapath gate's enable is ``busy``, one register; the bank-launching
-gate's later clock gives its setup more room and its hold less, with the ICG's hold at FF checked
-in both modes by the sign-off command's slack check. The two enables that take signals of the
+the rest of class F. The FFT datapath gate's enable is ``busy``, one register, and the ICG's
+hold at FF is checked in both modes by the sign-off command's slack check. The two enables that take signals of the
 other synchronous clock (the AXI core response and read data gates) had over 380 ps at 941 ps and
 keep over 230 ps at 800 ps by the same paths.
 
@@ -1573,8 +1585,8 @@ area, and larger drives switch more capacitance, so the goal keeps 4% over the s
 
 Release 1.4's standard-cell area is 9,498 um2 with its spares. The area goal, 10,500 um2, is about
 10% more, for the larger cells and buffers of the faster clock and for pipeline registers should a
-class need them (a product register of class A adds about 2 x 124 registers of 0.3 um2, under
-80 um2).
+class need them (a product register of class A, with the top term's matching stage, adds about
+620 registers, some 190 um2 and, at about 1.5 uW of clock power each at 1.25 GHz, about 1 mW).
 
 Goals
 ~~~~~
