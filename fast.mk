@@ -95,18 +95,13 @@ fast-window: fast-source gated-source
 	UNIT_RTL=$(FAST_SRC)/rtl UNIT_PERIOD_PS=800 UNIT_WORK=$(FAST_BUILD)/unit/window tests/unit/window/run.sh
 	$(call expect_failure,window_1_4_at_800,UNIT_RTL=$(GATED_SRC)/rtl UNIT_PERIOD_PS=800 UNIT_WORK=$(FAST_BAD)/window tests/unit/window/run.sh,2,^(strobe|start) +gap 11 cycles: .*FAIL$$)
 
-# The copy's RTL against release 1.4's: every unit but control is the same text, and the top with
-# control as a box is proved equal register by register by release 1.4's unit proof. Control's one
-# change, the strobe window, is what the window test judges.
+# The copy's RTL against release 1.4's, unit by unit: every unit but control, the top included, is
+# the same text, which no proof needs to pair, and control's one change, the strobe window, is
+# what the window test judges.
+FAST_SAME_UNITS = --proved "rumilly_acq_ctrl=the strobe window test (make fast-window)" \
+    --only "rumilly_acq_ctrl=LIVE_CYCLES = 12=>LIVE_CYCLES = 10"
 fast-same-1.4: fast-source gated-source fast-window
-	@python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_SRC)/rtl --proved "rumilly_acq_ctrl=the strobe window test (make fast-window)"
-	@mkdir -p $(FAST_BUILD)/logs
-	@scripts/equivalence_units.sh $(GATED_SRC) $(FAST_SRC) $(FAST_BUILD)/same_1.4_rtl > $(FAST_BUILD)/logs/same_1.4_rtl.log 2>&1; \
-	grep -E "^(pass|FAIL|equivalence_units)" $(FAST_BUILD)/logs/same_1.4_rtl.log; \
-	grep -q "^pass  top:" $(FAST_BUILD)/logs/same_1.4_rtl.log \
-	    && test "$$(grep -E '^FAIL' $(FAST_BUILD)/logs/same_1.4_rtl.log | grep -v -c '^FAIL  rumilly_acq_ctrl:')" = 0 \
-	    || { echo "FAIL  the top of release 1.5 against release 1.4, with control as a box"; exit 1; }
-	@echo "pass  release 1.5's RTL equals release 1.4's but for control's strobe window"
+	@python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_SRC)/rtl $(FAST_SAME_UNITS)
 
 # floorplan, pin, M7 and scan targets on the final layout
 fast-check-final: fast
@@ -178,7 +173,7 @@ fast-classes:
 # Release 1.5's new and changed own checks must each reject a bad input: the clock check's 68 ps
 # bound on release 1.4's layout, the lane table at the grade with two lanes' ports detoured, the
 # class table from a malformed endpoint table and from a layout without its parasitics, the unit
-# comparison with one unit changed, the grade's design description from one already at a grade,
+# comparison with one unit changed and with control changed beyond its window, the grade's design description from one already at a grade,
 # the hold buffer limits below the layout's count with no pending row, the views with a pin moved
 # and an arc dropped against release 1.4's, the activity comparison with one gate's duty changed,
 # and release 1.4's DEF where release 1.5's is expected.
@@ -191,7 +186,9 @@ fast-check-own-bad: fast-views gated-views
 	$(call expect_failure,path_classes,python3 scripts/path_classes.py --title bad $(FAST_BAD)/classes.csv,1,^FAIL  path_classes could not run: .*columns)
 	$(call expect_failure,grade_timing,TIMING_DB=$(FAST_BUILD)/final.odb SPEF=$(FAST_BAD)/none_{corner}.spef CORNER=SS MODE=func GRADE_SDC=constraints/fast/func.sdc REPORT=$(FAST_BAD)/timing.csv $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/grade_timing.tcl,1,^FAIL  grade_timing could not run: no parasitics)
 	@rm -rf $(FAST_BAD)/rtl && cp -r $(FAST_SRC)/rtl $(FAST_BAD)/rtl && echo "// changed" >> $(FAST_BAD)/rtl/rumilly_estimator.sv
-	$(call expect_failure,same_units,python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_BAD)/rtl,1,^FAIL  rumilly_estimator: changed)
+	$(call expect_failure,same_units,python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_BAD)/rtl $(FAST_SAME_UNITS),1,^FAIL  rumilly_estimator: changed)
+	@sed -i 's/ARM_DELAY = 10;/ARM_DELAY = 11;/' $(FAST_BAD)/rtl/rumilly_acq_ctrl.sv
+	$(call expect_failure,same_units_control,python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_BAD)/rtl $(FAST_SAME_UNITS),1,^FAIL  rumilly_acq_ctrl: changed beyond)
 	$(call expect_failure,grade_design,python3 scripts/grade_design.py $(FAST_SRC)/design.json $(FAST_SRC) $(FAST_SRC) 0.8 constraints/fast/func.sdc,1,^FAIL  grade_design could not run: the bench runs)
 	$(call expect_failure,hold_limits_not_pending,$(MAKE) --no-print-directory fast-hold PENDING=/dev/null FAST_HOLD_LIMITS='all 1 {fakeram7_64x256 write data} 0',1,^FAIL  [0-9]+ hold buffers in all)
 	@rm -rf $(FAST_BAD)/views_compare && mkdir -p $(FAST_BAD)/views_compare
