@@ -152,21 +152,23 @@ fast-activity:
 	@mkdir -p $(FAST_BUILD)/reports
 	@python3 scripts/gate_activity.py --activity $(FAST_ACTIVITY) --duties $(FAST_DUTIES) --table $(FAST_BUILD)/reports/gate_activity.csv
 
-# A layout's failing path classes and port budgets at the grade, both modes, setup at SS and hold
-# at FF: CLASS_DB, CLASS_SPEF ({corner} for the corner), CLASS_DIR, CLASS_TITLE
+# A layout's path classes and port budgets at the grade, both modes, setup at SS under CLASS_BELOW ps
+# (0: the failing ones) and hold at FF under 0 ps: CLASS_DB, CLASS_SPEF ({corner} for the corner),
+# CLASS_DIR, CLASS_TITLE
 CLASS_DB ?= $(GATED_BUILD)/final.odb
 CLASS_SPEF ?= build/signoff/$(GATED)/parasitics/{corner}.spef
 CLASS_DIR ?= $(FAST_BUILD)/classes/release_1.4
 CLASS_TITLE ?= release 1.4's final layout under the 20 GBd grade's constraints
+CLASS_BELOW ?= 0
 fast-classes:
 	@mkdir -p $(CLASS_DIR)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
-	    TIMING_DB=$(CLASS_DB) SPEF='$(CLASS_SPEF)' CORNER=$$corner MODE=$$mode GRADE_SDC=constraints/fast/$$mode.sdc \
+	    TIMING_DB=$(CLASS_DB) SPEF='$(CLASS_SPEF)' CORNER=$$corner MODE=$$mode GRADE_SDC=constraints/fast/$$mode.sdc BELOW_PS=$$([ $$corner = SS ] && echo $(CLASS_BELOW) || echo 0) \
 	    REPORT=$(CLASS_DIR)/$${mode}_$$corner.csv $(OWN_TIMEOUT) $(RUN_LAYOUT) scripts/grade_timing.tcl \
 	        > $(CLASS_DIR)/$${mode}_$$corner.log 2>&1 || { failed=1; tail -3 $(CLASS_DIR)/$${mode}_$$corner.log; }; \
 	    grep -E "^grade_timing: .* endpoints" $(CLASS_DIR)/$${mode}_$$corner.log; \
 	done; done; test $$failed = 0
-	@python3 scripts/path_classes.py --title "$(CLASS_TITLE)" \
+	@python3 scripts/path_classes.py --title "$(CLASS_TITLE)" --below $(CLASS_BELOW) \
 	    $(addprefix $(CLASS_DIR)/,func_SS.csv func_FF.csv shift_SS.csv shift_FF.csv) > $(CLASS_DIR)/classes.rst
 	@echo "fast: path classes in $(CLASS_DIR)/classes.rst"
 

@@ -8,6 +8,7 @@
 # MODE          func or shift
 # GRADE_SDC     the constraints of the mode, at the grade
 # REPORT        the endpoint table (CSV); the port table is written beside it as *_ports.csv
+# BELOW_PS      the slack under which an endpoint is listed, 0 unless given
 
 if {[catch {
 
@@ -55,8 +56,10 @@ if {$bare > 0.01 * $nets} { error "$bare of $nets nets' drivers have no parasiti
 
 proc plain {name} { string map {\\ {}} $name }
 
-# worst path of each failing endpoint
-set ends [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+# worst path of each endpoint under the bound
+set below [expr {[info exists ::env(BELOW_PS)] && $::env(BELOW_PS) ne "" ? $::env(BELOW_PS) : 0}]
+if {![string is double -strict $below]} { error "BELOW_PS is $below, where a slack in ps is wanted" }
+set ends [find_timing_paths -path_delay $kind -slack_max $below -group_path_count 1000000 -endpoint_path_count 1]
 set out [open $::env(REPORT) w]
 puts $out "kind,mode,corner,endpoint,end_clock,startpoint,start_clock,slack_ps,macros,cells"
 foreach path_end $ends {
@@ -83,7 +86,7 @@ foreach path_end $ends {
         [join $macros " "] [dict size $cells]] ,]
 }
 close $out
-puts "grade_timing: $::env(TIMING_DB) at $corner in $mode mode under $::env(GRADE_SDC): [llength $ends] endpoints below 0 ps ($kind)"
+puts "grade_timing: $::env(TIMING_DB) at $corner in $mode mode under $::env(GRADE_SDC): [llength $ends] endpoints below $below ps ($kind)"
 
 # worst slack of each port group, inputs to their first registers and outputs from their last
 set port_out [open "[file rootname $::env(REPORT)]_ports.csv" w]

@@ -55,6 +55,7 @@ def read(path, columns):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--title", required=True)
+    parser.add_argument("--below", type=float, default=0.0, help="the slack bound of the setup tables, ps; hold tables list failing endpoints")
     parser.add_argument("tables", nargs="+")
     args = parser.parse_args()
 
@@ -71,6 +72,7 @@ def main():
             raise ValueError(f"{table}: the port table mixes {sorted(kinds)}")
         kind, mode, corner = kinds.pop()
         check = "setup" if kind == "max" else "hold"
+        bound = args.below if kind == "max" else 0.0
         classes = collections.defaultdict(list)
         for row in rows:
             if (row["kind"], row["mode"], row["corner"]) != (kind, mode, corner):
@@ -78,11 +80,11 @@ def main():
             start = register_group(row["startpoint"])
             end = register_group(row["endpoint"])
             classes[(start, end)].append(row)
-        out.append(f"{check.capitalize()} at {corner} in the {mode} mode: {len(rows)} endpoints below 0 ps"
+        out.append(f"{check.capitalize()} at {corner} in the {mode} mode: {len(rows)} endpoints below {bound:g} ps"
                    + (f", worst {min(float(r['slack_ps']) for r in rows):.1f} ps." if rows else "."))
         out.append("")
         if rows:
-            out.append(f".. list-table:: {check} classes at {corner}, {mode} mode, worst first")
+            out.append(f".. list-table:: {check} classes under {bound:g} ps at {corner}, {mode} mode, worst first")
             out.append("   :header-rows: 1")
             out.append("")
             out.append("   * - from (unit: registers)")
