@@ -399,3 +399,99 @@ layout and read its sign-off outputs. No design fault was found; the findings ar
      - No change.
      - the same-cycle comparison with revision 0x03 (not kept in the repository), the enable check,
        four-state reset and scan shift checks on the final netlist
+
+Release 1.5
+-----------
+
+The plan of the 20 GBd grade (the design plan, section "Release 1.5: the 20 GBd grade", as first
+committed), the grade's limits and constraints and the copy's RTL were reviewed before the first
+layout run at 800 ps, by a reader with no part in the change, who had the requirements, the
+interface specification and the plan section. The reader worked through each pipeline stage that
+the plan might add, the peak list update, the lane word to its buffer, the crossings and resets,
+scan shift, the clock gates' enables, and the power and area derivation, read the RTL of the copy
+line by line for control, the engine, peak search, the lists, lane capture and the wrappers, and ran
+one simulation of control at 800 ps (strobe and start gaps of 9 to 12 core cycles). No timing
+analysis, bench or layout was run in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Control keeps a strobe event live for 10 core cycles, 8.0 ns at 800 ps, which is the lanes'
+       strobe skew S alone, with nothing for the synchronizer's second cycle: a legal set whose
+       last lane is seen 11 cycles after the first is never accepted (the acquisition times out),
+       and starts as far apart end in a false alignment error. The bench keeps its skew a cycle
+       inside S and cannot show it.
+     - serious
+     - ``eco/rtl_fast.patch``: 12 cycles (9.6 ns), within W = 10 ns and over S plus one cycle; the
+       plan lists it as class K, and the interface specification gives the grade's window and arm
+       delay (12.0 to 13.6 ns).
+     - ``make fast-window``: control at 941.18 ps (release 1.4) and at 800 ps (release 1.5) against
+       S and W, and release 1.4's control at 800 ps as the bad input, which fails at 11 cycles
+   * - Moving the FFT datapath gate so that its latest register meets the tree's latest cannot make
+       the bank words late: the gate clocks the whole datapath, and in the first tree-stage log the
+       gates stayed where the builder put them with about 2,000 hold buffers.
+     - serious
+     - The set time is now taken per leaf that clocks a bank word, address or write select
+       register, never past the tree's latest register. Trial 28.1 showed the larger cause at FF:
+       the SRAM clocks' BUFx2 delay cells, timed at SS, put the bank clocks 29 ps after their
+       registers at FF. BUFx4f cells took run 28 to 1,556 hold buffers, 345 on the bank write data.
+     - the own hold buffer check by class on the final database (``make fast-hold``), run record
+   * - The hold buffer bounds equal release 1.4's results, which an unchanged tree would meet, so
+       they cannot show whether the tree change worked.
+     - minor
+     - They are the bounds that the release sets. The run record gives the counts by class against
+       release 1.4 at the tree stage and on the final database.
+     - ``make fast-hold``, run record
+   * - The plan's list of paths that lose timing when the gate moves leaves out the twiddle index,
+       the pilot address and the bank enables on the free clock.
+     - minor
+     - No gate moves now; delaying a leaf is bounded by the tree's latest register, and the
+       sign-off slack check times every path.
+     - sign-off slack check; the class table of run 28
+   * - An extra product cycle also needs the top term's stage, and the plan named a unit proof that
+       it did not describe.
+     - minor
+     - Plan corrected. No pipeline stage was needed: every class closed by synthesis and repair.
+     - plan; the class table of run 28
+   * - The area of a product register is undercounted (about 620 registers, 190 um2, not under
+       80 um2), and their clock power is not costed.
+     - minor
+     - Plan corrected (about 1 mW at 1.25 GHz); none was added.
+     - sign-off power and area goals
+   * - The plan's answer for classes F and G (a copy of the key register for each list) is how the
+       RTL is already built, and G is part of the insert compare, not the pop.
+     - minor
+     - Plan corrected: the compares of the next key could be made a cycle ahead and registered,
+       keeping the one-cycle update. Not needed: F and G keep at least 44.7 ps in run 28.
+     - sign-off slack check; the class table of run 28
+   * - The scan input to the lane chains' heads is a shift-only path that the functional mode now
+       times at the grade's budgets.
+     - minor
+     - It is repaired by the flow like any other path; it keeps its slack in both modes.
+     - sign-off slack check; scan shift through every chain on the final netlist
+   * - The 68 ps skew bound has no margin under the room of 58 ps, if the layout drifts as release
+       1.4's did.
+     - minor
+     - The plan states it. Run 28 measured 64.7 ps.
+     - own clock check at 68 ps, which rejects release 1.4's 69.7 ps as its bad input
+   * - The interface specification and the plan give the 17 GBd grade's clocks and times in ns.
+     - minor
+     - The interface specification names the grade's clocks, window and arm delay; the plan gives
+       the grade's P, W and D and the timeout in the section on release 1.5.
+     - none (documents)
+   * - Class E costs one cycle in an acquisition, not four, and classes I and J cross units.
+     - minor
+     - Plan corrected.
+     - none (documents)
+   * - The FFT drain argument for a longer stage, the one-cycle peak list update, the lane word to
+       its buffer in one lane cycle (strobe to first write is 3 lane cycles), the crossings and each
+       reset at 800 ps, the power and area arithmetic, and the acquisition count.
+     - none
+     - No change.
+     - the bench at 800 ps (acquisition 11,244 cycles), lane margin table, sign-off crossings,
+       slack, power and IR checks

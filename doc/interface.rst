@@ -19,7 +19,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 1.0625 GHz
+     - core clock, 1.0625 GHz (1.25 GHz at the 20 GBd grade)
    * - ``core_rst_n``
      - 1
      - in
@@ -29,7 +29,7 @@ Ports
      - 1
      - in
      -
-     - forwarded lane clocks, 1.0625 GHz, DDR
+     - forwarded lane clocks, 1.0625 GHz, DDR (1.25 GHz at the 20 GBd grade)
    * - ``lane_xi_data`` (and xq, yi, yq)
      - 32
      - in
@@ -44,7 +44,7 @@ Ports
      - 1
      - in
      -
-     - 531.25 MHz, edge-aligned with ``core_clk``
+     - 531.25 MHz (625 MHz at the 20 GBd grade), edge-aligned with ``core_clk``
    * - ``axi_aresetn``
      - 1
      - in
@@ -291,6 +291,16 @@ the ID, they differ only in what an ABORT and a START do to IRQ_STATUS.
    * - 0x03
      - 1.3
      - as 0x02, and a START that is not refused clears IRQ_STATUS[0]
+
+Release 1.5 is revision 0x03 with release 1.4's clock gating at the 20 GBd grade, where
+``core_clk`` and the lane clocks run at 1.25 GHz and ``axi_clk`` at 625 MHz. Its ports, register
+map, ID and every latency in core, lane and AXI cycles are those of revision 0x03, so CYCLES reads
+the same counts (11,244 for an acquisition of the workload). The lane window at the pins is 127 ps
+either side of each edge. One time that control counts in core cycles changes, so that it keeps its
+length in ns: a strobe event stays live for 12 core cycles (9.6 ns) where the 17 GBd grade keeps it
+for 10 (9.4 ns). The lanes' strobes must still be within 8 ns of each other at the pins, and the
+starts of the four lanes more than 12 core cycles apart end the acquisition with an alignment error.
+Arm reaches every lane 12.0 to 13.6 ns after the latest strobe, against 14.1 to 16.0 ns.
 
 A driver of revision 0x01 that writes ABORT, then START, and then waits on ``irq`` is woken at once
 on revision 0x02, because START leaves IRQ_STATUS alone. Software for revision 0x02 clears
