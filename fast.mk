@@ -124,7 +124,7 @@ fast-hold: fast
 	    echo "OPEN  hold buffer limits missed, listed in signoff/pending as fast_hold_buffers"; \
 	else exit 1; fi
 
-# A rebuild must give the signed-off layout again, once its checksum is recorded.
+# A rebuild must give the signed-off layout again.
 FAST_DEF_SHA := eco/release_1.5_final_def.sha256
 fast-released: fast
 	@test -f $(FAST_DEF_SHA) || { echo "fast: no checksum $(FAST_DEF_SHA) is recorded yet"; exit 1; }
@@ -209,6 +209,7 @@ FAST_OWN = OWN_SPEF='build/signoff/$(FAST)/parasitics/{corner}.spef' RESET_RTL=$
 
 fast-signoff: fast-views
 	@status=0; \
+	$(MAKE) --no-print-directory fast-released || status=1; \
 	signoff run signoff/$(FAST).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(FAST_MAKE) signoff-own $(FAST_OWN) || status=1; \
 	$(MAKE) --no-print-directory fast-enables || status=1; \

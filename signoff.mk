@@ -3,7 +3,7 @@
 # 1.0 is signed off first, then revision 0x02, the functional ECO on its database (eco.mk), then
 # release 1.2, the full-layer respin of revision 0x02 (respin.mk), then release 1.3, the metal-only
 # ECO of revision 0x03 on release 1.2 (eco2.mk), then release 1.4, the full-layer respin of revision
-# 0x03 with clock gating (gated.mk).
+# 0x03 with clock gating (gated.mk), then release 1.5, release 1.4 at the 20 GBd grade (fast.mk).
 
 # The release run applies the release bars, under which nothing may stay open, and compares its
 # figures with runs/signoff.csv. The command renews that file only in a run of its own
@@ -18,6 +18,7 @@ signoff:
 	$(MAKE) --no-print-directory respin-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory gated-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
 
 signoff-released: gds views

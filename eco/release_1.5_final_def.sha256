@@ -1,0 +1,1 @@
+558b5709ed7492f244eedfb1a9836fedb7488b86adbf2c3665292891007ca109
