@@ -1,0 +1,133 @@
+Release 1.5: the 20 GBd grade
+=============================
+
+Release 1.5 lays out revision 0x03 with release 1.4's clock gates at 800 ps (core_clk and the lane
+clocks), in release 1.4's outline and pins, with the variant ``fast`` of the flow: release 1.4's
+stages and settings at the grade's constraints. We first timed release 1.4's final layout at the new
+constraints (design plan, section Release 1.5), which left 4,103 endpoints failing setup at SS in
+ten classes, worst -112.3 ps, no hold miss and every port budget met. The full table is in
+``fast_classes_release_1.4``.
+
+Synthesis at 800 ps
+-------------------
+
+The gated RTL synthesized at the grade's constraints meets 800 ps by the synthesis estimate, with
+20.3% of its cells SLVT against 9.5% at 941 ps and 3.2% more logic area. The trials below start from
+that netlist, with no RTL change but the strobe window (class K of the plan), which the review of
+the plan found and which entered before run 28.
+
+Trials 28.1 and 28.2: the bank launch branches
+----------------------------------------------
+
+Trial 28.1 (at 3d0673f, before the window change) reached placement with -5.3 ps of setup slack
+and -10 ps in all. At the tree stage it hung each FFT datapath gate on the tree where its latest
+register would come level with the latest of the rest. The two gates' registers were 5.1 and 2.1 ps
+short, and a tap buffer overshot by 12 and 15 ps, which widened the skew to 70.8 ps, so the gates
+were left where the builder put them. The tree stage then put in 1,985 hold buffers, 1,468 of them
+on the FFT bank write data.
+
+The datapath gate clocks the whole datapath (1,643 and 1,620 registers), so its latest register says
+little about the bank words. Timing one bank input before repair showed the real cause:
+
+.. code-block:: text
+
+   at FF, estimated wires, trial 28.1
+   launch  first_word[3] clock pin         147.9 ps
+   capture u_bank0 clock pin               176.7 ps   (feed BUFx12f, two BUFx2 delay cells, leaf BUFx12f)
+   hold    50.0 ps, slack +9.4 ps before repair; u_bank1's inputs down to -34 ps
+
+At SS the same bank clock stood about 5 ps after the bank words; at FF it stood 29 ps after them.
+The SRAM clocks are scheduled at SS against the skew bound, and the BUFx2 delay cells that bring a
+pin to its time there scale far less from SS to FF than the tree's large buffers do.
+
+Trial 28.2 padded instead each leaf that clocks a bank word, address or write select register
+until its latest register reached the tree's latest, allowing an overshoot as large as the
+shortfall. 37 of 78 leaves took a cell, the latest register moved from 283.2 to 294.7 ps, the skew
+reached 70.0 ps, and the bank clocks, scheduled against the later register, came later still:
+2,577 hold buffers. The leaves now take a delay cell only while their latest register stays within
+3 ps of the tree's latest.
+
+Run 28
+------
+
+Run 28 lays out the copy with the window change (286b1cc) with the flow at afa44e6: the leaves as
+above and BUFx4f delay cells on the SRAM clocks. Synthesis gave 53,108 cells. Placement met 800 ps
+(+3.3 ps, no failing endpoint). At the tree stage no bank launch leaf could take a cell (the latest
+register of each was 251.4 ps or later against 265.6 ps), and the bank clocks came to 224 to 237 ps
+at SS. Hold repair at the tree stage put in 1,158 buffers, 516 on the bank write data. Power
+recovery first stopped on a hold buffer inside a lane's capture region, which the resizer refuses to
+remove; such buffers are now left alone (afa44e6), and the stage took out 326 of the 596 hold
+buffers that had room. Routing ended with no violations.
+
+.. list-table:: run 28 against release 1.4 (run 24)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 at 941 ps
+     - run 28 at 800 ps
+   * - setup WNS at SS, func (sign-off command)
+     - +29.0 ps
+     - +27.3 ps
+   * - hold WNS at FF (sign-off command)
+     - +6.4 ps
+     - +9.1 ps
+   * - workload power (sign-off command)
+     - 75.19 mW
+     - 89.09 mW
+   * - standard-cell area with the spares (sign-off command)
+     - 9,497.8 um2
+     - 9,616.3 um2
+   * - SLVT share of placed cells, own check
+     - 4.3%
+     - 7.5%
+   * - failing setup endpoints at 800 ps
+     - 4,103, worst -112.3 ps
+     - none; the closest class, ``product_low`` to ``product``, +27.2 ps
+   * - hold buffers, all / on the bank write data
+     - 2,366 / 1,120
+     - 1,556 / 345
+   * - core_clk skew, own check at SS
+     - 69.7 ps (bound 70)
+     - 64.7 ps (bound 68)
+   * - core_clk insertion at SS
+     - 285.1 ps
+     - 265.3 ps
+
+Run 28's sign-off (``signoff run signoff/rumilly_pta_fast.toml -j 8 --record`` at d206cdc, on
+the layout above) gave SIGNOFF PASS with 29 checks passed and its four goals met, and wrote the
+grade's rows of ``signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS rumilly_pta_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The classes of release 1.4's table, timed again on run 28's layout with the sign-off parasitics, are
+in ``fast_classes_run28``: every one now has at least 27.2 ps of setup slack at SS, and no endpoint
+fails in either mode at either corner.
+
+Hold buffers by class on the final database at FF, against release 1.4:
+
+.. code-block:: text
+
+   class                              release 1.4   run 28
+   scan shift (SI)                            461      430
+   fakeram7_64x256 write data (banks)        1120      345
+   fakeregfile_128x64 write data               78      167
+   from input ports on axi_clk                161      249
+   axi_clk/core_clk boundary                   31       60
+   fakeram_256x64 write data                   95       54
+   fakeram7_128x64 write data                  88       93
+   rest                                       332      158
+   all                                       2366     1556
+
+The views' Liberty models are up to 3.0 ps looser than the block on some port checks (record and
+scan ports, and in mode shift most ports), against the 2.0 ps the comparison allows; the offset is
+nearly the same on every port of a clock. It stands open in ``signoff/pending``.
+
+.. toctree::
+
+   fast_classes_release_1.4
+   fast_classes_run28
