@@ -336,6 +336,38 @@ the table explain the runs that decided something.
      - 0
      - 9,498
      - 59,975
+   * - 28.1
+     - 3d0673f (RTL before the window change)
+     - release 1.5 to the tree stage at 800 ps: the FFT datapath gates not moved (a tap overshot);
+       1,985 hold buffers at the tree stage, 1,468 on the bank write data (``fast``)
+     - -5.3 (placement), +6.7 (tree stage, flow)
+     - -10 (placement)
+     - flow only
+     - not run
+     - not run
+     - not judged
+     - about 60,000
+   * - 28.2
+     - 3d0673f with bank launch leaves padded past the tree's latest register
+     - release 1.5 to the tree stage: skew 70.0 ps at the tree stage, 2,577 hold buffers (``fast``)
+     - +20.8 (tree stage, flow)
+     - 0
+     - flow only
+     - not run
+     - not run
+     - not judged
+     - about 60,000
+   * - 28
+     - RTL at 286b1cc, flow at afa44e6, signed off at d206cdc
+     - release 1.5 to GDS and sign-off at 800 ps: SIGNOFF PASS, goals 4 of 4; hold buffers
+       1,556 / 345 (``fast``)
+     - +27.3
+     - 0
+     - +9.1 at FF (sign-off)
+     - none left
+     - 0
+     - 9,616
+     - 60,703
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
@@ -347,7 +379,8 @@ whole flow and sign-off at the commit that holds both, and run 12 repeats it und
 bars (``run11_release``). Runs 13 to 15 take revision 0x02 as a functional ECO on run 12's routed
 database (``eco1``). Runs 19 to 21 take revision 0x03 as a metal-only ECO on release 1.2 and
 rebuild every release from an empty folder (``eco2``). Trials 22.1 to 22.8 and runs 22 to 24 lay out
-release 1.4, revision 0x03 with clock gates (``gated``). Overflow is the global router's figure after its repair, with free tracks
+release 1.4, revision 0x03 with clock gates (``gated``). Trials 28.1 and 28.2 and run 28 lay
+out release 1.5, the 20 GBd grade (``fast``). Overflow is the global router's figure after its repair, with free tracks
 at every edge.
 
 .. toctree::
@@ -365,3 +398,4 @@ at every edge.
    respin
    gated
    eco2
+   fast
