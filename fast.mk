@@ -107,11 +107,18 @@ fast-same-1.4: fast-source gated-source fast-window
 fast-check-final: fast
 	@$(FAST_MAKE) check-final
 
-# the spare islands, by release 1.2's check
+# the spare islands, by release 1.2's check; a miss of release 1.1's change alone that signoff/pending
+# lists under fast_spares_release_1_1 is reported as open
 fast-spares: fast
 	@mkdir -p $(FAST_BUILD)/logs
 	@$(SPARE_CHECK) --def $(FAST_BUILD)/final.def > $(FAST_BUILD)/logs/check_spares.log 2>&1; status=$$?; \
-	grep -E "^(pass|FAIL|check_spares)" $(FAST_BUILD)/logs/check_spares.log; test $$status = 0
+	grep -E "^(pass|FAIL|check_spares)" $(FAST_BUILD)/logs/check_spares.log; \
+	if [ $$status != 0 ] && grep -q '^fast_spares_release_1_1 ' $(PENDING) \
+	    && grep -q '^FAIL' $(FAST_BUILD)/logs/check_spares.log \
+	    && ! grep '^FAIL' $(FAST_BUILD)/logs/check_spares.log | grep -v -q '^FAIL  release 1.1 change at '; then \
+	    echo "OPEN  release 1.1's change does not fit the islands at every end, listed in signoff/pending as fast_spares_release_1_1"; \
+	    status=0; fi; \
+	test $$status = 0
 
 # hold buffers by endpoint class at the final database, at most release 1.4's in all and on the
 # FFT bank write data; a miss listed in signoff/pending under fast_hold_buffers is reported as open
@@ -175,7 +182,8 @@ fast-classes:
 # Release 1.5's new and changed own checks must each reject a bad input: the clock check's 68 ps
 # bound on release 1.4's layout, the lane table at the grade with two lanes' ports detoured, the
 # class table from a malformed endpoint table and from a layout without its parasitics, the unit
-# comparison with one unit changed and with control changed beyond its window, the grade's design description from one already at a grade,
+# comparison with one unit changed and with control changed beyond its window, the spare check's
+# miss with no pending row, the grade's design description from one already at a grade,
 # the hold buffer limits below the layout's count with no pending row, the views with a pin moved
 # and an arc dropped against release 1.4's, the activity comparison with one gate's duty changed,
 # and release 1.4's DEF where release 1.5's is expected.
@@ -192,6 +200,7 @@ fast-check-own-bad: fast-views gated-views
 	@sed -i 's/ARM_DELAY = 10;/ARM_DELAY = 11;/' $(FAST_BAD)/rtl/rumilly_acq_ctrl.sv
 	$(call expect_failure,same_units_control,python3 scripts/same_units.py $(GATED_SRC)/rtl $(FAST_BAD)/rtl $(FAST_SAME_UNITS),1,^FAIL  rumilly_acq_ctrl: changed beyond)
 	$(call expect_failure,grade_design,python3 scripts/grade_design.py $(FAST_SRC)/design.json $(FAST_SRC) $(FAST_SRC) 0.8 constraints/fast/func.sdc,1,^FAIL  grade_design could not run: the bench runs)
+	$(call expect_failure,spares_not_pending,$(MAKE) --no-print-directory fast-spares PENDING=/dev/null,1,^FAIL  release 1.1 change at )
 	$(call expect_failure,hold_limits_not_pending,$(MAKE) --no-print-directory fast-hold PENDING=/dev/null FAST_HOLD_LIMITS='all 1 {fakeram7_64x256 write data} 0',1,^FAIL  [0-9]+ hold buffers in all)
 	@rm -rf $(FAST_BAD)/views_compare && mkdir -p $(FAST_BAD)/views_compare
 	@cp $(addprefix $(FAST_BUILD)/views/$(DESIGN)_,slow.lib fast.lib shift_slow.lib shift_fast.lib) $(FAST_BAD)/views_compare/
