@@ -630,3 +630,34 @@ checker, as the earlier layouts were to theirs, which carries the RTL proof to t
 design review, a simulation of revision 0x03 beside the gated RTL on the same inputs found no
 difference at the ports or in any gated register over 3.4 million cycles; that simulation is not
 kept in the repository.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 at the 20 GBd grade, with one RTL change: control keeps a strobe event
+live for 12 core cycles instead of 10 (``eco/rtl_fast.patch``), so that the coincidence window stays
+within 10 ns while it covers the lanes' 8 ns of strobe skew and the synchronizer's extra cycle at
+800 ps. The locked testbench with the patches of revisions 0x02 and 0x03 and release 1.4's enable
+check and levels run is its reference, unchanged, and runs every run at the grade's core period
+(``+period_ns=0.8``, which the bench also takes for the lane and AXI clocks).
+
+In run 28's sign-off (d206cdc) the bench passed 20 of 20 at 0.8 ns, with lines 99.6% (1,050 of
+1,054) and branches 99.5%, 28 of 30 mutants over all modules and 18 of 20 in control logic, the same
+survivors as release 1.4's. Every acquisition took 11,244 core cycles, as at 941 ps: the window only
+decides which strobe period is taken. The enable check passed all 12 runs on the copy at 0.8 ns
+(156 gates judged). The gate-level runs of the sign-off command passed on the final netlist, which
+the equivalence checker proved equal to the copy's RTL with the spares taken out of a copy.
+
+The bench keeps its lane skew a core cycle inside 8 ns and has no metastability, so it cannot show
+a window that is too short. ``tests/unit/window`` drives control alone at a given core period and
+checks the rule that the specification sets: a strobe set, or the four starts, whose last lane
+control sees ceil(S / T) + 1 cycles after the first must be accepted, and one floor(W / T) + 1
+cycles after must not, with S = 8 ns, W = 10 ns and T the core period. Release 1.4's control passes
+at 941.18 ps (accept at 10, reject at 11) and release 1.5's at 800 ps (accept at 11, reject at 13);
+release 1.4's control at 800 ps fails at 11 cycles, both for the strobes and for the starts
+(``make fast-window``).
+
+Every unit of release 1.5's RTL but control, the top included, is the same text as release 1.4's,
+and control differs from release 1.4's in the window constant alone, comments aside
+(``scripts/same_units.py``); no proof is needed to pair the rest. A copy with one more unit changed,
+and one with control's arm delay changed as well, are each rejected.
