@@ -36,6 +36,10 @@ set macro_clock_advance 40
 # 70 ps before the latest register, which leaves 10 ps for the routed tree.
 set macro_skew_room 70
 
+# The builder's first core_clk buffer is left where it puts it; a variant may stand it beside the
+# pin (flow/cts.tcl).
+set clock_port_buffer_at_pin 0
+
 # Registers that launch into the banks, whose leaves are built to a set time after the builder
 # (flow/cts.tcl): patterns of instance names, none in releases 1.0 to 1.4.
 set bank_launch_registers {}

@@ -154,6 +154,26 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
     -apply_ndr none {*}[clock_tree_bound $core_skew_target]
 
+# The builder's first buffer on core_clk may be drawn toward its loads, which leaves a long wire on
+# the port itself for the chip to drive and for the timing model to lump into the pin. Where the
+# variant asks, it stands at the core's edge beside the pin.
+if {$clock_port_buffer_at_pin} {
+    set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        set x [expr {min(max($pin_x - [$box dx] / 2, [$core xMin]), [$core xMax] - [$box dx])}]
+        set y [expr {min(max($pin_y - [$box dy] / 2, [$core yMin]), [$core yMax] - [$box dy])}]
+        $inst setLocation $x $y
+        puts [format "cts: %s beside the core_clk pin at %.1f %.1f um" [$inst getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    detailed_placement
+}
+
 # Nets of the tree from a net down, through buffers but not through gates or muxes.
 proc tree_nets {net} {
     set found {}

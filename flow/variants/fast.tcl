@@ -18,3 +18,7 @@ set bank_launch_registers {g_polarization*.u_engine.first_word* g_polarization*.
 # ratio of its fast to its slow delay near the tree's own buffers', where a BUFx2 driving a leaf
 # buffer ran 30 ps late at FF for a pin timed at SS in the first trial.
 set tap_pad_cell BUFx4f_ASAP7_75t_L
+
+# In run 28 the builder drew its first core_clk buffer 87 um west toward the two root buffers, which
+# put 12.3 fF of wire on the clock pin and left the timing models up to 3 ps looser than the block.
+set clock_port_buffer_at_pin 1
