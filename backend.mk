@@ -92,9 +92,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: scripts/handoff_sdc.tcl $(PORT_TIMING) $(MODE_SDC) $(V
 	grep -E "^(FAIL|handoff_sdc)" $$log; test $$status = 0
 
 # Each SDC times the netlist as the block's own, and the Liberty model under it keeps every
-# boundary check of the block, none looser. A variant may name a pending row (VIEW_MODEL_PENDING)
-# under which a model that is only looser than allowed, with no check missing, is reported as open.
-VIEW_MODEL_PENDING ?=
+# boundary check of the block, none looser.
 $(VIEW_REPORTS)/compare_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(MODELS) scripts/port_slacks.tcl scripts/compare_port_slacks.tcl
 	@$(call view_timing,$*); slacks=$(VIEW_REPORTS)/port_slacks_$${mode}_$$corner; \
 	env $$common SDC=$< SLACKS=$${slacks}_handoff.csv $(STA) scripts/port_slacks.tcl > $(VIEW_REPORTS)/port_slacks_$*.log 2>&1 \
@@ -104,12 +102,7 @@ $(VIEW_REPORTS)/compare_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(MODELS) scripts/port_s
 	status=0; \
 	tclsh scripts/compare_port_slacks.tcl sdc $${slacks}_block.csv $${slacks}_handoff.csv "$$mode at $$corner" > $@.new || status=1; \
 	tclsh scripts/compare_port_slacks.tcl model $${slacks}_block.csv $${slacks}_model.csv "$$mode at $$corner" >> $@.new || status=1; \
-	grep -E "^(FAIL|pass|note)" $@.new; mv $@.new $@; \
-	if [ $$status != 0 ] && [ -n "$(VIEW_MODEL_PENDING)" ] && grep -q '^$(VIEW_MODEL_PENDING) ' $(or $(PENDING),signoff/pending) \
-	    && ! grep '^FAIL' $@ | grep -v -q ' edge: the model is looser, '; then \
-	    echo "OPEN  the model is looser on some port checks than the comparison allows, listed in signoff/pending as $(VIEW_MODEL_PENDING)"; \
-	    status=0; fi; \
-	test $$status = 0
+	grep -E "^(FAIL|pass|note)" $@.new; mv $@.new $@; test $$status = 0
 
 # The lane margin table, from the views' SPEF; LAYOUT_RUN names the run in its first line.
 LAYOUT_RUN ?= an unnumbered run in $(BUILD)

@@ -6,5 +6,3 @@ FUNC_SDC := constraints/fast/func.sdc
 SHIFT_SDC := constraints/fast/shift.sdc
 # the lane table names the grade's window
 LANE_WINDOW_PS := 127
-# the models' looser port checks at the grade stand open under this pending row
-VIEW_MODEL_PENDING := fast_model_looser
