@@ -1,1 +1,1 @@
-558b5709ed7492f244eedfb1a9836fedb7488b86adbf2c3665292891007ca109
+af834db5cab15fbf98d62fb0cff5cf32471367d2e2a3b0b1789cfa3f38652181
