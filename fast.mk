@@ -70,6 +70,8 @@ fast-views: fast
 	@python3 scripts/spare_table.py $(FAST_BUILD)/final.def --run '$(LAYOUT_RUN)' \
 	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef > $(FAST_BUILD)/views/spare_islands.rst
 
+views: fast-views
+
 # sign-off's function checks, coverage and mutants on the copy at the grade's clocks
 fast-function: fast-source
 	signoff run signoff/$(FAST).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(FAST).function

@@ -626,6 +626,100 @@ least left), and the scan outputs' hold in the functional mode up to 140 ps (106
 
 .. include:: gated_port_slacks.rst
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 at the 20 GBd grade: ``core_clk`` and the lane clocks at 1.25 GHz
+(800 ps) and ``axi_clk`` at 625 MHz, edge-aligned with ``core_clk`` as before. It drops into the
+chip where release 1.4 sits: the outline, every pin with its layer, shape and order, and the
+supply pins are release 1.4's (the sign-off command's frozen check against release 1.4's final
+DEF), and the macros stand where release 1.4 put them. The function, register map and ID (0x03) are
+revision 0x03's. Software sees one change in behaviour, at the lanes: control takes the four lanes'
+strobes as one set when they fall within 12 core cycles (9.6 ns) of each other, where release 1.4
+takes 10 cycles (9.4 ns); the strobes must still be within 8 ns at the pins. The interface
+specification gives the grade's figures. Every latency in cycles is unchanged, so CYCLES reads the
+same counts, and an acquisition takes 11,244 core cycles, 9.0 us at the grade against 10.6 us.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints are ``constraints/fast/func.sdc`` and ``constraints/fast/shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 17 GBd grade (releases 1.0 to 1.4)
+     - 20 GBd grade (release 1.5)
+   * - ``core_clk``, lane clocks
+     - 941.18 ps
+     - 800 ps
+   * - ``axi_clk``
+     - 1,882.35 ps
+     - 1,600 ps
+   * - scan shift on ``core_clk``
+     - 5 ns
+     - 5 ns
+   * - lane data and strobe valid at the pins
+     - 150 ps either side of each edge
+     - 127 ps either side of each edge
+   * - AXI4-Lite and ``irq``, in and out
+     - 1,035 ps
+     - 1,035 ps
+   * - ``est_*`` and the idle scan data ports, in and out
+     - 376 ps
+     - 320 ps
+   * - resets and the lane crossings, bounded delay
+     - 940 ps
+     - 800 ps
+
+The block meets every budget at SS and FF in both modes. The table below gives the least slack of
+each group and check in release 1.4 and release 1.5 and the largest change of any one port; a chip
+that closed its timing on release 1.4's views must time release 1.5's again, at the grade's clocks.
+
+.. include:: fast_port_slacks.rst
+
+Views
+~~~~~
+
+``make fast-views`` writes the views into ``build/rumilly_pta_fast/views/`` with the same names,
+and ``make fast-compare-views`` compares them with release 1.4's. In run 29 it found the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.4
+   * - GDS
+     - every layer: a new placement and routing at 800 ps
+   * - LEF
+     - size and all 349 pins equal shape by shape; the obstructions follow the new wiring
+   * - Liberty
+     - the same 970 arcs in each functional model and 944 in each shift model, with the same pin
+       names and directions; the tables are the grade's. The ``core_clk`` pin loads 2.6 fF at SS
+       (release 1.4: 2.7 fF). ``reports/arc_changes.csv`` of the build folder lists every arc with
+       its largest change
+   * - netlist, SPEF
+     - a new netlist of the same function, proved equal to the copy's RTL without the spares, and
+       its parasitics
+   * - SDC
+     - the grade's constraints of both modes, at SS and FF, with the new layout's reference
+       registers and arrivals
+   * - lane margin table
+     - against the 127 ps window; every lane keeps it at SS and FF
+   * - spare islands
+     - the table below, all 828 spares free
+
+Spare cells
+~~~~~~~~~~~
+
+The islands are built as in releases 1.2 and 1.4, with the same content, names and reach. Release
+1.1's change, the spare check's test case, does not fit at one of its ends in this placement: the
+cone of ``u_registers.u_slave.s_axi_rdata[8]`` needs six NOR3 gates and the two islands within 20 um
+of it hold four (``signoff/pending``).
+
+.. include:: fast_spare_islands.rst
+
 Estimates and what was not checked
 ----------------------------------
 

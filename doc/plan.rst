@@ -1561,6 +1561,10 @@ from 1,468 to 516 (run record, section Release 1.5).
 Delaying a leaf takes setup from the paths out of its registers and hold from the paths into them,
 such as the schedule's selects; the sign-off slack check times both.
 
+The builder's first buffer on ``core_clk`` stands at the core's edge beside the pin at the grade.
+In run 28 the builder had drawn it 87 um into the block, between the two root buffers, which left
+12.3 fF of wire on the clock pin and the timing models up to 3 ps looser than the block.
+
 Timing at the gates at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

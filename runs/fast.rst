@@ -123,9 +123,67 @@ Hold buffers by class on the final database at FF, against release 1.4:
    rest                                       332      158
    all                                       2366     1556
 
-The views' Liberty models are up to 3.0 ps looser than the block on some port checks (record and
-scan ports, and in mode shift most ports), against the 2.0 ps the comparison allows; the offset is
-nearly the same on every port of a clock. It stands open in ``signoff/pending``.
+
+Run 29: the clock port
+----------------------
+
+Run 28's views failed one comparison: the Liberty models were up to 3.0 ps looser than the block
+on 92 to 284 port checks per mode and corner (record and scan ports in mode func, most ports in mode
+shift), against the 2.0 ps that the comparison allows for table interpolation, where release 1.4's
+models kept within it. The offset was nearly the same on every port of a clock, and the model's
+``core_clk`` pin loaded 12.3 fF against release 1.4's 2.7 fF. The builder had cloned the core_clk
+root buffer and drawn its own first buffer, ``clkbuf_0_core_clk``, 87 um west to sit between the
+two, so the clock pin drove a long wire, which the model lumps into the pin and the block times as
+a wire. The port's buffer now stands at the core's edge beside the pin (45b2f3e, for this variant
+only), and run 29 repeats run 28 with that change.
+
+.. list-table:: run 29 against run 28
+   :header-rows: 1
+
+   * - figure
+     - run 28
+     - run 29
+   * - ``core_clk`` pin load in the slow model
+     - 12.3 fF
+     - 2.6 fF
+   * - models against the block, worst looseness
+     - 3.0 ps, 92 to 284 checks over 2.0 ps
+     - every check within 2.0 ps
+   * - setup / hold WNS (sign-off command)
+     - +27.3 / +9.1 ps
+     - +28.7 / +8.8 ps
+   * - workload power, cell area
+     - 89.09 mW, 9,616 um2
+     - 89.06 mW, 9,600 um2
+   * - core_clk skew and insertion at SS, own check
+     - 64.7 ps, 265.3 ps
+     - 59.7 ps, 247.7 ps
+   * - hold buffers, all / on the bank write data
+     - 1,556 / 345
+     - 1,506 / 366
+   * - SLVT share
+     - 7.5%
+     - 7.6%
+
+Run 29 was laid out in a clone at d206cdc with the change uncommitted, the same text as 45b2f3e.
+Its sign-off there passed 27 checks and stopped at the frozen check, whose reference, release
+1.4's final DEF, was not in that clone's build folder; its own checks passed but the spare check's
+release 1.1 item (below). Run 29.1 rebuilt the layout from the committed files at 48fd208 in the
+working folder, checked the final DEF against run 29's checksum (af834db5...), and ran the whole
+sign-off with ``--record`` and every own check (``make fast-signoff``).
+
+The spare check passes 17 of its 18 items in runs 28 and 29, whose placement is the same. Release
+1.1's change, the check's test case of a metal ECO, does not fit at one of its three ends:
+
+.. code-block:: text
+
+   FAIL  release 1.1 change at u_registers.u_slave.s_axi_rdata[8]: 10 gates (INVx1 2, NOR2x1 1,
+         NOR3x1 6, AO32x1 1) from the 2 islands within 20 um of the register and its cone, less what
+         the ends before it took: NOR3x1 2 short
+
+The islands are release 1.4's in content, share (1.36% of placed cells) and reach (every point
+within 17.4 um of one); at the grade that register is placed within 20 um of two of them, which hold
+four NOR3 gates. It stands open in ``signoff/pending``.
 
 .. toctree::
 
