@@ -50,19 +50,19 @@ rumilly_pta_eco2,wire_length_um,457540
 rumilly_pta_fast,acquisition_cycles_at_two_butterflies,11244
 rumilly_pta_fast,bench_acquisition_cycles,11244
 rumilly_pta_fast,bench_butterflies,2
-rumilly_pta_fast,cell_area_um2,9616.3
+rumilly_pta_fast,cell_area_um2,9600.14
 rumilly_pta_fast,core_area_um2,31329.3
 rumilly_pta_fast,die_area_um2,32145
 rumilly_pta_fast,excepted_endpoints,140
 rumilly_pta_fast,exceptions,12
-rumilly_pta_fast,hold_slack_ns,0.009139
+rumilly_pta_fast,hold_slack_ns,0.00883
 rumilly_pta_fast,max_delays_ns,0.8
 rumilly_pta_fast,period_ns,0.8
-rumilly_pta_fast,power_mw,89.0895
-rumilly_pta_fast,setup_slack_ns,0.027275
+rumilly_pta_fast,power_mw,89.0592
+rumilly_pta_fast,setup_slack_ns,0.028708
 rumilly_pta_fast,synth_cells,53098
 rumilly_pta_fast,timed_endpoints,49184
-rumilly_pta_fast,wire_length_um,447161
+rumilly_pta_fast,wire_length_um,447134
 rumilly_pta_gated,acquisition_cycles_at_two_butterflies,11244
 rumilly_pta_gated,bench_acquisition_cycles,11244
 rumilly_pta_gated,bench_butterflies,2
