@@ -368,6 +368,40 @@ the table explain the runs that decided something.
      - 0
      - 9,616
      - 60,703
+   * - 29
+     - d206cdc with 45b2f3e's flow, in a clone
+     - as run 28 with the core_clk port buffer beside its pin: models within 2.0 ps; sign-off
+       stopped at frozen, whose reference DEF was not in the clone (``fast``)
+     - +28.7
+     - 0
+     - +8.8 at FF (sign-off)
+     - none left
+     - 0
+     - 9,600
+     - 60,587
+   * - 29.1
+     - 48fd208
+     - run 29 rebuilt from the committed files to its checksum (af834db5...), ``make fast-signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS, goals 4 of 4; own checks passed but the spare
+       check's release 1.1 item (pending) (``fast``)
+     - +28.7
+     - 0
+     - +8.8 at FF (sign-off)
+     - none left
+     - 0
+     - 9,600
+     - 60,587
+   * - 30
+     - 48fd208
+     - every release's layout and ECO rebuilt from an empty folder in a clone: all six final DEFs
+       equal to their checksums; no sign-off (``fast``)
+     - as runs 12, 15, 17, 19, 24 and 29.1
+     - 0
+     - as runs 12, 15, 17, 19, 24 and 29.1
+     - as runs 12, 15, 17, 19, 24 and 29.1
+     - 0
+     - as runs 12, 15, 17, 19, 24 and 29.1
+     - as runs 12, 15, 17, 19, 24 and 29.1
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example
@@ -379,7 +413,7 @@ whole flow and sign-off at the commit that holds both, and run 12 repeats it und
 bars (``run11_release``). Runs 13 to 15 take revision 0x02 as a functional ECO on run 12's routed
 database (``eco1``). Runs 19 to 21 take revision 0x03 as a metal-only ECO on release 1.2 and
 rebuild every release from an empty folder (``eco2``). Trials 22.1 to 22.8 and runs 22 to 24 lay out
-release 1.4, revision 0x03 with clock gates (``gated``). Trials 28.1 and 28.2 and run 28 lay
+release 1.4, revision 0x03 with clock gates (``gated``). Trials 28.1 and 28.2 and runs 28 to 30 lay
 out release 1.5, the 20 GBd grade (``fast``). Overflow is the global router's figure after its repair, with free tracks
 at every edge.
 

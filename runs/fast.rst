@@ -172,6 +172,15 @@ release 1.1 item (below). Run 29.1 rebuilt the layout from the committed files a
 working folder, checked the final DEF against run 29's checksum (af834db5...), and ran the whole
 sign-off with ``--record`` and every own check (``make fast-signoff``).
 
+Run 29.1 gave the same DEF (af834db5...) and SIGNOFF PASS with 29 checks and its goals met, with
+run 29's figures: 89.06 mW, 9,600 um2, setup +28.7 ps at SS and hold +8.8 ps at FF. Its own checks
+gave 59.7 ps of core_clk skew and 247.7 ps of insertion, lanes of 149 to 171 ps with a spread of
+7.7 / 5.7 ps, lane margins of at least 29.9 ps setup and 56.6 ps hold against the 127 ps window at
+SS, SLVT 7.6%, 1,506 / 366 hold buffers, scan shift through all 16 chains, four-state reset, the
+floorplan targets, EQUIVALENT against the copy's RTL and the gate activity of all 156 gates. Run
+30 rebuilt every release from an empty folder in a clone at 48fd208, layouts and ECOs only: each
+final DEF, release 1.5's included, equalled its recorded checksum.
+
 The spare check passes 17 of its 18 items in runs 28 and 29, whose placement is the same. Release
 1.1's change, the check's test case of a metal ECO, does not fit at one of its three ends:
 

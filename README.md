@@ -5,13 +5,14 @@ It captures 2,048 four-bit samples from each of the four converter lanes (XI, XQ
 forwarded DDR clocks, correlates every lane against the pilot with a 512-point FFT, a multiply by
 the conjugate pilot spectrum and an inverse FFT, keeps the eight strongest peaks of each window,
 and posts a 64-bit timing estimate to timing recovery. Software loads the pilot spectrum and reads
-the peaks over AXI4-Lite. It is one flat level, `rumilly_pta`, in ASAP7 at 1.0625 GHz
-(SS, 0.63 V, 100 C), with ten SRAM macros.
+the peaks over AXI4-Lite. It is one flat level, `rumilly_pta`, in ASAP7 (SS, 0.63 V, 100 C), with
+ten SRAM macros, in two speed grades: 17 GBd with the core and lane clocks at 1.0625 GHz (releases
+1.0 to 1.4), and 20 GBd at 1.25 GHz (release 1.5), in the same outline and pins.
 
-![placed and routed layout of release 1.4 (run 24): SRAM macros and clock wires](doc/layout.png)
+![placed and routed layout of release 1.5 (run 29): SRAM macros and clock wires](doc/layout_fast.png)
 
-Five releases are delivered, each with its own layout and sign-off configuration. Each is named
-by the commit that holds its design files:
+Six releases are delivered, each with its own layout and sign-off configuration. Each is named by
+the commit that holds its design files:
 
 | release | revision | layout | commit | sign-off |
 |---|---|---|---|---|
@@ -20,6 +21,7 @@ by the commit that holds its design files:
 | 1.2 | 0x02 | a full-layer respin with spare-cell islands (`flow/variants/respin.*`, `runs/respin.rst`) | ff03f74 | run 17: SIGNOFF OPEN, two goals pending |
 | 1.3 | 0x03 | a metal-only ECO on release 1.2's routed database, from its spares (`eco2.mk`, `runs/eco2.rst`) | 9590110 | run 19: SIGNOFF PASS |
 | 1.4 | 0x03 | a full-layer respin with 154 clock gates in the RTL (`eco/rtl_gated.patch`, `gated.mk`, `flow/variants/gated.*`, `runs/gated.rst`) | 3117503 | run 24: SIGNOFF PASS; own goals for hold buffers missed |
+| 1.5 | 0x03 | release 1.4 at the 20 GBd grade, laid out again in its outline and pins (`eco/rtl_fast.patch`, `fast.mk`, `flow/variants/fast.*`, `constraints/fast/`, `runs/fast.rst`) | 48fd208 | run 29: SIGNOFF PASS (`rumilly_pta_fast`); own spare check 17 of 18, pending |
 
 Revision 0x02 differs from 0x01 at the registers only: an ABORT that ends a running acquisition
 also sets IRQ_STATUS[0], and ID[15:8] reads 0x02. Release 1.2 is a drop-in for release 1.1, with
@@ -38,7 +40,44 @@ bank word groups), each enabled by its group's own write condition. It is a drop
 1.3: the same outline, pins, pin order and function. `make` rebuilds each release and checks every
 final DEF against its recorded SHA-256 (`eco/release_1.*_final_def.sha256`).
 
-The figures below are release 1.4's, from run 24 in `runs/`: the layout at commit 0d7cabc (the
+Release 1.5 is the block at the 20 GBd grade: a 20 GBd top rate with 16 samples per lane per
+cycle, so `core_clk` and the four lane clocks run at 1.25 GHz (800 ps) and `axi_clk` at 625 MHz,
+with the grade's locked limits (`signoff/rumilly_pta_fast.limits.toml`: the 127 ps lane window,
+320 ps on the record port, 0.8 ns on crossings). It is revision 0x03 with release 1.4's clock
+gates, and drops into the chip where release 1.4 sits, with its outline, pins and pin order. Its one
+RTL change keeps control's strobe coincidence window near 10 ns at the faster clock (12 core cycles
+instead of 10); every other unit is release 1.4's text. Synthesis at 800 ps, the flow's repair and
+SLVT close every path class that failed when release 1.4's layout was timed at the grade (4,103
+endpoints, worst -112.3 ps; `runs/fast.rst`), so no pipeline stage is added and an acquisition still
+takes 11,244 core cycles. The figures of the first table below are release 1.5's, from run 29.1 in
+`runs/`: the layout rebuilt at 48fd208 from the committed files to run 29's checksum (af834db5...;
+the flow of 45b2f3e, the RTL patch of 286b1cc), signed off with `--record` at 48fd208, with the
+project's own checks on the same layout. A second rebuild from an empty folder in a clone at
+48fd208 gave the same DEF.
+
+Release 1.5's targets, against release 1.4 (run 24):
+
+| figure | release 1.4 at 941 ps | target at 800 ps | release 1.5 (run 29.1) | |
+|---|---|---|---|---|
+| failing setup endpoints at SS, func | 4,103 at 800 ps, worst -112.3 ps | none | none | met |
+| setup slack at SS, func | +29.0 ps (at 941 ps) | at least +16.0 ps | +28.7 ps | met |
+| hold slack, worst of func and shift at FF | +6.4 ps | at least +5.5 ps | +8.8 ps | met |
+| workload power | 75.19 mW | at most 92.0 mW | 89.06 mW | met |
+| standard-cell area, spares included | 9,498 um2 | at most 10,500 um2 | 9,600 um2 | met |
+| core_clk skew at SS, own check | 69.7 ps (bound 70) | at most 68 ps | 59.7 ps (sign-off 56.5) | met |
+| core_clk insertion at SS | 285.1 ps | at most 350 ps | 247.7 ps | met |
+| lane clock insertion at SS | 155.1 to 173.6 ps | at most 350 ps | 149.4 to 170.7 ps | met |
+| lane spread, data against clock, SS / FF | 7.9 / 6.2 ps | at most 40 ps | 7.7 / 5.7 ps | met |
+| lane window margin at every capture flop, SS / FF | setup 69.2 / 99.0, hold 77.0 / 105.4 ps (150 ps window) | >= 0 against 127 ps | setup 29.9 / 67.7, hold 56.6 / 83.7 ps | met |
+| SLVT share of placed cells | 4.3% | at most 35% | 7.6% | met |
+| hold buffers, all / on the FFT bank write data | 2,366 / 1,120 | at most 2,366 / 1,120 | 1,506 / 366 | met |
+| static IR drop per rail | 0.61% | at most 3% | 0.83% | met |
+| capture done to record posted | 11,244 cycles | at most 13,000 cycles | 11,244 cycles, every run at 0.8 ns | met |
+| outline, pins, pin order against release 1.4 | | unchanged | unchanged (frozen check) | met |
+| RTL against release 1.4 | | every change answers a class | control's window constant alone; every other unit the same text | met |
+| spare check (release 1.2's) | 18 of 18 | every item | 17 of 18: release 1.1's change is 2 NOR3 short at one end | missed, pending |
+
+The figures further below are release 1.4's, from run 24 in `runs/`: the layout at commit 0d7cabc (the
 design files as at 3117503, which adds its checksum), signed off with `--record` at 3117503, with
 the project's own checks on the same layout. Later commits add a bench run for the level code
 (b72ebd7, with five more cases at 666e35f; coverage and mutants from CI at 882c84c, the same at
@@ -115,6 +154,13 @@ in `runs/` and in earlier commits of this file:
 
 ## Status
 
+Release 1.5, the 20 GBd grade, is built and signed off: run 29.1 gave SIGNOFF PASS for
+`rumilly_pta_fast`, with the grade's locked limits and every goal of its configuration met, and
+every own check at the grade passed but one item of the spare check (`signoff/pending`). Its
+design plan section (timing of release 1.4 at the grade by path class, fixes and costs, the tree at
+the grade, goals) was committed before the first layout trial at 800 ps and reviewed
+(`doc/design_review.rst`, section Release 1.5).
+
 Release 1.4 is built and signed off: run 24 gave SIGNOFF PASS, with every goal of its configuration
 met (workload power 75.19 mW against 80.0, cell area 9,498 um2 against 10,000, setup +29.0 ps,
 hold +6.4 ps), the own clock check's skew at 69.7 ps against the release's 70 ps, and the power
@@ -126,6 +172,21 @@ RTL freeze: the RTL of release 1.0 is frozen and locked, with the macros' models
 testbench changes of revisions 0x02 and 0x03 and release 1.4's clock gating are patches in `eco/`
 that make applies to copies in the build folders. Each release's layout has its own variant or ECO
 scripts (`flow/variants/respin.*`, `flow/variants/gated.*`, `flow/metal_eco*.tcl`).
+
+Closed for release 1.5: the grade's limits copied unchanged and its configuration
+`rumilly_pta_fast`; the grade's constraints of both modes; release 1.4's layout timed at the grade
+by path class (`runs/fast_classes_release_1.4.rst`) and the plan; the review, with 2 serious and 9
+minor findings, each with what covers it; the RTL patch (the strobe window, found by the review)
+with its unit test at both grades and its bad input; the unit comparison with release 1.4; the
+testbench unchanged at 0.8 ns (20 of 20, coverage 99.6% / 99.5%, mutants 28 of 30 and 18 of 20) and
+the enable check at 0.8 ns; the layout with the bank launch leaves to a set time, BUFx4f delay cells
+on the SRAM clocks and the port buffer beside the core_clk pin; SIGNOFF PASS (run 29.1); own checks
+at the grade: skew and insertion, lanes and the 127 ps margin table, SLVT, hold buffers by class
+against release 1.4, scan shift through all 16 chains, four-state reset, the abstract, floorplan,
+M7 and scan targets, equivalence of the final netlist with the copy's RTL, gate activity against
+enable duty, views against release 1.4's, and each new check's bad input; the hand-off views at the
+grade (`doc/integration.rst`, section Release 1.5); CI in four streams with the copy at 800 ps
+(`.ci/run` in a clone at d206cdc passed in 19 min 30 s, beside a layout run and two sign-offs).
 
 Closed: the specification, reference model, RTL and testbench at full size; constraints for both
 modes; the flow from synthesis to GDS with scan, clock trees, ECOs and hand-off views; CI; every
@@ -152,6 +213,18 @@ bb523ed). Release 1.4's sign-off and own checks with the levels run's six cases 
 9c5e8d7 in run 27's folder (run 27.1, SIGNOFF PASS under the release bars).
 
 Open, and written down rather than met:
+
+- `make release` covering releases 1.0 to 1.5 in one piece from an empty build folder has not been
+  run since release 1.5 was added; it takes about five hours. Run 30 rebuilt every release's layout
+  and ECO from an empty folder in a clone at 48fd208, and each final DEF equalled its checksum
+  (release 1.5's af834db5...); the sign-offs of releases 1.0 to 1.4 were not run again since the
+  flow changes of release 1.5 (the tree stage and power recovery, whose new settings are off for
+  the earlier releases).
+- Release 1.5's spare check: release 1.1's change, the check's test case, does not fit at
+  `u_registers.u_slave.s_axi_rdata[8]` (2 NOR3 short), since the register's place at the grade is
+  near only two islands (`signoff/pending`, fast_spares_release_1_1). The islands themselves are
+  release 1.4's in content, share and reach.
+- Release 1.5's core_clk skew figure, 59.7 ps, leaves 8.3 ps under the grade's 68 ps.
 
 - Release 1.4's hold buffers: 2,366, 1,120 of them on the FFT bank write data, against 500 and 200
   (`signoff/pending`). With 156 gates the tree puts the bank word registers early, and the bank
@@ -182,16 +255,18 @@ Open, and written down rather than met:
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, in three streams side by side: the model self-test with the sign-off bench on release 1.0's RTL and on revision 0x03's copy; the sign-off function checks with coverage and mutants on release 1.4's gated copy, its enable check with two bad copies, and its flow to placement with the floorplan check and early sign-off; release 1.0's synthesis to placement, floorplan check and its bad cases, equivalence of the placed netlist and early sign-off. The older copies' coverage and mutants, revision 0x02's copy, the respin's flow and every layout past placement run in `make signoff` |
+| `make ci` | the landing checks, in four streams side by side: release 1.5's function set, enable check, window test and flow to placement at 800 ps; the model self-test with the sign-off bench on release 1.0's RTL and on revision 0x03's copy; the sign-off function checks with coverage and mutants on release 1.4's gated copy, its enable check with two bad copies, and its flow to placement with the floorplan check and early sign-off; release 1.0's synthesis to placement, floorplan check and its bad cases, equivalence of the placed netlist and early sign-off. The older copies' coverage and mutants, revision 0x02's copy, the respin's flow and every layout past placement run in `make signoff` |
 | `make place`, `make route`, `make gds` | the flow stage by stage, each from the checkpoint before it in `build/rumilly_pta/` |
-| `make signoff` | release 1.0's whole flow from a clean checkout to GDS, then revision 0x02's ECO on it, then the respin, then revision 0x03's metal ECO on the respin, then release 1.4, each with the sign-off command and the project's own checks, and every final DEF checked against its checksum (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | release 1.0's whole flow from a clean checkout to GDS, then revision 0x02's ECO on it, then the respin, then revision 0x03's metal ECO on the respin, then release 1.4, then release 1.5, each with the sign-off command and the project's own checks, and every final DEF checked against its checksum (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release` | the same under the release bars for every release with nothing pending; release 1.2 is judged without them |
 | `make eco`, `make eco-signoff` | revision 0x02 alone: the patched copy, its synthesis, the ECO stage, and its sign-off and own checks |
 | `make respin`, `make respin-signoff` | release 1.2 alone: the patched copy, its synthesis and layout with spare islands and power recovery to GDS, and its sign-off with the own checks, the spare and hold buffer checks, equivalence, the view comparison with release 1.1 and the bad inputs |
 | `make eco2`, `make eco2-signoff` | release 1.3 alone: the 0x03 copy and its synthesis, the metal ECO on release 1.2's database (edits, routing copy, splice), and its sign-off with the own checks, equivalence, the spare check, the view, mask and port slack comparisons with release 1.2, the changed nets' slacks and the bad inputs |
 | `make gated`, `make gated-signoff` | release 1.4 alone: the gated copy, its synthesis and layout to GDS, and its sign-off with the own checks, the enable check and its bad copies, the gate activity against the enable duties, the comparison with revision 0x03 (the sign-off rtl check, and the RTL proof unit by unit with its bad copy), equivalence, the spare and hold buffer checks, the view and port slack comparisons with release 1.3 and the bad inputs |
+| `make fast`, `make fast-signoff` | release 1.5 alone: the copy at 800 ps, its synthesis and layout to GDS at the grade's constraints, and its sign-off with the own checks at the grade (skew at 68 ps, the 127 ps lane table), the enable check, the window test, the comparison with release 1.4, equivalence, the spare and hold buffer checks, the view and port slack comparisons with release 1.4 and the bad inputs |
+| `make fast-classes` | any layout's path classes and port budgets at the grade (`CLASS_DB`, `CLASS_SPEF`, `CLASS_BELOW`) |
 | `make eco-bench`, `make eco-unit` | the patched testbench and control unit bench on the patched RTL |
-| `make views` | the hand-off views of all five layouts (`build/rumilly_pta/views/`, `build/rumilly_pta_eco1/views/`, `build/rumilly_pta_respin/views/`, `build/rumilly_pta_eco2/views/`, `build/rumilly_pta_gated/views/`, the last three with the table of spare islands): GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and corner, the lane margin table, and their checks against the block |
+| `make views` | the hand-off views of all six layouts (`build/rumilly_pta/views/`, `build/rumilly_pta_eco1/views/`, `build/rumilly_pta_respin/views/`, `build/rumilly_pta_eco2/views/`, `build/rumilly_pta_gated/views/`, `build/rumilly_pta_fast/views/`, the last four with the table of spare islands): GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and corner, the lane margin table, and their checks against the block |
 | `make hold-classes`, `make respin-hold` | hold buffers and hold misses by endpoint class; the respin's against its limits |
 | `make unit`, `make bench` | the unit benches, and the top-level bench in Verilator |
 | `make model-test` | the reference model's self-checks |
