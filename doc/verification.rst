@@ -641,9 +641,9 @@ within 10 ns while it covers the lanes' 8 ns of strobe skew and the synchronizer
 check and levels run is its reference, unchanged, and runs every run at the grade's core period
 (``+period_ns=0.8``, which the bench also takes for the lane and AXI clocks).
 
-In run 28's sign-off (d206cdc) the bench passed 20 of 20 at 0.8 ns, with lines 99.6% (1,050 of
-1,054) and branches 99.5%, 28 of 30 mutants over all modules and 18 of 20 in control logic, the same
-survivors as release 1.4's. Every acquisition took 11,244 core cycles, as at 941 ps: the window only
+In run 28's sign-off (d206cdc) and again in run 29.1's (48fd208) the bench passed 20 of 20 at
+0.8 ns, with lines 99.6% (1,050 of 1,054) and branches 99.5% (581 of 584), 28 of 30 mutants over all
+modules and 18 of 20 in control logic, with the four survivors of release 1.4's run 27.1. Every acquisition took 11,244 core cycles, as at 941 ps: the window only
 decides which strobe period is taken. The enable check passed all 12 runs on the copy at 0.8 ns
 (156 gates judged). The gate-level runs of the sign-off command passed on the final netlist, which
 the equivalence checker proved equal to the copy's RTL with the spares taken out of a copy.
