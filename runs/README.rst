@@ -391,6 +391,17 @@ the table explain the runs that decided something.
      - 0
      - 9,600
      - 60,587
+   * - 29.2
+     - 48fd208
+     - run 29.1's layout signed off under the release bars (``--release``, its own output folder):
+       SIGNOFF PASS, 30 checks, every figure equal to ``signoff.csv`` (``fast``)
+     - +28.7
+     - 0
+     - +8.8 at FF (sign-off)
+     - none left
+     - 0
+     - 9,600
+     - 60,587
    * - 30
      - 48fd208
      - every release's layout and ECO rebuilt from an empty folder in a clone: all six final DEFs

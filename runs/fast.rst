@@ -178,7 +178,9 @@ gave 59.7 ps of core_clk skew and 247.7 ps of insertion, lanes of 149 to 171 ps 
 7.7 / 5.7 ps, lane margins of at least 29.9 ps setup and 56.6 ps hold against the 127 ps window at
 SS, SLVT 7.6%, 1,506 / 366 hold buffers, scan shift through all 16 chains, four-state reset, the
 floorplan targets, EQUIVALENT against the copy's RTL and the gate activity of all 156 gates. Run
-30 rebuilt every release from an empty folder in a clone at 48fd208, layouts and ECOs only: each
+29.2 signed the same layout off under the release bars (``signoff run signoff/rumilly_pta_fast.toml
+--release`` with an output folder of its own): SIGNOFF PASS, 30 checks passed, the record check
+finding every figure equal to ``signoff.csv``. Run 30 rebuilt every release from an empty folder in a clone at 48fd208, layouts and ECOs only: each
 final DEF, release 1.5's included, equalled its recorded checksum.
 
 The spare check passes 17 of its 18 items in runs 28 and 29, whose placement is the same. Release

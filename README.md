@@ -21,7 +21,7 @@ the commit that holds its design files:
 | 1.2 | 0x02 | a full-layer respin with spare-cell islands (`flow/variants/respin.*`, `runs/respin.rst`) | ff03f74 | run 17: SIGNOFF OPEN, two goals pending |
 | 1.3 | 0x03 | a metal-only ECO on release 1.2's routed database, from its spares (`eco2.mk`, `runs/eco2.rst`) | 9590110 | run 19: SIGNOFF PASS |
 | 1.4 | 0x03 | a full-layer respin with 154 clock gates in the RTL (`eco/rtl_gated.patch`, `gated.mk`, `flow/variants/gated.*`, `runs/gated.rst`) | 3117503 | run 24: SIGNOFF PASS; own goals for hold buffers missed |
-| 1.5 | 0x03 | release 1.4 at the 20 GBd grade, laid out again in its outline and pins (`eco/rtl_fast.patch`, `fast.mk`, `flow/variants/fast.*`, `constraints/fast/`, `runs/fast.rst`) | 48fd208 | run 29: SIGNOFF PASS (`rumilly_pta_fast`); own spare check 17 of 18, pending |
+| 1.5 | 0x03 | release 1.4 at the 20 GBd grade, laid out again in its outline and pins (`eco/rtl_fast.patch`, `fast.mk`, `flow/variants/fast.*`, `constraints/fast/`, `runs/fast.rst`) | 48fd208 | run 29.2: SIGNOFF PASS under the release bars (`rumilly_pta_fast`); own spare check 17 of 18, pending |
 
 Revision 0x02 differs from 0x01 at the registers only: an ABORT that ends a running acquisition
 also sets IRQ_STATUS[0], and ID[15:8] reads 0x02. Release 1.2 is a drop-in for release 1.1, with
@@ -52,7 +52,7 @@ endpoints, worst -112.3 ps; `runs/fast.rst`), so no pipeline stage is added and 
 takes 11,244 core cycles. The figures of the first table below are release 1.5's, from run 29.1 in
 `runs/`: the layout rebuilt at 48fd208 from the committed files to run 29's checksum (af834db5...;
 the flow of 45b2f3e, the RTL patch of 286b1cc), signed off with `--record` at 48fd208, with the
-project's own checks on the same layout. A second rebuild from an empty folder in a clone at
+project's own checks on the same layout, and again under the release bars (run 29.2). A second rebuild from an empty folder in a clone at
 48fd208 gave the same DEF.
 
 Release 1.5's targets, against release 1.4 (run 24):
@@ -155,7 +155,8 @@ in `runs/` and in earlier commits of this file:
 ## Status
 
 Release 1.5, the 20 GBd grade, is built and signed off: run 29.1 gave SIGNOFF PASS for
-`rumilly_pta_fast`, with the grade's locked limits and every goal of its configuration met, and
+`rumilly_pta_fast`, with the grade's locked limits and every goal of its configuration met, and run
+29.2 SIGNOFF PASS under the release bars on the same layout (every figure equal to the record), and
 every own check at the grade passed but one item of the spare check (`signoff/pending`). Its
 design plan section (timing of release 1.4 at the grade by path class, fixes and costs, the tree at
 the grade, goals) was committed before the first layout trial at 800 ps and reviewed
