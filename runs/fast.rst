@@ -172,7 +172,8 @@ release 1.1 item (below). Run 29.1 rebuilt the layout from the committed files a
 working folder, checked the final DEF against run 29's checksum (af834db5...), and ran the whole
 sign-off with ``--record`` and every own check (``make fast-signoff``).
 
-Run 29.1 gave the same DEF (af834db5...) and SIGNOFF PASS with 29 checks and its goals met, with
+The class table of run 29.1's layout (``fast_classes_run29``) has no failing endpoint in either mode
+at either corner; the closest setup class has +28.5 ps at SS. Run 29.1 gave the same DEF (af834db5...) and SIGNOFF PASS with 29 checks and its goals met, with
 run 29's figures: 89.06 mW, 9,600 um2, setup +28.7 ps at SS and hold +8.8 ps at FF. Its own checks
 gave 59.7 ps of core_clk skew and 247.7 ps of insertion, lanes of 149 to 171 ps with a spread of
 7.7 / 5.7 ps, lane margins of at least 29.9 ps setup and 56.6 ps hold against the 127 ps window at
@@ -200,3 +201,4 @@ four NOR3 gates. It stands open in ``signoff/pending``.
 
    fast_classes_release_1.4
    fast_classes_run28
+   fast_classes_run29
