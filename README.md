@@ -170,9 +170,11 @@ by register, each gate taken as an enable. Its hold buffer limits are missed (`s
 its two goals, power and cell area, in `signoff/pending`, which release 1.4 now meets.
 
 RTL freeze: the RTL of release 1.0 is frozen and locked, with the macros' models. The RTL and
-testbench changes of revisions 0x02 and 0x03 and release 1.4's clock gating are patches in `eco/`
-that make applies to copies in the build folders. Each release's layout has its own variant or ECO
-scripts (`flow/variants/respin.*`, `flow/variants/gated.*`, `flow/metal_eco*.tcl`).
+testbench changes of revisions 0x02 and 0x03, release 1.4's clock gating and release 1.5's strobe
+window are patches in `eco/` that make applies to copies in the build folders. Each release's layout
+has its own variant or ECO scripts (`flow/variants/respin.*`, `flow/variants/gated.*`,
+`flow/variants/fast.*`, `flow/metal_eco*.tcl`), and release 1.5 its grade's constraints
+(`constraints/fast/`).
 
 Closed for release 1.5: the grade's limits copied unchanged and its configuration
 `rumilly_pta_fast`; the grade's constraints of both modes; release 1.4's layout timed at the grade
@@ -191,7 +193,7 @@ grade (`doc/integration.rst`, section Release 1.5); CI in four streams with the 
 
 Closed: the specification, reference model, RTL and testbench at full size; constraints for both
 modes; the flow from synthesis to GDS with scan, clock trees, ECOs and hand-off views; CI; every
-target of the specification at SS and FF, in all five layouts. Releases 1.1 to 1.3 as recorded in
+target of the specification at SS and FF, in all six layouts, each at its grade. Releases 1.1 to 1.3 as recorded in
 `runs/`. Release 1.4: the gating patch and the enable check with its bad inputs; the plan with the
 gated groups, duties, power estimate, clock tree plan and goals, reviewed before the layout run
 (`doc/design_review.rst`, section Release 1.4); the layout in release 1.3's outline, its sign-off
