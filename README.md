@@ -189,7 +189,8 @@ against release 1.4, scan shift through all 16 chains, four-state reset, the abs
 M7 and scan targets, equivalence of the final netlist with the copy's RTL, gate activity against
 enable duty, views against release 1.4's, and each new check's bad input; the hand-off views at the
 grade (`doc/integration.rst`, section Release 1.5); CI in four streams with the copy at 800 ps
-(`.ci/run` in a clone at d206cdc passed in 19 min 30 s, beside a layout run and two sign-offs).
+(`.ci/run` with an empty HOME in a clone at af6bba7 passed in 16 min 30 s, beside run 29.2's
+sign-off; at d206cdc in 19 min 30 s, beside a layout run and two sign-offs).
 
 Closed: the specification, reference model, RTL and testbench at full size; constraints for both
 modes; the flow from synthesis to GDS with scan, clock trees, ECOs and hand-off views; CI; every
