@@ -165,7 +165,8 @@ only), and run 29 repeats run 28 with that change.
      - 7.5%
      - 7.6%
 
-Run 29 was laid out in a clone at d206cdc with the change uncommitted, the same text as 45b2f3e.
+The ten macros stand at release 1.4's places in both runs (their DEF lines are equal). Run 29 was
+laid out in a clone at d206cdc with the change uncommitted, the same text as 45b2f3e.
 Its sign-off there passed 27 checks and stopped at the frozen check, whose reference, release
 1.4's final DEF, was not in that clone's build folder; its own checks passed but the spare check's
 release 1.1 item (below). Run 29.1 rebuilt the layout from the committed files at 48fd208 in the
