@@ -86,7 +86,9 @@ Record port
 
 ``est_valid`` rises in the cycle a record is posted and stays high, with ``est_data`` unchanged, until
 the cycle in which ``est_ready`` is high; the record is taken on that edge and ``est_valid`` falls in
-the next cycle unless another record is posted. A record never replaces one that has not been taken:
+the next cycle unless another record is posted. An acquisition that posts a record ends in the core
+cycle after the one in which ``est_valid`` rises. STATUS.busy reads 1 until then, and
+IRQ_STATUS[0] reads 1 from the cycle after the end. A record never replaces one that has not been taken:
 START is refused while a record waits, so the port is always free when an acquisition ends.
 ``est_valid`` is low while the core is in reset.
 
@@ -96,8 +98,9 @@ AXI4-Lite
 The slave serves one transfer at a time. A write is accepted when AWVALID and WVALID are both high:
 AWREADY and WREADY are then high together for one cycle, and BVALID follows. A read is accepted with
 ARREADY high for one cycle, and RVALID follows. In what follows a transfer is accepted at the
-``axi_clk`` edge at which AWREADY and WREADY (or ARREADY) rise, one cycle before the handshake. If a write and a read are both waiting, the write is
-accepted first. Latency is not fixed, because a peak store read waits for the engine's writes, but
+``axi_clk`` edge at which AWREADY and WREADY (or ARREADY) rise, one cycle before the handshake. A
+write is waiting once AWVALID and WVALID are both high, so a read is accepted ahead of a write that
+shows only one of them. If a write and a read are both waiting, the write is accepted first. Latency is not fixed, because a peak store read waits for the engine's writes, but
 every accepted transfer completes. Responses are OKAY (00) or SLVERR (10); a read with SLVERR returns
 zero data.
 
@@ -179,7 +182,7 @@ STATUS:
      - meaning
    * - 0
      - busy
-     - an acquisition is running, from START accepted to record posted, error or ABORT
+     - an acquisition is running, from START accepted to the end of the acquisition
    * - 1
      - record_waiting
      - ``est_valid`` is high and the record has not been taken
@@ -197,7 +200,7 @@ STATUS:
      - the last acquisition was ended by ABORT
    * - 6
      - page
-     - the peak store page of the latest started acquisition
+     - the peak store page of the latest started acquisition; 0 after a core reset
    * - [11:8]
      - running
      - lanes counted as running, bit 0 XI to bit 3 YQ
@@ -216,7 +219,8 @@ Contention and ordering
      - SLVERR, nothing changes, IRQ_STATUS included
    * - START taken in the cycle in which ``est_ready`` takes the waiting record
      - accepted: the record counts as taken in that cycle, and STATUS.record_waiting reads 0 from
-       the next
+       the next. In the cycle in which ``est_valid`` rises the acquisition is still busy, so a START
+       taken then is refused, even if ``est_ready`` takes the record in that cycle
    * - START and ABORT in one write
      - ABORT is taken alone: it ends a running acquisition, and while idle the write does nothing
    * - ABORT while idle
@@ -231,7 +235,8 @@ Contention and ordering
        stands in the cycle it is served, so reading the page that the running acquisition writes gives
        old or new entries, word by word
    * - IRQ_STATUS write-one-to-clear while an acquisition ends
-     - see Interrupt: the write clears the bit only if it was set when the write was accepted, and an
+     - see Interrupt: the write clears the bit only if the bit read 1 in the core cycle that ends at
+       the write's accept edge, and an
        end in the last cycles before the core takes the write is cleared with it
    * - a record posted while the previous one waits
      - cannot happen, START is refused while a record waits
@@ -241,7 +246,9 @@ Contention and ordering
      - the acquisition continues and posts its record; IRQ_ENABLE and ``irq`` are cleared
    * - ``axi_aresetn`` during a transfer
      - the response is dropped; a write that the core has already taken (a register or a pilot
-       read-modify-write) completes in the core
+       read-modify-write) completes in the core. A write whose AWREADY and WREADY have risen is
+       carried out in the core, even if ``axi_aresetn`` falls before its handshake and the master
+       drops its VALIDs
 
 Peak store pages
 ----------------
@@ -261,7 +268,8 @@ that same cycle. ``irq`` is IRQ_STATUS[0] and
 IRQ_ENABLE[0], registered on ``axi_clk``. For an ABORT, IRQ_STATUS[0] is set by the ``axi_clk`` edge
 at which the ABORT's BVALID rises, and ``irq`` rises one ``axi_clk`` cycle later.
 
-A write of 1 clears the bit only if the bit was set when the write was accepted. The core takes the
+A write of 1 clears the bit only if the bit read 1 in the core cycle that ends at the write's
+accept edge. The core takes the
 write one ``axi_clk`` cycle after that edge and clears the bit one core cycle later. An end that sets
 the bit in the core cycle of the take, or later, leaves it set. While the bit is already set, an end
 in the three core cycles before the take is merged into it and cleared with it, so that end raises
@@ -392,8 +400,8 @@ of them.
      - taken as ABORT alone, so the bit is not cleared: a running acquisition ends and sets it, and
        while idle or after compute nothing changes
    * - an end in the core cycle in which the START is taken (an acquisition that ends misaligned
-       while the START is on its way, or whose record is posted and then taken by ``est_ready`` in
-       the end's own cycle; a timeout cannot meet a take, since it ends 2,049 core cycles after its
+       while the START is on its way, or whose record, posted in the cycle before, has been taken by
+       ``est_ready`` by the end's own cycle; a timeout cannot meet a take, since it ends 2,049 core cycles after its
        own START's take, in the other phase of ``axi_clk``)
      - the end wins: the bit stays set and ``irq`` stays high, the START is accepted and the new
        acquisition runs; STATUS then shows busy with bits 2 to 5 clear, and the pending interrupt
@@ -404,10 +412,12 @@ of them.
      - cannot happen: the slave serves one transfer at a time, and the core takes one per
        ``axi_clk`` cycle
    * - IRQ_STATUS write of 1 accepted before the START
-     - the write clears the bit if it was set at its accept, and the START clears it again unless
+     - the write clears the bit if it read 1 in the core cycle that ends at its accept edge, and
+       the START clears it again unless
        an end sets it in the cycle of the START's take; the order of the two clears does not matter
    * - IRQ_STATUS write of 1 accepted after the START
-     - the write acts on the bit as it stands at its accept, as the section above says: clear,
+     - the write acts on the bit as it read in the core cycle that ends at its accept edge, as the
+       section above says: clear,
        unless the new acquisition has ended since or an end in the START's take cycle kept it set
    * - ``axi_aresetn`` asserted once the core has taken the START
      - the acquisition starts and the bit is cleared; the response is dropped and ``irq`` is low

@@ -309,6 +309,7 @@ of each other at the pins.
 Each lane flips a strobe toggle at every event and a heartbeat toggle every 8 lane cycles. Control
 sees both through ``rumilly_sync``. It counts a lane as running 7 core cycles after it has seen the
 second heartbeat change since its own reset, and until then it takes no strobe event from that lane.
+It stays counted as running until the next core reset, even if its clock stops.
 A lane whose clock stopped through a core reset can show two false heartbeat changes and a flip of
 its strobe toggle when the clock returns: its old toggle value appears once the core leaves reset,
 and the lane's own reset clears it again a few lane cycles later. The 7 cycles cover that lane
@@ -328,7 +329,8 @@ lane returns a start toggle; control ends the acquisition with an alignment erro
 events it sees are more than W apart.
 
 A lane whose clock or strobe is missing leaves capture unfinished. Control ends the acquisition with
-a timeout error, and posts no record, when capture is not done 2,048 core cycles after START. Control
+a timeout error, and posts no record, when capture is not done 2,048 core cycles after START.
+Capture done seen in the timeout's own cycle wins, and the record follows. Control
 checks the alignment of the starts only once all four have been seen, so a lane that never starts
 also ends in a timeout.
 
@@ -393,6 +395,8 @@ the core domain's reset, as a level across the timed boundary.
      - AXI slave: a pending transfer is dropped, ``irq`` and IRQ_ENABLE are cleared. An acquisition in
        progress continues and posts its record.
      - 8 ``axi_clk`` cycles
+
+The pilot store and the peak store keep their contents through either reset.
 
 A domain is in reset while its synchronized reset is asserted, which begins two to three of its
 clock edges after the reset pin falls and ends four to five edges after it rises. A transfer can
