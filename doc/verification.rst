@@ -407,10 +407,10 @@ pins the cycle, because a pulse one cycle early is accepted by both designs. The
 With the patch, ``make eco-bench`` passes all 11 runs (24.6 s of run time in all), and the second
 draw catches 26 of 30 over all modules, the bar, and 19 of 20 in control logic.
 
-Note that the interface specification does not list this meeting in its contention table. Read
-literally, its definition of STATUS.record_waiting (``est_valid`` high and the record not yet taken)
-also fits the mutant. The check follows the design as built, in which a record counts as taken in
-the cycle in which ``est_ready`` is high, and the specification should state that outcome.
+Read literally, the interface specification's definition of STATUS.record_waiting (``est_valid``
+high and the record not yet taken) also fits the mutant. Its contention table gives the outcome
+that the check follows: a START taken in the cycle in which ``est_ready`` takes the waiting record
+is accepted, since the record counts as taken in that cycle.
 
 The other five change no port in any legal input sequence, or only one whose value the
 specification leaves free.
