@@ -413,6 +413,20 @@ the table explain the runs that decided something.
      - 0
      - as runs 12, 15, 17, 19, 24 and 29.1
      - as runs 12, 15, 17, 19, 24 and 29.1
+   * - 31
+     - 160b581
+     - ``make release`` from an empty build folder, passed in one piece (4 h 32 min): all six
+       final DEFs equal to their checksums; releases 1.0, 1.1, 1.3, 1.4 and 1.5 SIGNOFF PASS under
+       the release bars, 1.2 SIGNOFF OPEN (goals); every record check equal to ``signoff.csv``;
+       every own check passed, 44 bad inputs rejected, release 1.4's hold buffer limits and
+       release 1.5's spare item open (pending) (``fast``)
+     - as runs 12, 15, 17, 19, 24 and 29.1
+     - 0
+     - as runs 12, 15, 17, 19, 24 and 29.1
+     - as runs 12, 15, 17, 19, 24 and 29.1
+     - 0
+     - as runs 12, 15, 17, 19, 24 and 29.1
+     - as runs 12, 15, 17, 19, 24 and 29.1
 
 Runs 1 to 5 were judged by the flow's own timing reports; run 6 by the sign-off command, whose
 extraction and one-corner sessions give slightly different figures from the flow's (for example

@@ -185,6 +185,16 @@ floorplan targets, EQUIVALENT against the copy's RTL and the gate activity of al
 finding every figure equal to ``signoff.csv``. Run 30 rebuilt every release from an empty folder in a clone at 48fd208, layouts and ECOs only: each
 final DEF, release 1.5's included, equalled its recorded checksum.
 
+Run 31 was ``make release`` at 160b581 in a clone, from an empty build folder, with 8 threads; it
+ended with no make error after 4 h 32 min (10:32 to 15:04 on 2026-12-26). All six final DEFs were
+rebuilt to their checksums. Under the release bars releases 1.0, 1.1, 1.3, 1.4 and 1.5 gave
+SIGNOFF PASS (28, 29, 29, 29 and 29 checks passed; the lock check is not applicable outside the
+project's own folder) and release 1.2 SIGNOFF OPEN (its two pending goals); each record check
+found every figure equal to ``signoff.csv``. The own core_clk skew figures were 67.4, 67.5, 76.7,
+76.7, 69.7 and 59.7 ps at SS, as recorded. Every own check passed, with release 1.4's hold buffer
+limits and release 1.5's spare item (below) reported open as listed in ``signoff/pending``, and 44
+bad inputs were rejected.
+
 The spare check passes 17 of its 18 items in runs 28 and 29, whose placement is the same. Release
 1.1's change, the check's test case of a metal ECO, does not fit at one of its three ends:
 

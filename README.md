@@ -83,7 +83,8 @@ the project's own checks on the same layout. Later commits add a bench run for t
 (b72ebd7, with five more cases at 666e35f; coverage and mutants from CI at 882c84c, the same at
 c6940ce) and the RTL proof against revision 0x03 (eed3447); none changes the RTL or the layout. Release 1.3's figures are from run 19, release 1.2's
 from run 17, releases 1.0's and 1.1's from runs 11, 14 and 15. Run 27, `make release` at 5a7bdda
-from an empty build folder, gave the same sign-off and clock figures for every release. SRAM path figures rest on
+from an empty build folder, gave the same sign-off and clock figures for every release, and so did
+run 31, `make release` at 160b581 covering release 1.5 too. SRAM path figures rest on
 typical-only views with a 10% derate and are estimates.
 
 Release 1.4's targets, against release 1.3 (run 19):
@@ -190,7 +191,8 @@ M7 and scan targets, equivalence of the final netlist with the copy's RTL, gate 
 enable duty, views against release 1.4's, and each new check's bad input; the hand-off views at the
 grade (`doc/integration.rst`, section Release 1.5); CI in four streams with the copy at 800 ps
 (`.ci/run` with an empty HOME in a clone at af6bba7 passed in 16 min 30 s, beside run 29.2's
-sign-off; at d206cdc in 19 min 30 s, beside a layout run and two sign-offs).
+sign-off; at d206cdc in 19 min 30 s, beside a layout run and two sign-offs; at 0b0502b in 19 min 10 s,
+beside run 31's layouts).
 
 Closed: the specification, reference model, RTL and testbench at full size; constraints for both
 modes; the flow from synthesis to GDS with scan, clock trees, ECOs and hand-off views; CI; every
@@ -214,16 +216,17 @@ SIGNOFF OPEN for release 1.2 (its goals), with every figure as in the tables her
 check passed, 31 bad inputs rejected and release 1.4's hold buffer limits reported open (pending)
 (`runs/gated.rst`, run 27; run 26 before it failed on a fault of the floorplan check, fixed at
 bb523ed). Release 1.4's sign-off and own checks with the levels run's six cases passed again at
-9c5e8d7 in run 27's folder (run 27.1, SIGNOFF PASS under the release bars).
+9c5e8d7 in run 27's folder (run 27.1, SIGNOFF PASS under the release bars). `make release`
+covering releases 1.0 to 1.5, in one piece from an empty build folder: run 31 at 160b581, in a
+clone, ended with no make error in 4 h 32 min. It rebuilt all six final DEFs to their checksums
+(release 1.5's af834db5...), gave SIGNOFF PASS under the release bars for releases 1.0, 1.1, 1.3,
+1.4 and 1.5 and SIGNOFF OPEN for release 1.2 (its goals), each record check finding every figure
+equal to `runs/signoff.csv`, and every own check passed, 44 bad inputs rejected, with release 1.4's
+hold buffer limits and release 1.5's spare item reported open (pending) (`runs/fast.rst`, run 31).
+The commits after 160b581 change documents and records only.
 
 Open, and written down rather than met:
 
-- `make release` covering releases 1.0 to 1.5 in one piece from an empty build folder has not been
-  run since release 1.5 was added; it takes about five hours. Run 30 rebuilt every release's layout
-  and ECO from an empty folder in a clone at 48fd208, and each final DEF equalled its checksum
-  (release 1.5's af834db5...); the sign-offs of releases 1.0 to 1.4 were not run again since the
-  flow changes of release 1.5 (the tree stage and power recovery, whose new settings are off for
-  the earlier releases).
 - Release 1.5's spare check: release 1.1's change, the check's test case, does not fit at
   `u_registers.u_slave.s_axi_rdata[8]` (2 NOR3 short), since the register's place at the grade is
   near only two islands (`signoff/pending`, fast_spares_release_1_1). The islands themselves are
